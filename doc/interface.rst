@@ -586,19 +586,21 @@ inside by two flip-flops of their own clock.
      - minimum low time
      - effect
    * - ``rst_n``
-     - 4 cycles of ``clk`` and 3 cycles of ``reg_clk``
+     - 4 cycles of ``clk``
      - Clears the request table, fill buffers, lane state, credits,
        configuration and status, then walks the 64 tag rows (64 cycles
        after the synchronized reset ends) before ``STATUS.ready``. Sets
        ``tree_lost``. Drops every outstanding transfer.
    * - ``reg_rst_n``
-     - 3 cycles of ``reg_clk`` and 4 cycles of ``clk``
+     - 3 cycles of ``reg_clk``
      - Clears the register port's side of the handshake and ``rp_ack``.
        The core keeps its registers.
 
-``rst_n`` needs a few ``reg_clk`` cycles because the core's side of the
-register handshake must be seen reset by the port side before the port
-can start another access.
+Two cycles fill the synchronizer and the third applies the reset to every
+register, with every clock gate open. The fourth ``clk`` cycle of ``rst_n``
+is margin for the synchronizer's first stage. After ``reg_rst_n`` the port
+side starts a new access only once it has seen the core's acknowledge low,
+so a stale acknowledge is never taken for a new access.
 
 While a domain is in reset, and until the tag walk has ended after
 ``rst_n``, no port of that domain takes a transfer: ``fe_req_ready``,

@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases
+through it and reported faults they could show. A second reading of the plan
+against the requirements added cases 11 to 16. The table keeps each fault's
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Testbench runs are named by their plusargs (see
+``tb/README.rst``). The status column says whether that test or run exists
+and passes on the current design; the figures are in the README and in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A read misses L3 and L2 and memory returns an old but
+       self-consistent pair. L3 fails against the root, but L2 matches
+       under the old L3 counter; if it were installed, later hits under it
+       would pass a replayed path.
+     - high
+     - A request's fetched rows become valid together, only once every
+       fetched level from the topmost down has passed. On a failure all its
+       pending rows stay invalid.
+     - ``test=tamper`` (replay at two and at four levels, and the next
+       access fetches again); both Murphi models.
+   * - 2
+     - With ``ch_wb_ready`` low, a second request misses the victim node
+       and fetches it before the writeback leaves, so it reads a stale copy
+       and fails on honest memory. Keeping the old tag instead lets a hit
+       pin a row that the fill then overwrites.
+     - high
+     - Retag at victim choice, read a dirty victim into the writeback
+       buffer, send its write descriptor ahead of any later fetch, and hold
+       lookups of that node until both beats have left. The channel orders
+       by ``ch_mreq`` handshake order.
+     - ``test=victims`` (set conflicts, dirty victims, ``ch_wb_ready`` low
+       for long stretches); both Murphi models.
+   * - 3
+     - A line that arrives long before its L0 node holds its lane; 15
+       objects queue behind it, the lane's slots fill, ``ch_in_ready``
+       falls and L0 can never arrive.
+     - high
+     - Slots are reserved before any fetch, lines from their own 16 line
+       slots, and a lane starts any slot whose object and nonce inputs are
+       present.
+     - ``test=early_lines`` (lines first, L0 delayed 200 cycles, watchdog);
+       Murphi pipeline model.
+   * - 4
+     - A read that misses every level with dirty victims and all counter
+       indices 0 puts 12 accesses on data macro 0 in 10 cycles.
+     - medium
+     - Parent and line counters come from the fill beats or the pinned hit
+       row; row state lives in flip-flops; accesses are tabulated in the
+       specification. The 10-cycle figure is claimed for clean victims and
+       any address pattern.
+     - ``test=worst`` (worst address pattern, its figure); ``test=victims``
+       reports a dirty-victim figure; the access table in the
+       specification.
+   * - 5
+     - A request in the first cycle after ``rst_n`` reads unknown tags; a
+       core reset during a write loses dirty nodes while the root keeps its
+       new value.
+     - high
+     - Clock gates open during reset; the tag walk writes all 64 rows
+       invalid before ``fe_req_ready`` rises; a core reset sets
+       ``tree_lost`` and requests are refused until software recovers the
+       region and sets ``enable``.
+     - ``test=reset``; the four-state reset simulation and the full reset
+       tests are still open (see the README).
+   * - 6
+     - Key and root values arrive in 32-bit halves while traffic runs, so
+       lanes hash with a torn key and a root read-modify-write can
+       interleave with an engine increment.
+     - high
+     - Shadow halves commit on the high-half write; K = H^2 by a fixed XOR
+       network; commits are taken only while idle, refused with a status
+       bit otherwise; a root word is written in one macro access.
+     - ``test=config``.
+   * - 7
+     - After ``rst_n`` alone, a reply to a fetch made before the reset
+       arrives with a reused ID and is written into a new request's row.
+     - high
+     - The front end, the channel data path and the cipher pipeline share
+       ``rst_n`` and drop their outstanding transfers with it; the
+       interface and the integration notes say so.
+     - ``test=reset`` (the neighbour models drop outstanding transfers).
+   * - 8
+     - At about 68 mW an M8 and M9 mesh fed at bump points drops about 4%.
+     - high
+     - Bumps as points across each pad, array stated; M5 straps; M8 and M9
+       widened and tightened over the data-macro row; the grid shows 1.5%
+       or less at the estimated power before routing.
+     - The placement run's IR analysis in ``runs/``; sign-off ``ir`` after
+       routing (open).
+   * - 9
+     - A trunk running east from the west ``clk`` pin spreads the port
+       registers by about 124 ps at SS, and unbalanced gated trees take skew
+       past 80 ps.
+     - high
+     - A balanced M6 and M7 trunk to every gate at equal length, small and
+       alike gated groups, about 220 ps of insertion.
+     - Open: the clock tree is built in the first full pass (skew script,
+       sign-off ``clocks``, trunk rule check).
+   * - 10
+     - A lane with its fill buffer counts about 10,100 cells, and hold
+       buffers at the macro inputs could add 5,400, so three lanes could
+       come nearer 50,000 than four.
+     - medium
+     - Count three, four and five lanes at the first synthesis and set
+       LANES to come nearest 50,000 instances and 13 macros.
+     - ``runs/synth_lanes.rst``; the placed instance count in ``runs/``.
+   * - 11
+     - Write W waits for its L1 node; read R on the same L0 node is held
+       with no slot. Its line reaches ``ch_in`` ahead of W's nodes, finds no
+       slot and blocks ``ch_in``, so W never finishes. Running out of slots
+       does the same: 16 full misses need 80 slots and there are 64.
+     - high
+     - Every read and write owns one of 16 line slots from acceptance, apart
+       from 48 node slots reserved by count before a fetch. A line may be
+       sent only after its descriptor transfer.
+     - ``test=early_lines`` (a held read whose line arrives first); Murphi
+       pipeline model.
+   * - 12
+     - After a stop and a change of key, base or roots, a node cached
+       under the old settings is still trusted and dirty, so a read returns
+       its old counter and its writeback overwrites the new tree.
+     - high
+     - A stop drains the table, writes back every dirty row and invalidates
+       every row before ``idle``; configuration commits are taken only while
+       idle.
+     - ``test=config`` (stop, reconfigure, re-initialize, read).
+   * - 13
+     - Read A's corrupt L0 node fails; read B waits on A's pending L1 row
+       and fails with it, although its own path is intact. The verdict
+       depends on timing.
+     - high
+     - On a failure the waiting requests look up again and fetch their own
+       paths; only the request whose own path failed reports it.
+     - ``test=tamper`` (a bad L0 node with reads waiting under the same L1
+       node).
+   * - 14
+     - After power-up the region holds random data and every MAC needs an
+       AES pad; with no way to make the first valid tree, every access
+       fails.
+     - high
+     - An initialize request, taken only while ``enable`` is 0, writes one
+       node with zero counters and its pad as MAC, without reading the old
+       contents.
+     - ``test=init``.
+   * - 15
+     - A core reset during a register write clears the acknowledge while
+       the port side still holds its request, so the core executes the
+       write again after reset and can re-enable the engine.
+     - high
+     - After ``rst_n`` the core acknowledges a request already high without
+       executing it and sets ``STATUS.aborted``; it executes only after it
+       has seen the request low.
+     - ``test=reset`` (a register write during ``rst_n``); the register
+       port's own test in ``tests/cases/``.
+   * - 16
+     - With lanes fixed at dispatch, a line that arrives one request early
+       lands on the same lane as the next node, which then waits about five
+       cycles, about 15 cycles a read instead of 10.
+     - medium
+     - Node slots are reserved by count and the lane is chosen when an
+       object arrives, in rotation among lanes with a free slot and fill
+       buffer.
+     - ``test=mixed_lines`` (early, late and mixed lines, its figure).

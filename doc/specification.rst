@@ -1,0 +1,416 @@
+Kanazawa-ITE specification
+==========================
+
+Kanazawa-ITE is the integrity-tree engine of one DDR5 subchannel in a server
+memory encryption controller. It keeps a counter tree over 32 MiB of
+protected memory, verifies every node that it fetches against its parent's
+counter, and updates the path on every write. The chip carries 24 copies.
+The block is closed flat in ASAP7 at 900 MHz as one level, ``ite``, with
+about 50,000 placed instances and 13 SRAM macros.
+
+The ports, formats, register map, ordering and resets are in
+:doc:`interface`, which is written to be verified from. This page explains
+how the engine works inside, why it is sized as it is, and where it sits
+on the die.
+
+The counter tree
+----------------
+
+The tree has arity 8. The root is 128 counters in an on-chip macro. Below it
+are four levels of 64-byte nodes, L3 (128 nodes), L2 (1,024), L1 (8,192) and
+L0 (65,536), 74,880 nodes in all, and each L0 counter belongs to one 64-byte
+data line, so one engine covers 2^19 lines.
+
+A node holds eight 56-bit counters and a 56-bit MAC, spread over the top
+bits of its eight words. The MAC is a Carter-Wegman tag: a GF(2^64)
+polynomial hash of the eight counters, XORed with a pad. The pad is AES-128
+of a nonce made of the node's address, its level and its parent's counter,
+and the cipher pipeline in the notch makes it. Because a node's MAC needs
+only its parent's counter, all the levels of a miss can be fetched and
+verified at once, as long as none of them is trusted until every level
+above it has passed.
+
+As an example, take line 0x12345. Its L0 node is 0x2468 with the line's
+counter in slot 5, its L1 node 0x48D in slot 0, its L2 node 0x91 in slot 5,
+its L3 node 0x12 in slot 1, and the parent of that L3 node is root counter
+0x12. A read that misses everywhere fetches the four nodes and the line,
+and the five MACs are checked in parallel with pads from root[0x12] and the
+counters that the fetched nodes themselves carry.
+
+The cipher is AES-128 as the reference thesis, *Area and Resource Efficient
+Architecture for AES on FPGA*, describes it in its chapter on AES (sections
+on SubBytes, ShiftRows, MixColumns, AddRoundKey and key expansion). The
+engine never computes AES itself; the reference model and the testbench do.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - unit
+     - module
+     - contents
+   * - dispatch
+     - ``ite_dispatch``
+     - 16-entry request table indexed by request ID, the prefix hazard
+       check, tag lookups, victim choice, slot reservation, fetch and
+       writeback descriptors
+   * - node cache
+     - ``ite_node_cache``
+     - 4 ways by 64 sets, 256 nodes; four fakeram7_64x28 tag macros (one a
+       way) and four fakeram_256x128 data macros that together form a
+       512-bit row at address {set, way}
+   * - fill
+     - ``ite_fill``
+     - takes ``ch_in`` beats, writes node beats into the data macros,
+       takes parent counters from the beats as they pass, and puts every
+       object into a lane's fill buffer
+   * - pending-level queues
+     - ``ite_plq`` (one a lane)
+     - one fakeregfile_128x64 (16 slots of 8 words) fed from a two-beat
+       fill buffer, and the slot table that starts ready objects
+   * - hash lanes
+     - ``ite_hash_lane`` (one a lane)
+     - one word a cycle; a 64 by 64 carry-less multiply and a reduction
+       with one register between them
+   * - finish
+     - ``ite_finish``
+     - hash and pad pairing, MAC compare, verdicts, counter increments, new
+       MACs, cache installs and updates, responses
+   * - root
+     - ``ite_root``
+     - one fakeram7_128x64; the engine has priority over the register port
+   * - register port
+     - ``ite_regs``
+     - the four-phase port on ``reg_clk``, its crossing into ``clk``, the
+       key, node base, offsets, control and status
+
+A read flows like this. The descriptor enters an input register, the
+dispatch checks it against older requests on the same L3 node, and looks up
+L0, then L1, L2 and L3, stopping at the first hit, because a cached node is
+trusted. On an L0 hit the counter is read from the data macros and
+answered at once. Otherwise the dispatch claims a victim row for every
+missing level, reserves a PLQ slot for each of them, and sends the fetches
+top-down on ``ch_mreq``. As the nodes come back, the fill unit writes each
+one into its pending row and into a lane's fill buffer, and copies the
+counter at the child's slot into the request table as the child's parent
+counter. A lane starts any object whose words are in its queue and whose
+parent counter is known, issues the nonce and streams the eight words into
+its hash unit. The finish unit pairs each hash with its pad, compares, and
+once every fetched level has passed it makes the pending rows valid
+together and sends the counter response. The line has its own slot from
+acceptance, goes through a lane in the same way with the line counter as
+nonce counter, and its check is the second response.
+
+A write verifies its path the same way. Once the path is trusted, the finish
+unit reads the four rows, increments the root counter and the path's
+counter in every level, answers with the new line counter, and sends the
+four updated nodes through the lanes again with their new parent counters.
+Their new MACs go into the rows, which become dirty. The write line's MAC,
+made with the new line counter, is the write tag.
+
+An initialize request writes one node with zero counters to memory. The
+hash of zero counters is zero, so its MAC is the pad of
+nonce(level, address, 0), and no lane is needed.
+
+The hash lane
+~~~~~~~~~~~~~
+
+The lane computes ``sum(w[i] * H^(8-i))`` for one object in eight cycles.
+Horner's rule with one accumulator would need the multiply and the
+reduction in one cycle, which does not fit 1.111 ns at SS. We split the sum
+into even and odd words, each with its own accumulator stepped every second
+cycle by ``acc = (acc ^ w) * K`` with ``K = H^2``. The last odd step multiplies
+by H instead, so
+
+``acc_even = w0 H^8 + w2 H^6 + w4 H^4 + w6 H^2`` and
+``acc_odd = w1 H^7 + w3 H^5 + w5 H^3 + w7 H``,
+
+and the hash is their XOR. One multiplier serves both accumulators on
+alternate cycles, with a register between the 127-bit carry-less product
+and its reduction, so each accumulator's loop spans two cycles and the lane
+still takes a word every cycle. The result leaves exactly 10 cycles after
+the first word. Squaring in GF(2^64) is linear, so ``ite_regs`` forms K from
+a committed H with a fixed XOR network.
+
+Each accumulator and key bit drives 64 AND gates of the partial-product
+array. That fan-out, not the XOR depth, sets the multiply stage's delay.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+A lane spends eight cycles on an object, so four lanes finish one MAC every
+two cycles. A read that misses every level brings five objects (four nodes
+and its line), ten beats on ``ch_in`` and forty lane cycles, so both the
+channel and the lanes allow one such read every ten cycles. That is the
+specification's figure, and the testbench measures it
+(``FIGURE miss_read_cycles``). Because both resources are then fully used,
+no lane may idle while an object waits. Lanes therefore start any ready
+slot, not only the oldest, and an arriving object goes to any lane with a
+free slot and a free fill buffer, so an early line does not collide with the
+next node on one lane.
+
+The hit path has six stages: the input register, the hazard check and set
+index, the tag read, the data read, the counter select, and the output
+register. An L0 hit without contention is answered within 6 cycles of the
+descriptor transfer (``FIGURE hit_latency_cycles``).
+
+Ordering protocol
+-----------------
+
+The protocol is the engine's main risk, so it was model-checked in Murphi
+before the dispatch and cache RTL was written (see `Protocol models`_).
+
+Request table and hazards
+  An entry is indexed by request ID. A request is held while an older
+  in-flight write has the same L3 index (``L >> 12``), and a write is also
+  held while any older request on that L3 node is in flight. A read is in
+  flight for this purpose until its counter response, a write until its
+  four rows hold their new counters and MACs. Every path through one L3
+  node shares that node, so this prefix compare is exact enough and costs
+  sixteen 7-bit compares.
+
+Slots
+  Every accepted read or write owns a line slot from acceptance on. There
+  are 16 line slots, one for each ID, kept apart from 48 node slots, so a
+  line that arrives for a held request always finds room and can never
+  block the node beats behind it. Node slots are reserved by count before
+  a request sends its first fetch. With 16 full misses in flight the
+  requests need 64 node slots, so some wait at dispatch, never at
+  ``ch_in``.
+
+Pending rows and validation
+  A fetched node is written into a victim row marked pending as it
+  arrives. A request's pending rows become valid together, and only once
+  every fetched level from the topmost down has passed, because a pad made
+  from an unverified parent proves nothing. If any level fails, all the
+  request's pending rows become invalid. A request that was waiting on
+  them looks them up again and fetches its own path, so a failure belongs
+  only to the request whose own path failed.
+
+Victims and writebacks
+  The victim for every missing level is chosen at once, from ways that are
+  neither pending nor pinned by a request in flight, and the claim is
+  atomic: either every level gets its row or nothing is claimed and the
+  request retries. A claimed row is retagged at once. A dirty victim is read
+  into the writeback buffer, and its write descriptor goes out on
+  ``ch_mreq`` ahead of the request's own fetches. Lookups also compare
+  against every node whose writeback has been claimed but not finished, and
+  wait until both of its beats have left on ``ch_wb``. The channel keeps
+  ``ch_mreq`` order, so no later fetch can overtake the writeback.
+
+Stop and reconfiguration
+  Clearing ``enable`` refuses new reads and writes, drains the table, writes
+  back every dirty row and invalidates every row before ``STATUS.idle`` rises.
+  Key, base, offset and root commits are taken only while idle, so no node
+  cached under old settings survives a change, and no writeback goes out
+  under a new base.
+
+Tag walk
+  After ``rst_n`` the engine writes all 64 rows of the four tag macros
+  invalid before ``fe_req_ready`` rises, so the first request never reads
+  an unknown tag.
+
+Macro accesses per request
+--------------------------
+
+Every macro but the PLQ register files is single ported, so each must fit
+its accesses into the ten cycles of a read that misses every level. The
+table counts accesses per request kind on each macro. The line counter and
+each fetched node's parent counter are taken from the fill beats as they
+pass, or once from a hit row at lookup, so they cost no extra access, and
+the row state (valid, pending, dirty, pins) lives in flip-flops, so
+validation writes no macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - request kind
+     - each tag macro
+     - each data macro
+     - root macro
+   * - read, L0 hit
+     - 1 read
+     - 1 read
+     - none
+   * - read, hit at L1, L2 or L3
+     - up to 4 reads, up to 3 writes
+     - 1 read, up to 3 writes
+     - none
+   * - read, miss every level, clean victims
+     - 4 reads, up to 4 writes
+     - 4 writes
+     - 1 read
+   * - the same with dirty victims
+     - 4 reads, up to 4 writes
+     - up to 4 reads, 4 writes
+     - 1 read
+   * - write, path cached
+     - up to 4 reads
+     - 4 reads, 4 writes
+     - 1 read, 1 write
+   * - initialize
+     - none
+     - none
+     - none
+
+A write of a tag row touches only the way of the chosen victim, so the four
+retag writes of a miss fall on one tag macro in the worst case, and that
+macro then sees 8 accesses in 10 cycles. Each data macro holds two words of
+every row, so a node fill writes each data macro exactly once, whatever the
+counter indices of the address: a read that misses every level takes 4 of
+the 10 cycles on each data macro for any address pattern, with clean
+victims. Dirty victims add one read each, which is why the 10-cycle figure
+is claimed for clean victims only; the testbench reports a figure for dirty
+victims too. The PLQ register files have a write and a read port, and each
+takes on average 10 words of each in 10 cycles over the four lanes.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - core
+     - ``clk``
+     - 1.111 ns, setup uncertainty 33 ps, hold 8 ps
+     - 10 ns
+   * - register
+     - ``reg_clk``
+     - 10 ns, asynchronous to clk, setup uncertainty 300 ps
+     - 10 ns
+
+Every register is full scan and sits behind an integrated clock gate whose
+test enable is ``scan_en``, so the tree from each clock root to the gates is
+a pure trunk. Gates are forced open while their domain is in reset, so the
+synchronous reset reaches every register. The register domain holds only
+the port registers and its side of the handshake. Its words cross as held
+values qualified by two-flop synchronizers of the request and acknowledge
+levels. ``rst_n`` and ``reg_rst_n`` each pass through a two-flop reset
+synchronizer of their own domain, and their minimum lengths are in
+:doc:`interface`.
+
+Scan shift runs at 100 MHz on 16 chains, split by clock domain, with
+``reg_clk`` on chain 15. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+Outline
+  The outline is an L. Its bounding box is W by H with W = 1.2 H, and the
+  cipher notch takes x > 0.6 W and y > 0.55 H. The L therefore covers
+  ``1 - 0.4 * 0.45 = 0.82`` of the box. Its area is set so that cells, taps
+  and macros fill 52% of it. The macros take 7,454 um2 (four data macros of
+  16.72 by 84 um, four PLQ files of 8.36 by 33.6, four tag macros of 14.63
+  by 6.0 and the root macro of 16.72 by 21.6). With the plan's estimate of
+  7,200 um2 of cells, the L needs (7,200 + 7,454) / 0.52 = 28,180 um2, so
+  ``0.82 * 1.2 * H^2 = 28,180``, which gives H = 169 um and W = 203 um, with the
+  notch corner at (122, 93). The floorplan script derives the outline in the
+  same way from the synthesized netlist's cell area, and the outline is
+  fixed at RTL freeze.
+
+Macros
+  The data macros sit in one row against the north edge between x = 25 um
+  and the notch's west edge, as two mirrored pairs (MY, R0, MY, R0). Their
+  pins are all on M4 along one vertical edge, so each pair's pins face one
+  shared channel, where the node datapath (row register, counter increment,
+  MAC merge and the 512-bit read fan-out) is placed. This keeps the data
+  macros and their buses out of the south-west corner, where the channel
+  pins land. The tag and root macros stack on the west strip beside the
+  dispatch logic and under the register-port pins. The four lanes lie in a
+  row along the south half from about x = 45 um to the east edge, each with
+  its PLQ file inside its region, and the fill unit runs along the ``ch_in``
+  pin band below them. The finish unit sits at the notch's inner corner,
+  where lane results, pads and cache updates meet. Only R0, MX, MY and R180
+  are used.
+
+Pins
+  ``fe_*`` on the west edge, ``clk`` at mid-height on the west edge,
+  ``ch_in_*`` along the south edge from x = 80 um eastward, ``ch_mreq_*`` and
+  ``ch_wb_*`` on the south-west, ``cph_*`` along the notch's south edge from
+  the inner corner in the order of ``flow/pins/``, ``rp_*``, ``reg_clk`` and
+  ``reg_rst_n`` on the north edge west of the data macros, and ``scan_*`` on
+  the east edge below the notch.
+
+Power grid
+  M1 and M2 rails, M5 straps, and an M8 and M9 mesh that is widened and
+  tightened over the data-macro row, with stacked vias to the rails and to
+  the macros' M4 pins. At the macro estimates (6 mW per 256x128, 3 mW per
+  128x64, 1.5 mW per 64x28, 45 mW in all) and about 23 mW of logic the
+  block draws about 68 mW, about 2.4 W/mm2 over the L, and about 2.9
+  W/mm2 over the data-macro row. The static drop limit is 2% on each rail. The
+  block's own grid is held to 1.5% at the estimated power before routing,
+  which leaves the rest of the 2% for the difference between estimate and
+  workload and for the chip's share above the bumps. The bump array
+  assumed for IR is given in the floorplan script and the integration notes.
+
+Routing rules
+  Signals route on M1 to M7, and M8 and M9 carry power. Clock nets from the
+  root to the clock gates run on M6 and M7, apart from vias to pins. Every
+  cell with five or more signal pins (every scan flop) gets one site of
+  placement padding on each side before every legalization. M6 and M7
+  tracks with index 3 mod 4 from the core origin stay empty over the whole
+  outline, held by routing blockages, and the grid's vias and the clock
+  trunk avoid them.
+
+Clock tree
+  The ``clk`` pin is at mid-height on the west edge. A balanced trunk on M6
+  and M7 reaches every clock gate at the same length and through the same
+  number of buffers, because a plain trunk running east would spread the
+  port registers by about 124 ps at SS, beyond the window around the mean
+  that sign-off allows at ports. The gated groups below the gates are small
+  and alike. The targets are 80 ps of skew and 350 ps of insertion delay at
+  every corner, and we aim at about 220 ps. The macros are clocked a little
+  early, within the skew target, to cut hold buffering at their inputs.
+
+Timing budgets
+--------------
+
+At SS the core period is 1,111 ps. Setup uncertainty takes 33 ps and the 5%
+derate on cells and nets about another 50 ps of a full-cycle path, so a
+register-to-register path has about 1,030 ps of logic and wire. The port
+budgets are counted from the mean clock arrival at the registers: an input
+with 445 ps outside leaves about 580 ps inside, so the front-end, channel
+and cipher inputs go straight into a register, and outputs come straight
+from one. The register port has 4.5 ns of a 10 ns cycle outside and is timed
+on ``reg_clk``.
+
+Sizes
+-----
+
+The plan estimates about 8,500 instances a lane and 16,000 for the rest,
+50,000 in all. The lane figure fits a schoolbook multiplier (4,096 AND and
+about 4,000 XOR cells). The request table, fill buffers and hold buffers at
+macro inputs come out of the rest. The number of lanes is the sizing
+parameter, 3 to 5; cells are counted at the first synthesis for each, and
+LANES is set to come nearest 50,000 placed instances and 13 macros. The
+counts and the choice are in ``runs/``.
+
+Verification
+------------
+
+The reference model in ``model/`` is this specification in executable form:
+AES-128, the GF(2^64) hash, nodes, MACs, the tree, and the responses to a
+sequence of requests. The self-checking testbench in ``tb/`` is written from
+:doc:`interface`, with its own models of the front end, the channel and the
+cipher pipeline, and its runs are listed in its README. Sign-off runs it on
+the RTL, on the synthesized and the final netlists, for coverage and for
+mutants.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+``make model`` runs two Murphi models of the ordering protocol (see
+``model/README.rst`` for their sizes, what each leaves out and what they
+found): one of the messages between the front end, the engine, the channel
+and the cipher, in which a message that a state does not expect is an
+error, and one of the pipeline cycle by cycle with all its tables. Both
+check ownership, data, order and deadlock freedom at the smallest size at
+which requests collide.
