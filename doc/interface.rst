@@ -529,8 +529,14 @@ At any other time they change nothing and set ``refused``. The low halves
 are shadows and may be written at any time. The engine forms ``K = H^2``
 from a committed key.
 
+``KEY_LO`` and ``BASE_LO`` read back their shadows, and ``KEY_HI`` and
+``BASE_HI`` the committed values. A ``ROOT_HI`` commit writes the counter that
+``ROOT_INDEX`` selects at the time of the commit. Writes to ``STATUS`` bits 0
+to 2 are ignored.
+
 Reading ``ROOT_LO`` or ``ROOT_HI`` returns the stored counter selected by
-``ROOT_INDEX``. Engine accesses to the root macro come first, so such a read
+``ROOT_INDEX``. The two halves are read in separate accesses, so a counter
+read while traffic runs can be torn; read roots while idle. Engine accesses to the root macro come first, so such a read
 may take longer while traffic runs.
 
 Bringing up the engine
@@ -603,10 +609,12 @@ side starts a new access only once it has seen the core's acknowledge low,
 so a stale acknowledge is never taken for a new access.
 
 While a domain is in reset, and until the tag walk has ended after
-``rst_n``, no port of that domain takes a transfer: ``fe_req_ready``,
-``ch_in_ready`` and ``ch_mreq_valid``, ``ch_wb_valid``, ``cph_nonce_valid``,
-``cph_pad_credit`` and ``fe_rsp_valid`` are 0 during ``rst_n``, and
-``rp_ack`` is 0 during ``reg_rst_n``.
+``rst_n``, no port of that domain takes a transfer. The reset acts through
+its synchronizer, so from the third rising edge of ``clk`` after ``rst_n``
+falls until the walk has ended, ``fe_req_ready``, ``ch_in_ready``,
+``ch_mreq_valid``, ``ch_wb_valid``, ``cph_nonce_valid``, ``cph_pad_credit``
+and ``fe_rsp_valid`` are 0, and from the third rising edge of ``reg_clk``
+after ``reg_rst_n`` falls until it rises, ``rp_ack`` is 0.
 
 The front end, the channel data path and the cipher pipeline of the
 subchannel share ``rst_n``, and each drops its outstanding transfers with
