@@ -1,0 +1,32 @@
+// Simulation model of the fakeregfile_128x64 two-port macro
+module fakeregfile_128x64 (
+    input  logic          rclk,
+    input  logic          wclk,
+    input  logic          ren_in,
+    input  logic          wen_in,
+    input  logic [6:0]    raddr_in,
+    input  logic [6:0]    waddr_in,
+    input  logic [63:0]   wdata_in,
+    input  logic [63:0]   wmask_in,
+    output logic [63:0]   rdata_out
+);
+
+    logic [63:0] memory [128];
+
+    // Write port, bit-masked
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // Read port. With both clocks on one edge, a read of the address being
+    // written returns the old word here, but the macro's timing views do not
+    // define that case, so the users of the macro must never do it.
+    always_ff @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= memory[raddr_in];
+        end
+    end
+
+endmodule
