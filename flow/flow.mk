@@ -1,0 +1,101 @@
+# Layout stages of ite, from the synthesized netlist to detailed placement.
+# tools/tools.mk gives PNR, the place-and-route command that runs a Tcl
+# script, and LAYOUT_VIEW, the open viewer that runs one headless.
+
+FLOW_DIR ?= $(if $(BUILD),$(BUILD)/layout,build/F2)
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC ?= flow/constraints/ite_flow.sdc
+FLOW_PYTHON ?= python3
+FLOW_SHARED := flow/settings.tcl flow/scripts/common.tcl flow/pins/notch_pins.tcl $(wildcard flow/constraints/*.sdc)
+FLOW_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x28 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+FLOW_ENV = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC))
+FLOW_RUN = @test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
+    mkdir -p $(FLOW_DIR) && echo "layout: $(1)" && \
+    start=$$(date +%s) && \
+    { $(FLOW_ENV) $(2) $(PNR) $(3) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/$(1).log; exit 1; }; } && \
+    echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
+
+flow-force:
+.PHONY: flow-force floorplan place place-ci floorplan-check place-ci-cases
+
+# A stage runs again when the content of its script, the shared settings
+# or its input changes: its .sum holds their hashes and changes date only
+# when they differ.
+define flow_stage
+$(FLOW_DIR)/$(1).sum: flow-force $(2)
+	@mkdir -p $$(@D)
+	@sha256sum flow/scripts/$(1).tcl $(FLOW_SHARED) $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	$$(call FLOW_RUN,$(1),,flow/scripts/$(1).tcl)
+endef
+
+$(eval $(call flow_stage,1_1_floorplan,$(FLOW_NETLIST)))
+$(eval $(call flow_stage,1_2_scan_swap,$(FLOW_DIR)/1_1_floorplan.odb))
+$(eval $(call flow_stage,1_3_macros,$(FLOW_DIR)/1_2_scan_swap.odb))
+$(eval $(call flow_stage,1_4_pins,$(FLOW_DIR)/1_3_macros.odb))
+$(eval $(call flow_stage,2_1_rules,$(FLOW_DIR)/1_4_pins.odb))
+$(eval $(call flow_stage,2_2_power,$(FLOW_DIR)/2_1_rules.odb))
+$(eval $(call flow_stage,3_1_global_place,$(FLOW_DIR)/2_2_power.odb))
+$(eval $(call flow_stage,3_2_detail_place,$(FLOW_DIR)/3_1_global_place.odb))
+
+# gate on a stage: constraints, endpoints, macros and supplies
+$(FLOW_DIR)/%.check: $(FLOW_DIR)/%.odb flow/scripts/check_stage.tcl
+	$(call FLOW_RUN,check_$*,FLOW_CHECK_DB=$(abspath $<) FLOW_CHECK_GRID=$(if $(filter 3_1_%,$*),floorplan,placed),flow/scripts/check_stage.tcl)
+	@touch $@
+
+$(FLOW_DIR)/ir_drop.rpt: $(FLOW_DIR)/3_2_detail_place.odb flow/scripts/ir_drop.tcl
+	$(call FLOW_RUN,ir_drop,,flow/scripts/ir_drop.tcl)
+
+$(FLOW_DIR)/3_2_detail_place.png: $(FLOW_DIR)/3_2_detail_place.odb flow/scripts/picture.tcl
+	@test -n "$(LAYOUT_VIEW)" || { echo "LAYOUT_VIEW is not set"; exit 1; }
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) flow/scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# floorplan and scan targets of a placed DEF
+FLOORPLAN_CHECK = $(FLOW_PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+
+floorplan: $(FLOW_DIR)/2_2_power.odb
+
+place-ci: $(FLOW_DIR)/3_1_global_place.check
+
+place: $(FLOW_DIR)/3_2_detail_place.check $(FLOW_DIR)/ir_drop.rpt $(FLOW_DIR)/3_2_detail_place.png
+	$(FLOORPLAN_CHECK) $(FLOW_DIR)/3_2_detail_place.def
+	@cat $(FLOW_DIR)/timing_place.rpt | head -n 4
+	@cat $(FLOW_DIR)/ir_drop.rpt
+
+floorplan-check: $(FLOW_DIR)/3_1_global_place.odb
+	$(FLOORPLAN_CHECK) --global-placement $(FLOW_DIR)/3_1_global_place.def
+	! $(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def > $(FLOW_DIR)/floorplan_bad.log 2>&1
+	@echo "floorplan check: tests/cases/floorplan_bad.def fails as it must"
+
+# Each bad case must make the gate fail.
+FLOW_CASES := $(FLOW_DIR)/cases
+place-ci-cases: $(FLOW_DIR)/3_1_global_place.check
+	@mkdir -p $(FLOW_CASES)
+	@for sdc in layout_unmatched layout_unconstrained; do \
+	    if $(FLOW_ENV) FLOW_SDC=$(abspath tests/cases/$$sdc.sdc) FLOW_CHECK_DB=$(abspath $(FLOW_DIR)/3_1_global_place.odb) \
+	        FLOW_CHECK_GRID=floorplan $(PNR) flow/scripts/check_stage.tcl > $(FLOW_CASES)/$$sdc.log 2>&1; then \
+	        echo "case $$sdc passed the gate"; exit 1; fi; \
+	    grep '^check:' $(FLOW_CASES)/$$sdc.log | head -n 3; \
+	done
+	@for edit in layout_bad_macro layout_open_supply; do \
+	    $(FLOW_ENV) FLOW_CASE_FROM=$(abspath $(FLOW_DIR)/3_1_global_place.odb) FLOW_CHECK_DB=$(abspath $(FLOW_CASES))/$$edit.odb \
+	        $(PNR) tests/cases/$$edit.tcl > $(FLOW_CASES)/$$edit.edit.log 2>&1 || { tail -n 5 $(FLOW_CASES)/$$edit.edit.log; exit 1; }; \
+	    if $(FLOW_ENV) FLOW_CHECK_DB=$(abspath $(FLOW_CASES))/$$edit.odb FLOW_CHECK_GRID=floorplan \
+	        $(PNR) flow/scripts/check_stage.tcl > $(FLOW_CASES)/$$edit.log 2>&1; then \
+	        echo "case $$edit passed the gate"; exit 1; fi; \
+	    grep '^check:' $(FLOW_CASES)/$$edit.log | head -n 3; \
+	done
+
+# results that the top Makefile reads
+PLACE_TARGET ?= place-ci
+PLACED_DEF ?= $(FLOW_DIR)/3_1_global_place.def
+PLACED_NETLIST ?= $(FLOW_DIR)/3_1_global_place.v
+FLOORPLAN_CHECK_TARGET ?= floorplan-check
+
+$(FLOW_DIR)/3_1_global_place.def $(FLOW_DIR)/3_1_global_place.v: $(FLOW_DIR)/3_1_global_place.odb
