@@ -355,9 +355,11 @@ different IDs come in any order.
 
 A read or write whose path fails verification gets status 1 in both
 responses and changes no counter. A request taken while it can't be served
-gets status 2 in both responses: a read or write while ``CONTROL.enable``
-is 0, an initialize while it is 1, a reserved operation, and anything taken
-before the tag walk after ``rst_n`` has ended (``STATUS.ready``). A
+gets status 2 in all its responses: a read or write while ``CONTROL.enable``
+is 0, an initialize unless ``STATUS.idle`` is 1, and anything taken before
+the tag walk after ``rst_n`` has ended (``STATUS.ready``). A reserved
+operation gets a counter and a line-check response, both with status 2, and
+takes no line. A
 refused or failed response carries value 0. Every read and every write
 still consumes its data line from the channel, so its second response
 follows the line.
@@ -512,9 +514,9 @@ writes.
 
 ``STATUS`` bits:
 
-- ``idle`` is 1 when ``enable`` is 0, no request is outstanding, every
-  dirty node has been written back and left on ``ch_wb``, and every tag is
-  invalid.
+- ``idle`` is 1 when ``enable`` is 0, no read or write is outstanding,
+  every dirty node has been written back and left on ``ch_wb``, and every
+  tag is invalid. Initialize requests in flight leave it at 1.
 - ``ready`` is 1 once the tag walk after ``rst_n`` has ended.
 - ``tree_lost`` is set by ``rst_n`` and cleared by a write of 1 to
   ``enable``. While set, the root counters need not match memory.
@@ -543,10 +545,11 @@ Bringing up the engine
 ~~~~~~~~~~~~~~~~~~~~~~
 
 After ``rst_n``, software waits for ``ready``, writes the key, the base, the
-offsets and all 128 root counters, initializes every node of the region
+offsets and all 128 root counters as 0, initializes every node of the region
 with initialize requests, writes every data line through write requests,
 and sets ``enable``. Each initialize request writes its node to memory with
-zero counters and MACs made from the hash (0) and the pad, on
+zero counters and MACs made from the hash (0) and the pad of a nonce with
+parent counter 0, on
 ``ch_mreq`` and ``ch_wb``, so the region needs no MAC computed elsewhere.
 
 To change the key, the base, the offsets or the roots later, software

@@ -201,10 +201,27 @@ Victims and writebacks
   wait until both of its beats have left on ``ch_wb``. The channel keeps
   ``ch_mreq`` order, so no later fetch can overtake the writeback.
 
+Writes
+  A write looks up every level, not only down to its first hit, because it
+  increments the counter in every level. It fetches each level that
+  misses, verified against the level above or the root, and pins every row
+  it hits or installs until the row holds its new counters and MAC.
+
+Failures and IDs
+  A request whose path failed keeps its pending rows until every node it
+  fetched has arrived, since a late node would otherwise be written into a
+  row that another request has claimed. Only then are the rows invalidated
+  and the waiters sent back to lookup. A request's ID is free again only
+  once every fetched node has arrived, every pad of its objects is back and
+  no row is pending under it, so a reused ID never takes a late node as its
+  own. When two levels of one path fall into one set, their victims are
+  different ways.
+
 Stop and reconfiguration
   Clearing ``enable`` refuses new reads and writes, drains the table, writes
   back every dirty row and invalidates every row before ``STATUS.idle`` rises.
-  Key, base, offset and root commits are taken only while idle, so no node
+  Key, base, offset and root commits, and initialize requests, are taken
+  only while idle, so no node
   cached under old settings survives a change, and no writeback goes out
   under a new base.
 
