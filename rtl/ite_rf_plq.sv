@@ -40,9 +40,10 @@ module ite_rf_plq (
         .rdata_out (rdata)
     );
 
-    // The macro does not define a read of the word written on the same edge
+    // The macro does not define a read of the word written on the same edge.
+    // The check waits for a known reset, since the enables are unknown at power-up.
     no_read_of_written_word : assert property (
-        @(posedge clk) disable iff (rst) !(wen && ren && (waddr == raddr))
+        @(posedge clk) disable iff (rst !== 1'b0) !(wen && ren && (waddr == raddr))
     );
 
 endmodule
