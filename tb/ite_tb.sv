@@ -1,0 +1,2161 @@
+// Self-checking top-level testbench of the integrity-tree engine
+`timescale 1ns / 1ps
+
+// every port of the engine, driven and sampled by the bench
+interface ite_tb_if (input logic clk, input logic reg_clk);
+  logic rst_n;
+  logic reg_rst_n;
+
+  // front end
+  logic fe_req_valid;
+  logic fe_req_ready;
+  logic [63:0] fe_req_desc;
+  logic fe_rsp_valid;
+  logic fe_rsp_ready;
+  logic [63:0] fe_rsp_data;
+
+  // channel
+  logic ch_mreq_valid;
+  logic ch_mreq_ready;
+  logic [63:0] ch_mreq_desc;
+  logic ch_in_valid;
+  logic ch_in_ready;
+  logic [255:0] ch_in_data;
+  logic [63:0] ch_in_side;
+  logic ch_wb_valid;
+  logic ch_wb_ready;
+  logic [255:0] ch_wb_data;
+
+  // cipher pipeline
+  logic cph_nonce_valid;
+  logic [127:0] cph_nonce;
+  logic cph_nonce_credit;
+  logic cph_pad_valid;
+  logic [63:0] cph_pad;
+  logic cph_pad_credit;
+
+  // register port
+  logic rp_req;
+  logic rp_write;
+  logic [15:0] rp_addr;
+  logic [31:0] rp_wdata;
+  logic rp_ack;
+  logic [31:0] rp_rdata;
+
+  // scan
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+endinterface
+
+import ite_tb_pkg::*;
+
+// The neighbour models, the tree model and the tests. They live in a class because the
+// simulator copies a module's tasks into every caller, which made the bench too slow to build.
+class ite_bench;
+
+  virtual ite_tb_if vif;
+
+  // run settings
+  real period_ns;
+  real drive_ns;
+  string test_name;
+  int unsigned seed;
+
+  function new(virtual ite_tb_if bench_if);
+    vif = bench_if;
+  endfunction
+
+  // Reporting and random numbers
+
+  longint cycle;
+  int error_count;
+  int check_count;
+
+  task finish_fail();
+    $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $error("testbench checks failed");
+    $finish;
+  endtask
+
+  function void fail(string message);
+    error_count++;
+    $display("BENCH FAIL: cycle %0d (%0t): %s", cycle, $realtime, message);
+  endfunction
+
+  function void note(string message);
+    $display("note: cycle %0d: %s", cycle, message);
+  endfunction
+
+  bit [31:0] rng_state;
+
+  function int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function int rand_below(int limit);
+    if (limit <= 1) return 0;
+    return int'(rand32() % limit);
+  endfunction
+
+  function bit chance(int percent);
+    return rand_below(100) < percent;
+  endfunction
+
+  function bit [63:0] mix64(bit [63:0] x);
+    x = x + 64'h9E37_79B9_7F4A_7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  // Cipher key and reference checks at time 0
+
+  round_keys_t bench_keys;
+
+  function bit [63:0] pad_of(bit [127:0] nonce);
+    bit [127:0] cipher = ite_ref::aes_encrypt(bench_keys, nonce);
+    return cipher[63:0];
+  endfunction
+
+  task reference_self_test();
+    round_keys_t keys;
+    bit [127:0] cipher;
+    node_t words;
+    keys = ite_ref::aes_expand(128'h0001_0203_0405_0607_0809_0A0B_0C0D_0E0F);
+    cipher = ite_ref::aes_encrypt(keys, 128'h0011_2233_4455_6677_8899_AABB_CCDD_EEFF);
+    if (cipher !== 128'h69C4_E0D8_6A7B_0430_D8CD_B780_70B4_C55A)
+      fail($sformatf("AES-128 known answer: got %h", cipher));
+
+    // nonce byte order: type in byte 0 of the state
+    cipher = ite_ref::aes_encrypt(keys, 128'h0400_0000_0000_0001_0000_0000_0000_0040);
+    if (cipher[63:0] !== 64'hC276_BEED_E387_DCF4)
+      fail($sformatf("AES-128 nonce vector: got %h", cipher[63:0]));
+
+    // x^63 * x = x^4+x^3+x+1
+    if (ite_ref::gf_mul(64'h8000_0000_0000_0000, 64'h2) !== 64'h1B)
+      fail("GF(2^64) reduction");
+    words = '0;
+    words[64*7 +: 64] = 64'h1;
+    if (ite_ref::hash_words(words, 64'h2) !== 64'h2)
+      fail("hash of w[7] = 1");
+    words = '1;
+    if (ite_ref::hash_words(words, 64'hFFFF_FFFF_FFFF_FFFF) !== 64'h9B64_9B64_93B8_B2D0)
+      fail("hash of all ones");
+    bench_keys = ite_ref::aes_expand(BENCH_CIPHER_KEY);
+    check_count += 5;
+  endtask
+
+  // Configuration and tree model
+
+
+  bit [63:0] cfg_key;
+  bit [47:0] cfg_base;
+  bit [31:0] cfg_offset [4];
+  bit [55:0] root [128];
+  bit root_touched [128];
+  bit model_enable;
+
+  byte node_state [int];
+  counters_t node_value [int];
+
+  node_t node_mem [longint];
+  bit mem_junk;
+  byte init_pending [longint];
+
+  node_t line_data [int];
+  bit [55:0] line_mac [int];
+
+  function bit [47:0] node_address(int level, int index);
+    bit [47:0] units = 48'(cfg_offset[level]) + 48'(index);
+    return cfg_base + (units << 6);
+  endfunction
+
+  function int decode_node(int level, bit [47:0] address);
+    bit [47:0] relative = address - cfg_base;
+    bit [47:0] units = ((relative >> 6) - 48'(cfg_offset[level])) & 48'h03FF_FFFF_FFFF;
+    if (relative[5:0] != 6'd0) return -1;
+    if (units >= 48'(LEVEL_NODES[level])) return -1;
+    return int'(units);
+  endfunction
+
+  function bit [55:0] node_mac_for(int level, bit [47:0] address, bit [55:0] parent,
+                                             counters_t counters);
+    word_t digest = ite_ref::hash_counters(counters, cfg_key);
+    word_t pad = pad_of(ite_ref::make_nonce(8'(level), parent, address));
+    return digest[55:0] ^ pad[55:0];
+  endfunction
+
+  function node_t sealed_node(int level, bit [47:0] address, bit [55:0] parent,
+                                        counters_t counters);
+    return ite_ref::pack_node(counters, node_mac_for(level, address, parent, counters));
+  endfunction
+
+  function bit node_intact(int level, bit [47:0] address, bit [55:0] parent, node_t node);
+    return ite_ref::node_mac(node) == node_mac_for(level, address, parent, ite_ref::node_counters(node));
+  endfunction
+
+  function node_t junk_node(bit [47:0] address);
+    node_t node;
+    for (int i = 0; i < 8; i++)
+      node[64*i +: 64] = mix64({16'hA5A5, address} + 64'(i)) & 64'h7FFF_FFFF_FFFF_FFFF;
+    return node;
+  endfunction
+
+  // a node never written reads as the initialized tree
+  function node_t mem_read(int level, bit [47:0] address);
+    if (node_mem.exists(longint'(address))) return node_mem[longint'(address)];
+    if (mem_junk) return junk_node(address);
+    return sealed_node(level, address, 56'd0, '0);
+  endfunction
+
+  function void mem_write(bit [47:0] address, node_t node);
+    node_mem[longint'(address)] = node;
+  endfunction
+
+  function bit [55:0] parent_counter(int level, int index);
+    if (level == 3) return root[index];
+    return node_value[ite_ref::node_key(level + 1, index >> 3)][index & 7];
+  endfunction
+
+  function bit node_check(int level, int index, bit [55:0] parent);
+    int key = ite_ref::node_key(level, index);
+    if (!node_state.exists(key) || node_state[key] == NODE_UNKNOWN) begin
+      bit [47:0] address = node_address(level, index);
+      node_t content = mem_read(level, address);
+      if (node_intact(level, address, parent, content)) begin
+        node_state[key] = NODE_GOOD;
+        node_value[key] = ite_ref::node_counters(content);
+      end else begin
+        node_state[key] = NODE_BAD;
+      end
+    end
+    return node_state[key] == NODE_GOOD;
+  endfunction
+
+  function bit path_check(int line, output bit [55:0] counter);
+    bit [55:0] parent = root[line >> 12];
+    counter = '0;
+    for (int level = 3; level >= 0; level--) begin
+      int index = ite_ref::node_index(level, line);
+      if (!node_check(level, index, parent)) return 0;
+      parent = node_value[ite_ref::node_key(level, index)][ite_ref::node_slot(level, line)];
+    end
+    counter = parent;
+    return 1;
+  endfunction
+
+  function void path_increment(int line);
+    for (int level = 0; level < 4; level++) begin
+      int key = ite_ref::node_key(level, ite_ref::node_index(level, line));
+      counters_t counters = node_value[key];
+      counters[ite_ref::node_slot(level, line)] = counters[ite_ref::node_slot(level, line)] + 56'd1;
+      node_value[key] = counters;
+    end
+    root[line >> 12] = root[line >> 12] + 56'd1;
+    root_touched[line >> 12] = 1;
+  endfunction
+
+  // cache contents are unknown to the bench, so forget all verdicts after an idle stop
+  function void forget_tree();
+    node_state.delete();
+    node_value.delete();
+  endfunction
+
+  function node_t junk_line(int line);
+    node_t data;
+    for (int i = 0; i < 8; i++)
+      data[64*i +: 64] = mix64({32'h5EED_0000 + 32'(seed), 32'(line)} * 8 + 64'(i));
+    return data;
+  endfunction
+
+  function bit [55:0] line_mac_for(node_t data, int line, bit [55:0] counter);
+    word_t digest = ite_ref::hash_words(data, cfg_key);
+    word_t pad = pad_of(ite_ref::make_nonce(8'd4, counter, 48'(line) << 6));
+    return digest[55:0] ^ pad[55:0];
+  endfunction
+
+  // a line never written reads as stored with a correct MAC
+  function void line_fetch(int line, bit path_passed, bit [55:0] counter,
+                                     output node_t data, output bit [55:0] mac);
+    if (!line_data.exists(line) && path_passed) begin
+      line_data[line] = junk_line(line);
+      line_mac[line] = line_mac_for(line_data[line], line, counter);
+    end
+    if (line_data.exists(line)) begin
+      data = line_data[line];
+      mac = line_mac[line];
+    end else begin
+      data = junk_line(line);
+      mac = '0;
+    end
+  endfunction
+
+  function void clear_memory();
+    node_mem.delete();
+    line_data.delete();
+    line_mac.delete();
+    init_pending.delete();
+    forget_tree();
+    for (int r = 0; r < 128; r++) begin
+      root[r] = '0;
+      root_touched[r] = 0;
+    end
+  endfunction
+
+  // Run knobs
+
+  int fe_req_gap_pct;
+  int fe_rsp_stall_pct;
+  int ch_mreq_stall_pct;
+  int ch_wb_stall_pct;
+  int ch_wb_low_cycles;
+  int ch_wb_high_cycles;
+  int ch_latency;
+  int ch_jitter;
+  int ch_l0_extra;
+  int ch_in_gap_pct;
+  int line_mode;
+  int line_late_delay;
+  int cph_latency;
+  int cph_jitter;
+  int cph_credit_delay;
+  int max_outstanding;
+  int watchdog_cycles;
+
+
+  function void default_knobs();
+    fe_req_gap_pct = 0;
+    fe_rsp_stall_pct = 0;
+    ch_mreq_stall_pct = 0;
+    ch_wb_stall_pct = 0;
+    ch_wb_low_cycles = 0;
+    ch_wb_high_cycles = 0;
+    ch_latency = 40;
+    ch_jitter = 0;
+    ch_l0_extra = 0;
+    ch_in_gap_pct = 0;
+    line_mode = LINES_EARLY;
+    line_late_delay = 60;
+    cph_latency = 12;
+    cph_jitter = 0;
+    cph_credit_delay = 2;
+    max_outstanding = 16;
+    watchdog_cycles = 4000;
+  endfunction
+
+  function void stress_knobs();
+    fe_req_gap_pct = 20;
+    fe_rsp_stall_pct = 25;
+    ch_mreq_stall_pct = 25;
+    ch_wb_stall_pct = 30;
+    ch_latency = 20 + rand_below(40);
+    ch_jitter = 20;
+    ch_in_gap_pct = 15;
+    line_mode = LINES_MIXED;
+    cph_latency = 4 + rand_below(20);
+    cph_jitter = 6;
+    cph_credit_delay = 1 + rand_below(8);
+  endfunction
+
+  // Sampled outputs (taken at the falling edge, so they hold at the next rising edge)
+
+  logic s_fe_req_ready;
+  logic s_fe_rsp_valid;
+  logic [63:0] s_fe_rsp_data;
+  logic s_ch_mreq_valid;
+  logic [63:0] s_ch_mreq_desc;
+  logic s_ch_in_ready;
+  logic s_ch_wb_valid;
+  logic [255:0] s_ch_wb_data;
+  logic s_cph_nonce_valid;
+  logic [127:0] s_cph_nonce;
+  logic s_cph_pad_credit;
+
+  task sampler();
+    forever begin
+    @(negedge vif.clk);
+    s_fe_req_ready = vif.fe_req_ready;
+    s_fe_rsp_valid = vif.fe_rsp_valid;
+    s_fe_rsp_data = vif.fe_rsp_data;
+    s_ch_mreq_valid = vif.ch_mreq_valid;
+    s_ch_mreq_desc = vif.ch_mreq_desc;
+    s_ch_in_ready = vif.ch_in_ready;
+    s_ch_wb_valid = vif.ch_wb_valid;
+    s_ch_wb_data = vif.ch_wb_data;
+    s_cph_nonce_valid = vif.cph_nonce_valid;
+    s_cph_nonce = vif.cph_nonce;
+    s_cph_pad_credit = vif.cph_pad_credit;
+    end
+  endtask
+
+  // Front end model
+
+
+
+  stimulus_t stim_q [$];
+  request_t request_table [16];
+  request_t done_q [$];
+  int present_id;
+  int serial_count;
+  int outstanding_count;
+  longint last_progress;
+  int status_count [4];
+
+  function stimulus_t make_stim(bit [1:0] op, int line, int group, int line_delay);
+    stimulus_t stim;
+    stim.op = op;
+    stim.line = line;
+    stim.level = 0;
+    stim.index = 0;
+    stim.line_delay = line_delay;
+    stim.group = group;
+    return stim;
+  endfunction
+
+  function void issue(bit [1:0] op, int line, int group = 0, int line_delay = -1);
+    stim_q.push_back(make_stim(op, line, group, line_delay));
+  endfunction
+
+  function void issue_init(int level, int index);
+    stimulus_t stim = make_stim(OP_INIT, 0, 0, -1);
+    stim.level = level;
+    stim.index = index;
+    stim_q.push_back(stim);
+  endfunction
+
+  function string describe(request_t request);
+    if (request.stim.op == OP_INIT)
+      return $sformatf("initialize of %s node %0d (#%0d, descriptor at cycle %0d)", ite_ref::level_name(request.stim.level),
+                       request.stim.index, request.serial, request.t_desc);
+    return $sformatf("%s of line 0x%05h (#%0d, descriptor at cycle %0d)",
+                     request.stim.op == OP_WRITE ? "write" : (request.stim.op == OP_READ ? "read" : "reserved"),
+                     request.stim.line, request.serial, request.t_desc);
+  endfunction
+
+  function bit [63:0] response_word(bit [1:0] kind, bit [1:0] status, int id, bit [55:0] value);
+    return {kind, status, 4'(id), value};
+  endfunction
+
+  function bit [63:0] request_descriptor(stimulus_t stim, int id);
+    if (stim.op == OP_INIT)
+      return {stim.op, 4'(id), 39'd0, 1'b0, 2'(stim.level), 16'(stim.index)};
+    return {stim.op, 4'(id), 39'd0, 19'(stim.line)};
+  endfunction
+
+  // lines waiting for the channel
+
+  line_item_t line_q [$];
+
+  function void queue_line(int id, bit [1:0] kind, int line, node_t data, bit [55:0] mac,
+                                     int line_delay);
+    line_item_t item;
+    int mode = line_mode;
+    item.id = id;
+    item.kind = kind;
+    item.line = line;
+    item.data = data;
+    item.mac = mac;
+    item.after_nodes = 0;
+    if (mode == LINES_MIXED) mode = chance(50) ? LINES_EARLY : LINES_LATE;
+    if (line_delay >= 0) begin
+      item.t_eligible = cycle + line_delay;
+    end else if (mode == LINES_EARLY) begin
+      item.t_eligible = cycle + rand_below(3);
+    end else begin
+      item.t_eligible = cycle + line_late_delay + rand_below(20);
+      item.after_nodes = 1;
+    end
+    line_q.push_back(item);
+  endfunction
+
+  // Verdicts are taken in descriptor order, the order in which requests whose paths meet
+  // take effect.
+  function request_t evaluate(request_t request, int id);
+    stimulus_t stim = request.stim;
+    bit [55:0] counter;
+    bit passed;
+    node_t data;
+    bit [55:0] mac;
+    request.received = 0;
+    request.check_value = 2'b11;
+    request.refused = !model_enable || stim.op == OP_RESERVED;
+
+    if (stim.op == OP_INIT) begin
+      bit [47:0] address = node_address(stim.level, stim.index);
+      request.expected = 1;
+      if (model_enable) begin
+        request.response[0] = response_word(RSP_INIT, ST_REFUSED, id, '0);
+      end else begin
+        request.response[0] = response_word(RSP_INIT, ST_PASS, id, '0);
+        request.check_value = 2'b00;
+        init_pending[longint'(address)] = 8'(stim.level);
+        node_state[ite_ref::node_key(stim.level, stim.index)] = NODE_UNKNOWN;
+      end
+      return request;
+    end
+
+    request.expected = 2;
+    if (stim.op == OP_RESERVED) begin
+      request.response[0] = response_word(RSP_COUNTER, ST_REFUSED, id, '0);
+      request.response[1] = response_word(RSP_LINE, ST_REFUSED, id, '0);
+      queue_line(id, BEAT_READ_LINE, stim.line, junk_line(stim.line), '0, stim.line_delay);
+      return request;
+    end
+
+    if (!model_enable) begin
+      if (stim.op == OP_READ) begin
+        line_fetch(stim.line, 0, '0, data, mac);
+        request.response[0] = response_word(RSP_COUNTER, ST_REFUSED, id, '0);
+        request.response[1] = response_word(RSP_LINE, ST_REFUSED, id, '0);
+        queue_line(id, BEAT_READ_LINE, stim.line, data, mac, stim.line_delay);
+      end else begin
+        request.response[0] = response_word(RSP_COUNTER, ST_REFUSED, id, '0);
+        request.response[1] = response_word(RSP_TAG, ST_REFUSED, id, '0);
+        queue_line(id, BEAT_WRITE_LINE, stim.line, junk_line(stim.line + 7), '0, stim.line_delay);
+      end
+      return request;
+    end
+
+    passed = path_check(stim.line, counter);
+    if (stim.op == OP_READ) begin
+      line_fetch(stim.line, passed, counter, data, mac);
+      if (passed) begin
+        request.response[0] = response_word(RSP_COUNTER, ST_PASS, id, counter);
+        if (mac == line_mac_for(data, stim.line, counter)) begin
+          // a passing line check carries no defined value
+          request.response[1] = response_word(RSP_LINE, ST_PASS, id, '0);
+          request.check_value[1] = 0;
+        end else begin
+          request.response[1] = response_word(RSP_LINE, ST_FAIL, id, '0);
+        end
+      end else begin
+        request.response[0] = response_word(RSP_COUNTER, ST_FAIL, id, '0);
+        request.response[1] = response_word(RSP_LINE, ST_FAIL, id, '0);
+      end
+      queue_line(id, BEAT_READ_LINE, stim.line, data, mac, stim.line_delay);
+    end else begin
+      data = junk_line(stim.line ^ (serial_count << 19));
+      if (passed) begin
+        path_increment(stim.line);
+        counter = counter + 56'd1;
+        mac = line_mac_for(data, stim.line, counter);
+        line_data[stim.line] = data;
+        line_mac[stim.line] = mac;
+        request.response[0] = response_word(RSP_COUNTER, ST_PASS, id, counter);
+        request.response[1] = response_word(RSP_TAG, ST_PASS, id, mac);
+      end else begin
+        request.response[0] = response_word(RSP_COUNTER, ST_FAIL, id, '0);
+        request.response[1] = response_word(RSP_TAG, ST_FAIL, id, '0);
+      end
+      queue_line(id, BEAT_WRITE_LINE, stim.line, data, '0, stim.line_delay);
+    end
+    return request;
+  endfunction
+
+  function void take_response(logic [63:0] word);
+    int id = int'(word[59:56]);
+    bit [63:0] expected;
+    bit [63:0] mask;
+    last_progress = cycle;
+    if ($isunknown(word)) begin
+      fail($sformatf("response word has unknown bits: %h", word));
+      return;
+    end
+    if (!request_table[id].busy || !request_table[id].taken
+        || request_table[id].received >= request_table[id].expected) begin
+      fail($sformatf("unexpected response %h for ID %0d, which has no response due", word, id));
+      return;
+    end
+    expected = request_table[id].response[request_table[id].received];
+    mask = request_table[id].check_value[request_table[id].received] ? '1 : 64'hFF00_0000_0000_0000;
+    check_count++;
+    if ((word & mask) != (expected & mask))
+      fail($sformatf("response %0d of %s, ID %0d: expected kind %0d status %0d value %h, got kind %0d status %0d ID %0d value %h",
+                     request_table[id].received + 1, describe(request_table[id]), id,
+                     expected[63:62], expected[61:60], expected[55:0],
+                     word[63:62], word[61:60], word[59:56], word[55:0]));
+    status_count[word[61:60]]++;
+    if (request_table[id].received == 0) request_table[id].t_first = cycle;
+    request_table[id].t_last = cycle;
+    request_table[id].received++;
+    if (request_table[id].received == request_table[id].expected) begin
+      done_q.push_back(request_table[id]);
+      request_table[id].busy = 0;
+      request_table[id].taken = 0;
+      outstanding_count--;
+    end
+  endfunction
+
+  function int free_id();
+    int candidates [$];
+    for (int id = 0; id < 16; id++)
+      if (!request_table[id].busy) candidates.push_back(id);
+    if (candidates.size() == 0) return -1;
+    return candidates[rand_below(candidates.size())];
+  endfunction
+
+  function void fe_step();
+    if (vif.fe_rsp_ready === 1'b1 && s_fe_rsp_valid === 1'b1) take_response(s_fe_rsp_data);
+
+    if (vif.fe_req_valid === 1'b1 && s_fe_req_ready === 1'b1) begin
+      request_table[present_id].taken = 1;
+      request_table[present_id].t_desc = cycle;
+      request_table[present_id] = evaluate(request_table[present_id], present_id);
+      vif.fe_req_valid = 0;
+      last_progress = cycle;
+    end
+
+    if (vif.fe_req_valid !== 1'b1 && stim_q.size() > 0 && outstanding_count < max_outstanding
+        && !chance(fe_req_gap_pct)) begin
+      int id = free_id();
+      if (id >= 0) begin
+        request_t request;
+        request.busy = 1;
+        request.taken = 0;
+        request.stim = stim_q.pop_front();
+        request.serial = serial_count++;
+        request.expected = 0;
+        request.received = 0;
+        request_table[id] = request;
+        present_id = id;
+        outstanding_count++;
+        vif.fe_req_desc = request_descriptor(request.stim, id);
+        vif.fe_req_valid = 1;
+      end
+    end
+
+    vif.fe_rsp_ready = !chance(fe_rsp_stall_pct);
+  endfunction
+
+  function void fe_drop();
+    for (int id = 0; id < 16; id++) begin
+      request_table[id].busy = 0;
+      request_table[id].taken = 0;
+    end
+    stim_q.delete();
+    line_q.delete();
+    outstanding_count = 0;
+    vif.fe_req_valid = 0;
+    vif.fe_rsp_ready = 0;
+  endfunction
+
+  // Channel model
+
+
+
+  mreq_t mreq_q [$];
+  bit [255:0] wb_q [$];
+  node_reply_t reply_q [$];
+  int reads_pending [16];
+  int wb_beats_allowed;
+  longint last_reply_ready;
+  int node_reads;
+  int node_writes;
+
+  bit in_busy;
+  bit in_beat;
+  bit in_is_node;
+  int in_id;
+  node_t in_object;
+  bit [63:0] in_side;
+  int in_stall_cycles;
+  int wb_phase;
+  bit [55:0] line_mac_of_object;
+
+  function void apply_node_write(int level, bit [47:0] address, node_t node);
+    mem_write(address, node);
+    node_writes++;
+    if (init_pending.exists(longint'(address))) begin
+      int init_level = init_pending[longint'(address)];
+      node_t expected = sealed_node(init_level, address, 56'd0, '0);
+      check_count++;
+      if (node != expected)
+        fail($sformatf("initialize of %s node at %h wrote %h, expected %h", ite_ref::level_name(init_level),
+                       address, node, expected));
+      init_pending.delete(longint'(address));
+    end
+  endfunction
+
+  function void accept_mreq(logic [63:0] desc);
+    mreq_t request;
+    int index;
+    request.write = desc[63];
+    request.id = int'(desc[62:59]);
+    request.level = int'(desc[58:57]);
+    request.address = desc[47:0];
+    if ($isunknown(desc)) begin
+      fail($sformatf("ch_mreq descriptor has unknown bits: %h", desc));
+      return;
+    end
+    if (desc[56:48] != 9'd0 || desc[5:0] != 6'd0)
+      fail($sformatf("ch_mreq descriptor %h: reserved bits set or address not 64-byte aligned", desc));
+    index = decode_node(request.level, request.address);
+    if (index < 0)
+      fail($sformatf("ch_mreq %s of %s address %h is not a node of that level", request.write ? "write" : "read",
+                     ite_ref::level_name(request.level), request.address));
+    if (request.write) begin
+      if (request.id != 0) fail($sformatf("ch_mreq write descriptor %h carries an ID", desc));
+      wb_beats_allowed += 2;
+    end else begin
+      request_t owner = request_table[request.id];
+      node_reads++;
+      reads_pending[request.id]++;
+      if (!owner.busy || !owner.taken)
+        fail($sformatf("ch_mreq read of %s node %0d for ID %0d, which has no request outstanding",
+                       ite_ref::level_name(request.level), index, request.id));
+      else if (owner.stim.op == OP_INIT || owner.refused)
+        fail($sformatf("ch_mreq read of %s node %0d for ID %0d, whose request fetches nothing: %s",
+                       ite_ref::level_name(request.level), index, request.id, describe(owner)));
+      else if (index >= 0 && index != ite_ref::node_index(request.level, owner.stim.line))
+        fail($sformatf("ch_mreq read of %s node %0d for ID %0d is not on the path of its %s",
+                       ite_ref::level_name(request.level), index, request.id, describe(owner)));
+    end
+    mreq_q.push_back(request);
+  endfunction
+
+  function bit line_ready(line_item_t item);
+    if (item.t_eligible > cycle) return 0;
+    if (item.after_nodes && reads_pending[item.id] > 0) return 0;
+    return 1;
+  endfunction
+
+  function void ch_step();
+    if (vif.ch_mreq_ready === 1'b1 && s_ch_mreq_valid === 1'b1) accept_mreq(s_ch_mreq_desc);
+
+    if (vif.ch_wb_ready === 1'b1 && s_ch_wb_valid === 1'b1) begin
+      if (wb_beats_allowed <= 0) begin
+        fail("ch_wb beat without a node write descriptor on ch_mreq");
+      end else begin
+        wb_beats_allowed--;
+        for (int i = 0; i < 4; i++)
+          if (s_ch_wb_data[64*i + 63] !== 1'b0)
+            fail($sformatf("ch_wb word %0d has bit 63 set: %h", i, s_ch_wb_data[64*i +: 64]));
+        wb_q.push_back(s_ch_wb_data);
+      end
+    end
+
+    // serve requests in their transfer order
+    while (mreq_q.size() > 0) begin
+      mreq_t head = mreq_q[0];
+      if (head.write) begin
+        if (wb_q.size() < 2) break;
+        apply_node_write(head.level, head.address, {wb_q[1], wb_q[0]});
+        void'(wb_q.pop_front());
+        void'(wb_q.pop_front());
+      end else begin
+        node_reply_t reply;
+        longint ready_at = cycle + ch_latency + rand_below(ch_jitter + 1) + (head.level == 0 ? ch_l0_extra : 0);
+        reply.id = head.id;
+        reply.level = head.level;
+        reply.data = mem_read(head.level, head.address);
+        reply.t_ready = (ready_at > last_reply_ready) ? ready_at : last_reply_ready;
+        last_reply_ready = reply.t_ready;
+        reply_q.push_back(reply);
+      end
+      void'(mreq_q.pop_front());
+    end
+
+    // ch_in: two consecutive beats per object
+    if (vif.ch_in_valid === 1'b1 && s_ch_in_ready === 1'b1) begin
+      in_stall_cycles = 0;
+      if (!in_beat) begin
+        in_beat = 1;
+        vif.ch_in_data = in_object[511:256];
+        vif.ch_in_side = {in_side[63:58], 1'b1, in_side[56:0]};
+        if (!in_is_node && in_side[63:62] == BEAT_READ_LINE)
+          vif.ch_in_side[55:0] = line_mac_of_object;
+      end else begin
+        in_busy = 0;
+        in_beat = 0;
+        vif.ch_in_valid = 0;
+        if (in_is_node) reads_pending[in_id]--;
+      end
+    end else if (vif.ch_in_valid === 1'b1) begin
+      in_stall_cycles++;
+      if (in_stall_cycles == 100)
+        fail("ch_in_ready low for 100 cycles with a beat waiting");
+    end
+
+    if (!in_busy && !chance(ch_in_gap_pct)) begin
+      bit node_available = reply_q.size() > 0 && reply_q[0].t_ready <= cycle;
+      int line_index = -1;
+      bit take_line;
+      foreach (line_q[i])
+        if (line_index < 0 && line_ready(line_q[i])) line_index = i;
+      if (node_available && line_index >= 0)
+        take_line = (line_mode == LINES_EARLY) ? 1 : (line_mode == LINES_LATE ? 0 : chance(50));
+      else
+        take_line = line_index >= 0;
+      if (take_line) begin
+        line_item_t item = line_q[line_index];
+        line_q.delete(line_index);
+        in_busy = 1;
+        in_is_node = 0;
+        in_id = item.id;
+        in_object = item.data;
+        in_side = {item.kind, 4'(item.id), 1'b0, 1'b0, 56'd0};
+        line_mac_of_object = item.mac;
+      end else if (node_available) begin
+        node_reply_t reply = reply_q.pop_front();
+        in_busy = 1;
+        in_is_node = 1;
+        in_id = reply.id;
+        in_object = reply.data;
+        in_side = {BEAT_NODE, 4'(reply.id), 1'b0, 1'b0, 54'd0, 2'(reply.level)};
+      end
+      if (in_busy) begin
+        in_beat = 0;
+        vif.ch_in_valid = 1;
+        vif.ch_in_data = in_object[255:0];
+        vif.ch_in_side = in_side;
+      end
+    end
+
+    vif.ch_mreq_ready = !chance(ch_mreq_stall_pct);
+    if (ch_wb_low_cycles > 0) begin
+      wb_phase = (wb_phase + 1) % (ch_wb_low_cycles + ch_wb_high_cycles);
+      vif.ch_wb_ready = wb_phase >= ch_wb_low_cycles;
+    end else begin
+      vif.ch_wb_ready = !chance(ch_wb_stall_pct);
+    end
+  endfunction
+
+  function void ch_drop();
+    mreq_q.delete();
+    wb_q.delete();
+    reply_q.delete();
+    for (int id = 0; id < 16; id++) reads_pending[id] = 0;
+    wb_beats_allowed = 0;
+    last_reply_ready = 0;
+    in_busy = 0;
+    in_beat = 0;
+    in_stall_cycles = 0;
+    vif.ch_in_valid = 0;
+    vif.ch_mreq_ready = 0;
+    vif.ch_wb_ready = 0;
+  endfunction
+
+  function bit channel_empty();
+    return mreq_q.size() == 0 && wb_q.size() == 0 && reply_q.size() == 0 && !in_busy && line_q.size() == 0;
+  endfunction
+
+  // Cipher pipeline model
+
+
+  pad_item_t pad_q [$];
+  longint credit_q [$];
+  int engine_nonce_credits;
+  int pad_credits;
+  longint last_pad_ready;
+  longint last_credit_time;
+  int nonce_count;
+
+  function void check_nonce(logic [127:0] nonce);
+    bit [7:0] kind = nonce[127:120];
+    if ($isunknown(nonce)) begin
+      fail($sformatf("nonce has unknown bits: %h", nonce));
+      return;
+    end
+    if (kind > 8'd4 || nonce[63:48] != 16'd0)
+      fail($sformatf("nonce %h: bad type or nonzero bits 63:48", nonce));
+    else if (kind < 8'd4 && decode_node(int'(kind), nonce[47:0]) < 0)
+      fail($sformatf("nonce %h: address is not an %s node", nonce, ite_ref::level_name(int'(kind))));
+    else if (kind == 8'd4 && nonce[47:25] != 23'd0)
+      fail($sformatf("nonce %h: line address outside the region", nonce));
+  endfunction
+
+  function void cph_step();
+    if (s_cph_nonce_valid === 1'b1) begin
+      pad_item_t item;
+      longint ready_at = cycle + cph_latency + rand_below(cph_jitter + 1);
+      longint credit_at = cycle + cph_credit_delay;
+      nonce_count++;
+      if (engine_nonce_credits <= 0)
+        fail("cph_nonce_valid with no nonce credit left");
+      engine_nonce_credits--;
+      check_nonce(s_cph_nonce);
+      item.pad = pad_of(s_cph_nonce);
+      item.t_ready = (ready_at > last_pad_ready) ? ready_at : last_pad_ready + 1;
+      last_pad_ready = item.t_ready;
+      pad_q.push_back(item);
+      credit_q.push_back((credit_at > last_credit_time) ? credit_at : last_credit_time + 1);
+      last_credit_time = credit_q[$];
+    end
+    // a credit driven in the last step was counted by the engine at this edge
+    if (vif.cph_nonce_credit === 1'b1) engine_nonce_credits++;
+
+    if (s_cph_pad_credit === 1'b1) begin
+      pad_credits++;
+      if (pad_credits > 16) fail("cph_pad_credit returned with no pad outstanding");
+    end
+
+    vif.cph_pad_valid = 0;
+    if (pad_q.size() > 0 && pad_q[0].t_ready <= cycle && pad_credits > 0) begin
+      pad_item_t item = pad_q.pop_front();
+      vif.cph_pad_valid = 1;
+      vif.cph_pad = item.pad;
+      pad_credits--;
+    end
+
+    vif.cph_nonce_credit = 0;
+    if (credit_q.size() > 0 && credit_q[0] <= cycle) begin
+      void'(credit_q.pop_front());
+      vif.cph_nonce_credit = 1;
+    end
+  endfunction
+
+  function void cph_drop();
+    pad_q.delete();
+    credit_q.delete();
+    engine_nonce_credits = 16;
+    pad_credits = 16;
+    last_pad_ready = 0;
+    last_credit_time = 0;
+    vif.cph_pad_valid = 0;
+    vif.cph_nonce_credit = 0;
+  endfunction
+
+  // Port monitors
+
+  int rst_low_edges;
+  longint rst_release_cycle;
+  bit rst_seen_low;
+  bit prev_rsp_pending;
+  logic [63:0] prev_rsp_data;
+  bit prev_mreq_pending;
+  logic [63:0] prev_mreq_desc;
+  bit prev_wb_pending;
+  logic [255:0] prev_wb_data;
+
+  function void monitor_step();
+    bit quiet_due;
+    if (!vif.rst_n) begin
+      rst_low_edges++;
+      rst_seen_low = 1;
+    end else if (rst_low_edges > 0) begin
+      rst_low_edges = 0;
+      rst_release_cycle = cycle;
+    end
+
+    // outputs are 0 while the synchronized reset holds and until the tag walk has ended
+    quiet_due = (!vif.rst_n && rst_low_edges >= 4) || (vif.rst_n && rst_seen_low && cycle - rst_release_cycle <= 64);
+    if (quiet_due) begin
+      if (s_fe_req_ready !== 1'b0 || s_fe_rsp_valid !== 1'b0 || s_ch_in_ready !== 1'b0
+          || s_ch_mreq_valid !== 1'b0 || s_ch_wb_valid !== 1'b0 || s_cph_nonce_valid !== 1'b0
+          || s_cph_pad_credit !== 1'b0)
+        fail($sformatf("port active %s rst_n (%0d cycles after its release): fe_req_ready %b fe_rsp_valid %b ch_in_ready %b ch_mreq_valid %b ch_wb_valid %b cph_nonce_valid %b cph_pad_credit %b",
+                       vif.rst_n ? "in the tag walk after" : "during", vif.rst_n ? cycle - rst_release_cycle : 0,
+                       s_fe_req_ready, s_fe_rsp_valid, s_ch_in_ready, s_ch_mreq_valid, s_ch_wb_valid,
+                       s_cph_nonce_valid, s_cph_pad_credit));
+      check_count++;
+    end
+
+    if (vif.rst_n && rst_seen_low) begin
+      if ($isunknown({s_fe_req_ready, s_fe_rsp_valid, s_ch_in_ready, s_ch_mreq_valid, s_ch_wb_valid,
+                      s_cph_nonce_valid, s_cph_pad_credit}))
+        fail("a control output of the engine is unknown after reset");
+
+      // a sender keeps valid and payload until the transfer
+      if (prev_rsp_pending && (s_fe_rsp_valid !== 1'b1 || s_fe_rsp_data !== prev_rsp_data))
+        fail("fe_rsp_valid or fe_rsp_data changed before the transfer");
+      if (prev_mreq_pending && (s_ch_mreq_valid !== 1'b1 || s_ch_mreq_desc !== prev_mreq_desc))
+        fail("ch_mreq_valid or ch_mreq_desc changed before the transfer");
+      if (prev_wb_pending && (s_ch_wb_valid !== 1'b1 || s_ch_wb_data !== prev_wb_data))
+        fail("ch_wb_valid or ch_wb_data changed before the transfer");
+    end
+    prev_rsp_pending = vif.rst_n && s_fe_rsp_valid === 1'b1 && vif.fe_rsp_ready !== 1'b1;
+    prev_rsp_data = s_fe_rsp_data;
+    prev_mreq_pending = vif.rst_n && s_ch_mreq_valid === 1'b1 && vif.ch_mreq_ready !== 1'b1;
+    prev_mreq_desc = s_ch_mreq_desc;
+    prev_wb_pending = vif.rst_n && s_ch_wb_valid === 1'b1 && vif.ch_wb_ready !== 1'b1;
+    prev_wb_data = s_ch_wb_data;
+  endfunction
+
+  function bit work_pending();
+    return outstanding_count > 0 || stim_q.size() > 0;
+  endfunction
+
+  // every neighbour acts once a cycle, shortly after the rising edge
+  task core_loop();
+    cycle = 0;
+    wait (drive_ns > 0.0);
+    forever begin
+      @(posedge vif.clk);
+      #(drive_ns);
+      cycle++;
+      monitor_step();
+      if (!vif.rst_n) begin
+        fe_drop();
+        ch_drop();
+        cph_drop();
+      end else begin
+        fe_step();
+        ch_step();
+        cph_step();
+      end
+      if (!work_pending()) last_progress = cycle;
+      if (cycle - last_progress > watchdog_cycles) begin
+        fail($sformatf("watchdog: no front-end transfer for %0d cycles with %0d requests outstanding and %0d queued",
+                       watchdog_cycles, outstanding_count, stim_q.size()));
+        for (int id = 0; id < 16; id++)
+          if (request_table[id].busy)
+            $display("  waiting: ID %0d %s, %0d of %0d responses", id, describe(request_table[id]),
+                     request_table[id].received, request_table[id].expected);
+        finish_fail();
+      end
+      if (error_count >= 20) finish_fail();
+    end
+  endtask
+
+  // Register host
+
+  bit reg_busy;
+  longint reg_accesses;
+  real last_ack_time;
+  real rst_release_time;
+  bit reg_ack_seen_prev;
+
+  // four-phase protocol monitor
+  // a reset may drop an access in flight, so the handshake is judged only well clear of one
+  task reg_monitor();
+    real holdoff = 200.0;
+    forever begin
+      @(negedge vif.reg_clk);
+      if (vif.reg_rst_n !== 1'b1 || vif.rst_n !== 1'b1) holdoff = $realtime + 200.0;
+      if ($realtime > holdoff) begin
+        if ($isunknown(vif.rp_ack)) fail("rp_ack is unknown");
+        if (vif.rp_ack === 1'b1 && !reg_ack_seen_prev && vif.rp_req !== 1'b1)
+          fail("rp_ack rose with rp_req low");
+        if (vif.rp_ack !== 1'b1 && reg_ack_seen_prev && vif.rp_req === 1'b1)
+          fail("rp_ack fell while rp_req was still high");
+      end
+      reg_ack_seen_prev = vif.rp_ack === 1'b1;
+    end
+  endtask
+
+  task reg_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata);
+    int waited;
+    while (reg_busy) @(posedge vif.reg_clk);
+    reg_busy = 1;
+    @(posedge vif.reg_clk);
+    #1.0;
+    vif.rp_write = write;
+    vif.rp_addr = address;
+    vif.rp_wdata = wdata;
+    vif.rp_req = 1;
+    waited = 0;
+    do begin
+      @(negedge vif.reg_clk);
+      waited++;
+    end while (vif.rp_ack !== 1'b1 && waited < 4000);
+    if (vif.rp_ack !== 1'b1) begin
+      fail($sformatf("register %s of 0x%04h: no rp_ack after %0d reg_clk cycles", write ? "write" : "read",
+                     address, waited));
+      finish_fail();
+    end
+    rdata = vif.rp_rdata;
+    last_ack_time = $realtime;
+
+    // hold the request a little at times, so that an early fall of rp_ack shows
+    repeat (rand_below(4) == 0 ? 2 : 0) begin
+      @(negedge vif.reg_clk);
+      if (vif.rp_ack !== 1'b1 && vif.rst_n === 1'b1 && vif.reg_rst_n === 1'b1)
+        fail($sformatf("register access to 0x%04h: rp_ack fell with rp_req high", address));
+    end
+    @(posedge vif.reg_clk);
+    #1.0;
+    vif.rp_req = 0;
+    waited = 0;
+    do begin
+      @(negedge vif.reg_clk);
+      waited++;
+    end while (vif.rp_ack !== 1'b0 && waited < 4000);
+    if (vif.rp_ack !== 1'b0) begin
+      fail($sformatf("register access to 0x%04h: rp_ack stays high after rp_req fell", address));
+      finish_fail();
+    end
+    reg_accesses++;
+    reg_busy = 0;
+  endtask
+
+  task reg_write(input bit [15:0] address, input bit [31:0] wdata);
+    bit [31:0] unused;
+    reg_access(1, address, wdata, unused);
+  endtask
+
+  task reg_read(input bit [15:0] address, output bit [31:0] rdata);
+    reg_access(0, address, 32'd0, rdata);
+    if ($isunknown(rdata)) fail($sformatf("register 0x%04h reads unknown bits %h", address, rdata));
+  endtask
+
+  task reg_expect(input bit [15:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    check_count++;
+    if (value !== expected)
+      fail($sformatf("register 0x%04h (%s): expected %h, read %h", address, what, expected, value));
+  endtask
+
+  task read_status(output bit [31:0] status);
+    reg_read(REG_STATUS, status);
+    if (status[31:5] != 0) fail($sformatf("STATUS reserved bits set: %h", status));
+  endtask
+
+  task wait_status(input int bit_index, input bit value, input int limit, input string what);
+    bit [31:0] status;
+    int polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[bit_index] !== value && polls < limit);
+    if (status[bit_index] !== value) begin
+      fail($sformatf("STATUS bit %0d did not become %0d (%s) after %0d reads: %h", bit_index, value, what,
+                     polls, status));
+      finish_fail();
+    end
+  endtask
+
+  task expect_status(input int bit_index, input bit value, input string what);
+    bit [31:0] status;
+    read_status(status);
+    check_count++;
+    if (status[bit_index] !== value)
+      fail($sformatf("STATUS bit %0d is %b, expected %0d (%s); STATUS %h", bit_index, status[bit_index],
+                     value, what, status));
+  endtask
+
+  task write_key(bit [63:0] key);
+    reg_write(REG_KEY_LO, key[31:0]);
+    reg_write(REG_KEY_HI, key[63:32]);
+  endtask
+
+  task write_base(bit [47:0] base);
+    reg_write(REG_BASE_LO, {base[31:6], 6'd0});
+    reg_write(REG_BASE_HI, {16'd0, base[47:32]});
+  endtask
+
+  task write_root(int index, bit [55:0] value);
+    reg_write(REG_ROOT_INDEX, 32'(index));
+    reg_write(REG_ROOT_LO, value[31:0]);
+    reg_write(REG_ROOT_HI, {8'd0, value[55:32]});
+  endtask
+
+  task read_root(int index, output bit [55:0] value);
+    bit [31:0] low;
+    bit [31:0] high;
+    reg_write(REG_ROOT_INDEX, 32'(index));
+    reg_read(REG_ROOT_LO, low);
+    reg_read(REG_ROOT_HI, high);
+    if (high[31:24] != 0) fail($sformatf("ROOT_HI reserved bits set: %h", high));
+    value = {high[23:0], low};
+  endtask
+
+  task check_roots(input string when);
+    bit [55:0] value;
+    for (int r = 0; r < 128; r++)
+      if (root_touched[r]) begin
+        read_root(r, value);
+        check_count++;
+        if (value !== root[r])
+          fail($sformatf("root counter %0d %s: expected %h, read %h", r, when, root[r], value));
+      end
+  endtask
+
+  // Bring-up and control
+
+
+  task write_config();
+    write_key(cfg_key);
+    write_base(cfg_base);
+    for (int k = 0; k < 4; k++)
+      reg_write(REG_OFFSET0 + 16'(4 * k), cfg_offset[k]);
+  endtask
+
+  // roots of the initialized tree are zero: one shadow write serves every index
+  task write_zero_roots();
+    reg_write(REG_ROOT_LO, 32'd0);
+    for (int r = 0; r < 128; r++) begin
+      reg_write(REG_ROOT_INDEX, 32'(r));
+      reg_write(REG_ROOT_HI, 32'd0);
+      root[r] = '0;
+    end
+  endtask
+
+  task set_enable(bit value);
+    reg_write(REG_CONTROL, {31'd0, value});
+    model_enable = value;
+  endtask
+
+  task bring_up(input bit enable, input bit expect_tree_lost);
+    wait_status(STATUS_READY, 1, 2000, "ready after rst_n");
+    expect_status(STATUS_TREE_LOST, expect_tree_lost, "tree_lost after rst_n");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CONTROL, 32'd0, "CONTROL after rst_n");
+    write_config();
+    write_zero_roots();
+    expect_status(STATUS_REFUSED, 0, "no commit refused at bring-up");
+    if (enable) begin
+      set_enable(1);
+      expect_status(STATUS_TREE_LOST, 0, "tree_lost cleared by enable");
+    end
+  endtask
+
+  task wait_cycles(int count);
+    repeat (count) @(posedge vif.clk);
+  endtask
+
+  task wait_quiet();
+    while (work_pending() || line_q.size() > 0) @(posedge vif.clk);
+    wait_cycles(4);
+  endtask
+
+  task check_memory_image(input string when);
+    int checked = 0;
+    foreach (node_state[key]) begin
+      if (node_state[key] == NODE_GOOD) begin
+        int level = key >> 16;
+        int index = key & 16'hFFFF;
+        bit [47:0] address = node_address(level, index);
+        node_t expected = sealed_node(level, address, parent_counter(level, index), node_value[key]);
+        node_t actual = mem_read(level, address);
+        node_t mask = '1;
+        for (int i = 0; i < 8; i++) mask[64*i + 63] = 0;
+        checked++;
+        if ((actual & mask) != (expected & mask))
+          fail($sformatf("memory image %s: %s node %0d at %h holds %h, the model %h", when, ite_ref::level_name(level),
+                         index, address, actual, expected));
+      end
+    end
+    check_count += checked;
+    if (init_pending.size() != 0)
+      fail($sformatf("memory image %s: %0d initialize writes never arrived", when, init_pending.size()));
+    note($sformatf("memory image %s: %0d nodes match the model", when, checked));
+  endtask
+
+  // after an idle stop the cache holds nothing and memory is the whole tree
+  task stop_idle(input string when);
+    wait_quiet();
+    set_enable(0);
+    wait_status(STATUS_IDLE, 1, 4000, "idle after enable = 0");
+    wait_cycles(8);
+    if (!channel_empty()) fail("channel still busy while the engine reports idle");
+    check_memory_image(when);
+  endtask
+
+  task restart();
+    set_enable(1);
+  endtask
+
+  task pulse_core_reset(real low_ns);
+    vif.rst_n = 0;
+    #(low_ns);
+    vif.rst_n = 1;
+    rst_release_time = $realtime;
+  endtask
+
+  // gate-level runs fill every variable that is not set here at random
+  function void clear_counters();
+    cycle = 0;
+    serial_count = 0;
+    present_id = 0;
+    last_progress = 0;
+    for (int i = 0; i < 4; i++) status_count[i] = 0;
+    node_reads = 0;
+    node_writes = 0;
+    nonce_count = 0;
+    wb_phase = 0;
+    rst_low_edges = 0;
+    rst_seen_low = 0;
+    rst_release_cycle = 0;
+    prev_rsp_pending = 0;
+    prev_mreq_pending = 0;
+    prev_wb_pending = 0;
+    reg_busy = 0;
+    reg_accesses = 0;
+    reg_ack_seen_prev = 0;
+    last_ack_time = 0.0;
+    rst_release_time = 0.0;
+    line_mac_of_object = '0;
+  endfunction
+
+  function void init_signals();
+    vif.fe_req_valid = 0;
+    vif.fe_req_desc = '0;
+    vif.fe_rsp_ready = 0;
+    vif.ch_mreq_ready = 0;
+    vif.ch_in_valid = 0;
+    vif.ch_in_data = '0;
+    vif.ch_in_side = '0;
+    vif.ch_wb_ready = 0;
+    vif.cph_nonce_credit = 0;
+    vif.cph_pad_valid = 0;
+    vif.cph_pad = '0;
+    vif.rp_req = 0;
+    vif.rp_write = 0;
+    vif.rp_addr = '0;
+    vif.rp_wdata = '0;
+    vif.scan_en = 0;
+    vif.scan_in = '0;
+  endfunction
+
+  function void default_config();
+    cfg_key = KEY_FIRST;
+    cfg_base = BASE_FIRST;
+    cfg_offset[3] = 32'd0;
+    cfg_offset[2] = 32'd128;
+    cfg_offset[1] = 32'd1152;
+    cfg_offset[0] = 32'd9344;
+    model_enable = 0;
+  endfunction
+
+  // line index from its root index and the four slots below it
+  function int line_of(int r, int s3, int s2, int s1, int s0);
+    return (r << 12) | (s3 << 9) | (s2 << 6) | (s1 << 3) | s0;
+  endfunction
+
+  function int ceil_div(longint numerator, longint denominator);
+    return int'((numerator + denominator - 1) / denominator);
+  endfunction
+
+  // steady-state cycles per request of a group, from the spacing of their last responses
+  function int group_cycles(int group, int skip);
+    longint times [$];
+    foreach (done_q[i])
+      if (done_q[i].stim.group == group) times.push_back(done_q[i].t_last);
+    times.sort();
+    if (times.size() < 2 * skip + 2) return -1;
+    return ceil_div(times[times.size() - 1 - skip] - times[skip], times.size() - 1 - 2 * skip);
+  endfunction
+
+  function int group_max_first_latency(int group);
+    int worst = -1;
+    foreach (done_q[i])
+      if (done_q[i].stim.group == group && int'(done_q[i].t_first - done_q[i].t_desc) > worst)
+        worst = int'(done_q[i].t_first - done_q[i].t_desc);
+    return worst;
+  endfunction
+
+  // Test helpers
+
+
+  function node_t flip_bit(node_t node, int bit_index);
+    node[bit_index] = ~node[bit_index];
+    return node;
+  endfunction
+
+  // only nodes that can't be cached are tampered with: fresh ones, or any after an idle stop
+  function void tamper_node(int level, int index, node_t content);
+    mem_write(node_address(level, index), content);
+    node_state[ite_ref::node_key(level, index)] = NODE_UNKNOWN;
+  endfunction
+
+  function node_t node_of_line(int level, int line);
+    return mem_read(level, node_address(level, ite_ref::node_index(level, line)));
+  endfunction
+
+  function void random_traffic(int count, int lines [$], int write_percent, int group = 0);
+    for (int i = 0; i < count; i++)
+      issue(chance(write_percent) ? OP_WRITE : OP_READ, lines[rand_below(lines.size())], group);
+  endfunction
+
+  task expect_refused_commit(input string what);
+    expect_status(STATUS_REFUSED, 1, {what, " refused"});
+    reg_write(REG_STATUS, 32'd1 << STATUS_REFUSED);
+    expect_status(STATUS_REFUSED, 0, "refused cleared by writing 1");
+  endtask
+
+  task count_fetches(input int line, input string what);
+    int reads_before = node_reads;
+    issue(OP_READ, line);
+    wait_quiet();
+    note($sformatf("%s: read of line 0x%05h took %0d node reads", what, line, node_reads - reads_before));
+  endtask
+
+  // full misses on distinct L3 nodes with the cache emptied first
+  task miss_pass(input int group, input int variant, input bit worst_pattern);
+    for (int m = 0; m < 128; m++) begin
+      int r = (m * 37 + variant * 11) % 128;
+      if (worst_pattern)
+        issue(OP_READ, line_of(r, 0, 0, 0, 0), group);
+      else
+        issue(OP_READ, line_of(r, (m + variant) % 8, (m / 8 + variant) % 8, (m * 3 + variant) % 8, m % 8), group);
+    end
+    wait_quiet();
+  endtask
+
+  // +test=directed
+
+  task test_directed();
+    int a;
+    int b;
+    int c;
+    int d;
+    int lines [$];
+    bring_up(1, 1);
+    reg_expect(REG_CONTROL, 32'd1, "CONTROL after enable");
+    expect_status(STATUS_IDLE, 0, "not idle while enabled");
+
+    // register map details
+    for (int k = 0; k < 4; k++)
+      reg_expect(REG_OFFSET0 + 16'(4 * k), cfg_offset[k], "LEVEL_OFFSET read back");
+    reg_write(16'h0200, 32'h1234_5678);
+    reg_expect(16'h0200, 32'd0, "unlisted address");
+    reg_write(REG_ROOT_INDEX, 32'hFFFF_FFFF);
+    reg_expect(REG_ROOT_INDEX, 32'h7F, "ROOT_INDEX reserved bits");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 32'd1, "CONTROL reserved bits");
+    reg_write(REG_STATUS, 32'h0000_0007);
+    expect_status(STATUS_READY, 1, "ready is not cleared by a write");
+    expect_status(STATUS_TREE_LOST, 0, "tree_lost is not set by a write");
+    reg_expect(REG_ID, ID_VALUE, "ID after writes elsewhere");
+
+    // full miss, then a hit at each level in turn
+    count_fetches(line_of(1, 0, 0, 0, 0), "full miss");
+    count_fetches(line_of(1, 0, 0, 0, 3), "L0 hit");
+    count_fetches(line_of(1, 0, 0, 2, 0), "L1 hit");
+    count_fetches(line_of(1, 0, 3, 0, 0), "L2 hit");
+    count_fetches(line_of(1, 4, 0, 0, 0), "L3 hit");
+
+    // writes then reads of the same line
+    a = line_of(2, 1, 1, 1, 1);
+    issue(OP_WRITE, a);
+    wait_quiet();
+    issue(OP_READ, a);
+    wait_quiet();
+    issue(OP_WRITE, a);
+    issue(OP_READ, a);
+    issue(OP_READ, a);
+    wait_quiet();
+
+    // one L3 node with reads and writes in flight together, and an independent one beside it
+    b = line_of(2, 1, 1, 1, 6);
+    c = line_of(2, 5, 0, 0, 2);
+    d = line_of(3, 2, 2, 2, 2);
+    fe_rsp_stall_pct = 40;
+    issue(OP_WRITE, a);
+    issue(OP_READ, a);
+    issue(OP_READ, d);
+    issue(OP_WRITE, a);
+    issue(OP_READ, b);
+    issue(OP_WRITE, d);
+    issue(OP_WRITE, b);
+    issue(OP_READ, a);
+    issue(OP_READ, c);
+    issue(OP_READ, d);
+    issue(OP_WRITE, c);
+    issue(OP_READ, c);
+    issue(OP_READ, a);
+    issue(OP_WRITE, a);
+    issue(OP_READ, a);
+    issue(OP_READ, a);
+    wait_quiet();
+
+    // reads and writes mixed over two L3 nodes, every ID in use
+    fe_rsp_stall_pct = 20;
+    line_mode = LINES_MIXED;
+    for (int i = 0; i < 24; i++)
+      lines.push_back(line_of(2 + i % 2, i % 3, (i / 3) % 2, i % 4, i % 8));
+    random_traffic(240, lines, 40);
+    wait_quiet();
+    fe_rsp_stall_pct = 0;
+    line_mode = LINES_EARLY;
+
+    // refused while disabled
+    stop_idle("after directed traffic");
+    check_roots("after directed traffic");
+    issue(OP_READ, a);
+    issue(OP_WRITE, a);
+    issue(OP_READ, line_of(90, 1, 1, 1, 1));
+    wait_quiet();
+    restart();
+    issue_init(0, 5);
+    issue(OP_READ, a);
+    wait_quiet();
+    stop_idle("at the end");
+  endtask
+
+  // +test=tamper
+
+  task replay_case(input int r, input int levels);
+    int a = line_of(r, 1, 1, 1, 1);
+    node_t old_nodes [4];
+    node_t new_nodes [4];
+    restart();
+    issue(OP_WRITE, a);
+    stop_idle($sformatf("before the %0d-level replay", levels));
+    for (int k = 0; k < 4; k++) old_nodes[k] = node_of_line(k, a);
+    restart();
+    issue(OP_WRITE, a);
+    stop_idle($sformatf("after the second write of the %0d-level replay", levels));
+    for (int k = 0; k < 4; k++) new_nodes[k] = node_of_line(k, a);
+    for (int k = 3; k >= 4 - levels; k--) tamper_node(k, ite_ref::node_index(k, a), old_nodes[k]);
+    restart();
+    issue(OP_READ, a);
+    issue(OP_READ, line_of(r, 1, 6, 0, 0));
+    issue(OP_READ, line_of(r, 1, 1, 1, 5));
+    issue(OP_READ, line_of(r, 3, 0, 0, 0));
+    wait_quiet();
+    issue(OP_READ, a);
+    issue(OP_WRITE, line_of(r, 1, 6, 0, 0));
+    wait_quiet();
+    for (int k = 3; k >= 4 - levels; k--) tamper_node(k, ite_ref::node_index(k, a), new_nodes[k]);
+    issue(OP_READ, a);
+    issue(OP_WRITE, a);
+    issue(OP_READ, a);
+    wait_quiet();
+    set_enable(0);
+    wait_status(STATUS_IDLE, 1, 4000, "idle after the replay");
+  endtask
+
+  task test_tamper();
+    int warm = line_of(1, 2, 2, 2, 2);
+    int line;
+    int bad;
+    node_t original;
+    bring_up(1, 1);
+    issue(OP_WRITE, warm);
+    issue(OP_READ, warm);
+    wait_quiet();
+
+    // a flipped counter bit and a flipped MAC bit at every level, on fresh paths
+    for (int level = 0; level < 4; level++)
+      for (int kind = 0; kind < 2; kind++) begin
+        int index;
+        int bit_index;
+        line = line_of(8 + 2 * level + kind, 1, 2, 3, 4);
+        index = ite_ref::node_index(level, line);
+        original = node_of_line(level, line);
+        bit_index = kind == 0 ? 64 * ite_ref::node_slot(level, line) + 3 * level + 1 : 64 * (level + 2) + 56 + kind + level;
+        tamper_node(level, index, flip_bit(original, bit_index));
+        note($sformatf("%s node %0d: flipped %s bit %0d", ite_ref::level_name(level), index,
+                       kind == 0 ? "counter" : "MAC", bit_index));
+        issue(OP_READ, line);
+        issue(OP_READ, line ^ 1);
+        if (level < 3) issue(OP_READ, line ^ (1 << (3 * (level + 1))));
+        issue(OP_WRITE, line);
+        wait_quiet();
+        issue(OP_READ, line);
+        wait_quiet();
+        tamper_node(level, index, original);
+        issue(OP_WRITE, line);
+        issue(OP_READ, line);
+        wait_quiet();
+      end
+
+    // bit 63 of a node word is ignored on reads
+    line = line_of(18, 2, 2, 2, 2);
+    tamper_node(2, ite_ref::node_index(2, line), flip_bit(node_of_line(2, line), 64 * 3 + 63));
+    issue(OP_READ, line);
+    issue(OP_WRITE, line);
+    wait_quiet();
+
+    // a line with a flipped MAC bit and one with a flipped data bit
+    line = line_of(19, 0, 0, 0, 1);
+    issue(OP_WRITE, line);
+    wait_quiet();
+    line_mac[line] = line_mac[line] ^ 56'h20;
+    issue(OP_READ, line);
+    wait_quiet();
+    line_mac[line] = line_mac[line] ^ 56'h20;
+    line_data[line] = flip_bit(line_data[line], 64 * 5 + 63);
+    issue(OP_READ, line);
+    wait_quiet();
+    line_data[line] = flip_bit(line_data[line], 64 * 5 + 63);
+    issue(OP_READ, line);
+    wait_quiet();
+
+    // a node that was cached, tampered with after an idle stop
+    stop_idle("before tampering with a cached path");
+    original = node_of_line(1, warm);
+    tamper_node(1, ite_ref::node_index(1, warm), flip_bit(original, 64 * 2 + 60));
+    restart();
+    issue(OP_READ, warm);
+    issue(OP_READ, line_of(1, 2, 2, 5, 0));
+    wait_quiet();
+    tamper_node(1, ite_ref::node_index(1, warm), original);
+    issue(OP_READ, warm);
+    wait_quiet();
+    set_enable(0);
+    wait_status(STATUS_IDLE, 1, 4000, "idle before the replays");
+
+    // an old but self-consistent pair of nodes, then a whole old path
+    replay_case(20, 2);
+    replay_case(21, 4);
+
+    // a bad L0 node with other reads waiting under the same L1 node
+    restart();
+    bad = line_of(22, 2, 3, 4, 0);
+    tamper_node(0, ite_ref::node_index(0, bad), flip_bit(node_of_line(0, bad), 64 * 4 + 10));
+    ch_latency = 80;
+    issue(OP_READ, bad);
+    issue(OP_READ, line_of(22, 2, 3, 5, 1));
+    issue(OP_READ, line_of(22, 2, 3, 6, 2));
+    issue(OP_READ, line_of(22, 2, 3, 4, 7));
+    issue(OP_WRITE, line_of(22, 2, 3, 7, 3));
+    issue(OP_READ, line_of(22, 2, 3, 7, 3));
+    issue(OP_READ, bad);
+    wait_quiet();
+    ch_latency = 40;
+    stop_idle("at the end");
+    check_roots("at the end");
+  endtask
+
+  // +test=victims
+
+  task test_victims();
+    int lines [$];
+    bring_up(1, 1);
+
+    // all counter indices 0: the L0 and L1 nodes share their low index bits
+    ch_wb_low_cycles = 300;
+    ch_wb_high_cycles = 25;
+    ch_mreq_stall_pct = 10;
+    line_mode = LINES_MIXED;
+    for (int m = 0; m < 32; m++) issue(OP_WRITE, line_of(m * 4, 0, 0, 0, 0));
+    wait_quiet();
+    for (int m = 0; m < 32; m++) begin
+      issue(OP_WRITE, line_of(m * 4, 0, 0, 0, 0));
+      issue(OP_WRITE, line_of(m * 4, 0, 0, 0, 1));
+    end
+    wait_quiet();
+    for (int m = 0; m < 32; m++) begin
+      issue(OP_READ, line_of(m * 4, 0, 0, 0, 0));
+      issue(OP_READ, line_of(m * 4, 0, 0, 0, 1));
+    end
+    wait_quiet();
+
+    // dirty victims under random traffic, writebacks stalled for long stretches
+    ch_wb_low_cycles = 150;
+    ch_wb_high_cycles = 40;
+    fe_rsp_stall_pct = 10;
+    for (int i = 0; i < 64; i++) lines.push_back(line_of((i % 8) * 16 + 1, i % 4, 0, (i / 4) % 4, i % 3));
+    random_traffic(400, lines, 50);
+    wait_quiet();
+    foreach (lines[i]) issue(OP_READ, lines[i]);
+    wait_quiet();
+    ch_wb_low_cycles = 0;
+    ch_wb_stall_pct = 0;
+    stop_idle("after dirty victims");
+    check_roots("after dirty victims");
+  endtask
+
+  // +test=early_lines
+
+  task test_early_lines();
+    int a;
+    bring_up(1, 1);
+    line_mode = LINES_EARLY;
+    ch_latency = 30;
+    ch_l0_extra = 200;
+    for (int i = 0; i < 48; i++) issue(OP_READ, line_of(32 + i % 6, i % 8, (i / 8) % 8, i % 5, i % 8));
+    wait_quiet();
+
+    // a read held behind a write on the same L0 node, with the read's line first
+    a = line_of(40, 1, 2, 3, 4);
+    issue(OP_WRITE, a, 0, 400);
+    issue(OP_READ, a, 0, 0);
+    issue(OP_READ, a ^ 1, 0, 0);
+    issue(OP_WRITE, a ^ 2, 0, 0);
+    issue(OP_READ, a ^ 2, 0, 300);
+    issue(OP_READ, a, 0, 0);
+    wait_quiet();
+
+    // writes and reads with lines early and L0 late, 16 in flight
+    for (int i = 0; i < 64; i++)
+      issue(i % 3 == 0 ? OP_READ : OP_WRITE, line_of(44 + i % 4, i % 2, (i / 2) % 4, i % 8, (i / 8) % 8));
+    wait_quiet();
+    ch_l0_extra = 0;
+    stop_idle("at the end");
+  endtask
+
+  // +test=worst
+
+  task test_worst();
+    int cycles;
+    bring_up(1, 1);
+    line_mode = LINES_EARLY;
+    miss_pass(1, 0, 1);
+    cycles = group_cycles(1, 16);
+    stop_idle("after the worst pattern");
+    restart();
+    miss_pass(2, 5, 1);
+    if (group_cycles(2, 16) > cycles) cycles = group_cycles(2, 16);
+    $display("FIGURE worst_miss_read_cycles %0d", cycles);
+    stop_idle("at the end");
+  endtask
+
+  // +test=config
+
+  task craft_path(input int line, input bit [55:0] root_value, input bit [55:0] counters_on_path [4]);
+    bit [55:0] parent = root_value;
+    for (int level = 3; level >= 0; level--) begin
+      counters_t values = '0;
+      int index = ite_ref::node_index(level, line);
+      values[ite_ref::node_slot(level, line)] = counters_on_path[level];
+      tamper_node(level, index, sealed_node(level, node_address(level, index), parent, values));
+      parent = counters_on_path[level];
+    end
+  endtask
+
+  task test_config();
+    int old_lines [$];
+    int fresh_lines [$];
+    int region [$];
+    int crafted;
+    bit [55:0] value;
+    bit [31:0] status;
+    bit [55:0] path_counters [4];
+    int init_keys [int];
+    bring_up(1, 1);
+    for (int i = 0; i < 6; i++) old_lines.push_back(line_of(3, i % 2, i % 3, 1, i));
+    foreach (old_lines[i]) issue(OP_WRITE, old_lines[i]);
+    wait_quiet();
+
+    // commits while busy are refused and change nothing
+    for (int i = 0; i < 48; i++) issue(i % 2 ? OP_READ : OP_WRITE, line_of(4, i % 4, 1, 2, i % 8));
+    write_key(KEY_SECOND);
+    expect_refused_commit("key commit while enabled");
+    write_root(3, 56'h12_3456);
+    expect_refused_commit("root commit while enabled");
+    read_root(3, value);
+    if (value !== root[3]) fail($sformatf("root 3 changed by a refused commit: %h, expected %h", value, root[3]));
+    write_base(BASE_SECOND);
+    expect_refused_commit("base commit while enabled");
+    reg_write(REG_OFFSET0 + 16'd4, 32'h77);
+    expect_refused_commit("offset commit while enabled");
+    expect_status(STATUS_IDLE, 0, "not idle while enabled");
+    wait_quiet();
+    foreach (old_lines[i]) issue(OP_READ, old_lines[i]);
+    wait_quiet();
+
+    // a commit while draining: the dirty nodes can't leave with vif.ch_wb_ready held low
+    for (int i = 0; i < 8; i++) issue(OP_WRITE, line_of(4, i % 4, 3, 3, i));
+    wait_quiet();
+    ch_wb_low_cycles = 1000000;
+    ch_wb_high_cycles = 1;
+    set_enable(0);
+    read_status(status);
+    if (status[STATUS_IDLE] == 0) begin
+      write_key(KEY_SECOND);
+      read_status(status);
+      if (status[STATUS_IDLE] == 0) expect_refused_commit("key commit while draining");
+      else note("engine went idle with ch_wb_ready low, draining case not checked");
+    end else begin
+      note("engine idle with no dirty node, draining case not checked");
+    end
+    ch_wb_low_cycles = 0;
+    wait_status(STATUS_IDLE, 1, 4000, "idle after ch_wb_ready returns");
+    wait_cycles(8);
+    check_memory_image("after draining");
+
+    // commits while idle take effect
+    write_key(KEY_SECOND);
+    cfg_key = KEY_SECOND;
+    write_root(6, 56'h00AB_CDEF_0123_4567);
+    root[6] = 56'h00AB_CDEF_0123_4567;
+    root_touched[6] = 1;
+    expect_status(STATUS_REFUSED, 0, "commits while idle");
+    check_roots("after commits while idle");
+    forget_tree();
+    restart();
+    for (int i = 0; i < 8; i++) fresh_lines.push_back(line_of(5, i % 2, i % 4, 0, i));
+    foreach (old_lines[i]) issue(OP_READ, old_lines[i]);
+    foreach (fresh_lines[i]) issue(OP_WRITE, fresh_lines[i]);
+    foreach (fresh_lines[i]) issue(OP_READ, fresh_lines[i]);
+    issue(OP_READ, line_of(6, 0, 0, 0, 0));
+    wait_quiet();
+    stop_idle("after the key change");
+
+    // new base, offsets and roots: a crafted path, a re-initialized region and stale roots
+    cfg_base = BASE_SECOND;
+    cfg_offset[3] = 32'h100;
+    cfg_offset[2] = 32'h300;
+    cfg_offset[1] = 32'h800;
+    cfg_offset[0] = 32'h1_0000;
+    write_config();
+    forget_tree();
+    crafted = line_of(40, 1, 2, 3, 4);
+    path_counters[3] = 56'd3;
+    path_counters[2] = 56'd5;
+    path_counters[1] = 56'd6;
+    path_counters[0] = 56'd7;
+    craft_path(crafted, 56'h55, path_counters);
+    write_root(40, 56'h55);
+    root[40] = 56'h55;
+    root_touched[40] = 1;
+    write_root(41, 56'd0);
+    root[41] = 56'd0;
+    root_touched[41] = 1;
+    expect_status(STATUS_REFUSED, 0, "reconfiguration while idle");
+    for (int i = 0; i < 6; i++) region.push_back(line_of(41, i % 3, i % 2, i, 7 - i));
+    foreach (region[i])
+      for (int level = 0; level < 4; level++) begin
+        int index = ite_ref::node_index(level, region[i]);
+        tamper_node(level, index, junk_node(node_address(level, index)));
+        init_keys[ite_ref::node_key(level, index)] = 1;
+      end
+    foreach (init_keys[key]) issue_init(key >> 16, key & 16'hFFFF);
+    wait_quiet();
+    restart();
+    issue(OP_READ, crafted);
+    issue(OP_WRITE, crafted);
+    issue(OP_READ, crafted);
+    foreach (region[i]) issue(OP_READ, region[i]);
+    foreach (region[i]) issue(OP_WRITE, region[i]);
+    foreach (region[i]) issue(OP_READ, region[i]);
+    foreach (fresh_lines[i]) issue(OP_READ, fresh_lines[i]);
+    issue(OP_READ, line_of(7, 0, 0, 0, 0));
+    wait_quiet();
+    stop_idle("at the end");
+    check_roots("at the end");
+  endtask
+
+  // +test=init
+
+  task test_init();
+    int lines [$];
+    int init_keys [int];
+    mem_junk = 1;
+    clear_memory();
+    bring_up(0, 1);
+    for (int i = 0; i < 24; i++) lines.push_back(line_of(i % 3 == 0 ? 7 : (i % 3 == 1 ? 9 : 70), i % 2, i % 4, i % 3, i));
+    foreach (lines[i])
+      for (int level = 0; level < 4; level++) init_keys[ite_ref::node_key(level, ite_ref::node_index(level, lines[i]))] = 1;
+    foreach (init_keys[key]) issue_init(key >> 16, key & 16'hFFFF);
+    wait_quiet();
+    note($sformatf("%0d nodes initialized", init_keys.size()));
+    wait_cycles(200);
+    set_enable(1);
+    expect_status(STATUS_TREE_LOST, 0, "tree_lost cleared by enable");
+    line_mode = LINES_MIXED;
+    foreach (lines[i]) issue(OP_WRITE, lines[i]);
+    foreach (lines[i]) issue(OP_READ, lines[i]);
+    random_traffic(120, lines, 50);
+    // a path through a node that was never initialized
+    issue(OP_READ, line_of(7, 0, 0, 0, 0) + 8 * 7);
+    issue(OP_READ, line_of(70, 7, 7, 7, 7));
+    issue_init(0, 3);
+    wait_quiet();
+    stop_idle("at the end");
+    check_roots("at the end");
+  endtask
+
+  // +test=workload
+
+  task test_workload();
+    int miss_cycles;
+    int hit_cycles;
+    bring_up(1, 1);
+    line_mode = LINES_EARLY;
+    ch_latency = 40;
+    miss_pass(1, 0, 0);
+    miss_cycles = group_cycles(1, 16);
+    stop_idle("after the first pass");
+    restart();
+    miss_pass(2, 3, 0);
+    if (group_cycles(2, 16) > miss_cycles) miss_cycles = group_cycles(2, 16);
+
+    // L0 hits one at a time
+    issue(OP_READ, line_of(5, 3, 3, 3, 0));
+    wait_quiet();
+    for (int i = 1; i < 8; i++) begin
+      issue(OP_READ, line_of(5, 3, 3, 3, i), 3);
+      wait_quiet();
+    end
+    foreach (done_q[i])
+      if (done_q[i].stim.group == 3)
+        note($sformatf("L0 hit on line 0x%05h: descriptor at cycle %0d, counter response at cycle %0d",
+                       done_q[i].stim.line, done_q[i].t_desc, done_q[i].t_first));
+    hit_cycles = group_max_first_latency(3);
+    $display("FIGURE miss_read_cycles %0d", miss_cycles);
+    $display("FIGURE hit_latency_cycles %0d", hit_cycles);
+    check_count++;
+    if (hit_cycles > 6 || hit_cycles < 0)
+      fail($sformatf("L0 hit gave its counter response %0d cycles after the descriptor, the limit is 6", hit_cycles));
+    stop_idle("at the end");
+  endtask
+
+  // +test=mixed_lines
+
+  task test_mixed_lines();
+    int worst = 0;
+    bring_up(1, 1);
+    for (int mode = 0; mode < 3; mode++) begin
+      int cycles;
+      line_mode = mode;
+      miss_pass(10 + mode, mode, 0);
+      cycles = group_cycles(10 + mode, 16);
+      note($sformatf("full misses with lines %s: %0d cycles a read",
+                     mode == LINES_EARLY ? "early" : (mode == LINES_LATE ? "late" : "mixed"), cycles));
+      if (cycles > worst) worst = cycles;
+      stop_idle("after a pass");
+      restart();
+    end
+    $display("FIGURE mixed_miss_read_cycles %0d", worst);
+    stop_idle("at the end");
+  endtask
+
+  // +test=reset
+
+  task reset_models_after_core_reset();
+    model_enable = 0;
+    clear_memory();
+  endtask
+
+  task test_reset();
+    int lines [$];
+    bit [31:0] value;
+    bit [31:0] status;
+    real reset_start;
+    bring_up(1, 1);
+    for (int i = 0; i < 32; i++) lines.push_back(line_of(i % 4, i % 2, i % 3, i % 4, i % 8));
+
+    // vif.rst_n in mid-traffic, at the minimum length
+    ch_latency = 60;
+    cph_latency = 20;
+    line_mode = LINES_MIXED;
+    random_traffic(64, lines, 50);
+    wait_cycles(150);
+    if (outstanding_count == 0) fail("no traffic outstanding when rst_n came");
+    pulse_core_reset(30.5);
+    reset_models_after_core_reset();
+    issue(OP_READ, lines[0]);
+    reg_write(REG_ROOT_INDEX, 32'd42);
+    read_status(status);
+    reg_read(REG_ROOT_INDEX, value);
+    check_count++;
+    if (!(status[STATUS_ABORTED] ? value == 32'd0 : value == 32'd42))
+      fail($sformatf("register write just after rst_n: ROOT_INDEX %0d with STATUS.aborted %b", value, status[STATUS_ABORTED]));
+    if (status[STATUS_ABORTED]) reg_write(REG_STATUS, 32'd1 << STATUS_ABORTED);
+    wait_quiet();
+    bring_up(1, 1);
+    random_traffic(200, lines, 50);
+    wait_quiet();
+
+    // vif.rst_n while a register write is in flight
+    fork
+      reg_write(REG_OFFSET0 + 16'd8, 32'h1234);
+      begin
+        wait (vif.rp_req === 1'b1);
+        #1.0;
+        pulse_core_reset(30.5);
+      end
+    join
+    reset_models_after_core_reset();
+    wait_status(STATUS_READY, 1, 2000, "ready after rst_n");
+    reg_expect(REG_OFFSET0 + 16'd8, 32'd0, "offset written while rst_n came");
+    if (last_ack_time > rst_release_time)
+      expect_status(STATUS_ABORTED, 1, "register write dropped by rst_n");
+    else
+      note("the write was acknowledged before rst_n ended, aborted not checked");
+    reg_write(REG_STATUS, 32'd1 << STATUS_ABORTED);
+    expect_status(STATUS_ABORTED, 0, "aborted cleared by writing 1");
+    bring_up(1, 1);
+    random_traffic(100, lines, 50);
+    wait_quiet();
+
+    // vif.reg_rst_n alone, with traffic running
+    random_traffic(150, lines, 50);
+    wait_cycles(60);
+    reset_start = $realtime;
+    vif.reg_rst_n = 0;
+    fork
+      begin
+        repeat (3) @(negedge vif.reg_clk);
+        while (vif.reg_rst_n === 1'b0) begin
+          if (vif.rp_ack !== 1'b0) fail("rp_ack not 0 during reg_rst_n");
+          @(negedge vif.reg_clk);
+        end
+      end
+      #30.5 vif.reg_rst_n = 1;
+    join
+    reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after reg_rst_n");
+    reg_expect(REG_OFFSET0, cfg_offset[0], "offset kept over reg_rst_n");
+    expect_status(STATUS_TREE_LOST, 0, "reg_rst_n alone loses no tree");
+    expect_status(STATUS_READY, 1, "reg_rst_n alone keeps ready");
+    wait_quiet();
+    foreach (lines[i]) issue(OP_READ, lines[i]);
+    wait_quiet();
+
+    // both resets together
+    random_traffic(64, lines, 50);
+    wait_cycles(100);
+    vif.reg_rst_n = 0;
+    pulse_core_reset(30.5);
+    vif.reg_rst_n = 1;
+    reset_models_after_core_reset();
+    wait_quiet();
+    bring_up(1, 1);
+    random_traffic(100, lines, 50);
+    wait_quiet();
+    stop_idle("at the end");
+    check_roots("at the end");
+  endtask
+
+  // +test=random
+
+  task test_random();
+    int lines [$];
+    int roots [3];
+    bring_up(1, 1);
+    stress_knobs();
+    for (int i = 0; i < 3; i++) roots[i] = rand_below(128);
+    for (int i = 0; i < 40; i++)
+      lines.push_back(line_of(roots[rand_below(3)], rand_below(3), rand_below(2), rand_below(4), rand_below(8)));
+    random_traffic(600, lines, 45);
+    wait_quiet();
+    stop_idle("half way");
+    restart();
+    stress_knobs();
+    random_traffic(600, lines, 45);
+    wait_quiet();
+    stop_idle("at the end");
+    check_roots("at the end");
+  endtask
+
+  task run(real clock_period);
+    period_ns = clock_period;
+    drive_ns = period_ns * 0.2;
+    init_signals();
+    vif.rst_n = 0;
+    vif.reg_rst_n = 0;
+    error_count = 0;
+    check_count = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
+    if (rng_state == 0) rng_state = 1;
+    clear_counters();
+    default_knobs();
+    default_config();
+    clear_memory();
+    mem_junk = 0;
+    fe_drop();
+    ch_drop();
+    cph_drop();
+    fork
+      sampler();
+      core_loop();
+      reg_monitor();
+      time_limit();
+    join_none
+    reference_self_test();
+    if (error_count != 0) finish_fail();
+
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    #40.0;
+    vif.reg_rst_n = 1;
+    vif.rst_n = 1;
+    rst_release_time = $realtime;
+
+    case (test_name)
+      "directed":    test_directed();
+      "tamper":      test_tamper();
+      "victims":     test_victims();
+      "early_lines": test_early_lines();
+      "worst":       test_worst();
+      "config":      test_config();
+      "init":        test_init();
+      "workload":    test_workload();
+      "mixed_lines": test_mixed_lines();
+      "reset":       test_reset();
+      "random":      test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_quiet();
+    if (error_count != 0) finish_fail();
+    $display("test %s: %0d checks, %0d requests, %0d node reads, %0d node writes, %0d nonces, %0d register accesses, %0d cycles",
+             test_name, check_count, serial_count, node_reads, node_writes, nonce_count, reg_accesses, cycle);
+    $display("responses: %0d pass, %0d integrity failure, %0d refused", status_count[ST_PASS],
+             status_count[ST_FAIL], status_count[ST_REFUSED]);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task time_limit();
+    #2ms;
+    fail("run time limit of 2 ms reached");
+    finish_fail();
+  endtask
+
+endclass
+
+module ite_tb;
+
+  logic clk;
+  logic reg_clk;
+  real period_ns;
+  ite_bench bench;
+
+  ite_tb_if bench_if (.clk(clk), .reg_clk(reg_clk));
+
+  ite dut (
+    .clk              (clk),
+    .rst_n            (bench_if.rst_n),
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (bench_if.reg_rst_n),
+    .fe_req_valid     (bench_if.fe_req_valid),
+    .fe_req_ready     (bench_if.fe_req_ready),
+    .fe_req_desc      (bench_if.fe_req_desc),
+    .fe_rsp_valid     (bench_if.fe_rsp_valid),
+    .fe_rsp_ready     (bench_if.fe_rsp_ready),
+    .fe_rsp_data      (bench_if.fe_rsp_data),
+    .ch_mreq_valid    (bench_if.ch_mreq_valid),
+    .ch_mreq_ready    (bench_if.ch_mreq_ready),
+    .ch_mreq_desc     (bench_if.ch_mreq_desc),
+    .ch_in_valid      (bench_if.ch_in_valid),
+    .ch_in_ready      (bench_if.ch_in_ready),
+    .ch_in_data       (bench_if.ch_in_data),
+    .ch_in_side       (bench_if.ch_in_side),
+    .ch_wb_valid      (bench_if.ch_wb_valid),
+    .ch_wb_ready      (bench_if.ch_wb_ready),
+    .ch_wb_data       (bench_if.ch_wb_data),
+    .cph_nonce_valid  (bench_if.cph_nonce_valid),
+    .cph_nonce        (bench_if.cph_nonce),
+    .cph_nonce_credit (bench_if.cph_nonce_credit),
+    .cph_pad_valid    (bench_if.cph_pad_valid),
+    .cph_pad          (bench_if.cph_pad),
+    .cph_pad_credit   (bench_if.cph_pad_credit),
+    .rp_req           (bench_if.rp_req),
+    .rp_write         (bench_if.rp_write),
+    .rp_addr          (bench_if.rp_addr),
+    .rp_wdata         (bench_if.rp_wdata),
+    .rp_ack           (bench_if.rp_ack),
+    .rp_rdata         (bench_if.rp_rdata),
+    .scan_en          (bench_if.scan_en),
+    .scan_in          (bench_if.scan_in),
+    .scan_out         (bench_if.scan_out)
+  );
+
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // odd phase against clk
+  initial begin
+    reg_clk = 0;
+    #3.7;
+    forever begin
+      #5.0;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  initial begin
+    #0.001;
+    bench = new(bench_if);
+    bench.run(period_ns);
+  end
+
+endmodule
