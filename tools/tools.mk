@@ -1,0 +1,112 @@
+# Synthesis (gatesyn), layout (laypnr) and equivalence (eqcheck) for the top Makefile
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null | head -n 1)
+EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -n 1)
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# The layout stages of flow/flow.mk run their Tcl scripts with PNR. laypnr
+# draws no pictures, so OpenROAD renders those from the DEF.
+PNR ?= laypnr -exit -no_init
+LAYOUT_VIEW ?= openroad -exit -no_init
+
+# The four-state simulator runs the scan shift check of flow/cts.mk and the
+# reset check of scripts/xprop.mk; those scripts fill in the braces.
+SIM ?= poppy sim
+SIM_THREADS ?= 2
+SCAN_SIM ?= $(SIM) --threads $(SIM_THREADS) -f {files} --top {top} -nospecify
+XPROP_RUN ?= $(SIM) --threads $(SIM_THREADS) -f {files} --top {top} --seed {seed}
+XPROP_RANDOM_START ?= --two-state=random:{seed} --two-state-module ite
+XPROP_NETLIST_RUN ?= $(XPROP_RUN) -nospecify
+
+SYNTH_THREADS ?= 4
+EQ_THREADS ?= 4
+EQ_WALL_S ?= 1800
+
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeram7_128x64 fakeregfile_128x64,$(ASAP7_LIB_DIR)/$(macro).lib)
+CELL_LIBS := $(foreach flavour,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))
+
+# synthesis at the slow corner, LANES as the RTL sets it
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/ite.v
+SYNTH_INPUTS := $(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(SDC_FILES) scripts/cell_count.py
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(GATESYN_VERSION) $(SYNTH_THREADS)))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) default $(SYNTH_THREADS) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	$(PYTHON) scripts/cell_count.py --max-slvt-pct 32 $(SYNTH_DIR)/ite.v | tee $(SYNTH_DIR)/counts.txt
+
+# first-synthesis cell counts for each lane count
+LANE_COUNTS := 3 4 5
+LANES_DIR := $(BUILD)/lanes
+$(eval $(call content_stamp,lanes,$(SYNTH_INPUTS),$(GATESYN_VERSION) $(SYNTH_THREADS) $(LANE_COUNTS)))
+
+synth-lanes: $(LANES_DIR)/summary.txt
+
+$(LANES_DIR)/summary.txt: $(STAMPS)/lanes
+	rm -rf $(LANES_DIR)
+	for lanes in $(LANE_COUNTS); do \
+	    mkdir -p $(LANES_DIR)/$$lanes; \
+	    $(GATESYN) $(TOOLS_DIR)/synth.tcl $(LANES_DIR)/$$lanes $$lanes $(SYNTH_THREADS) $(SDC_FUNC) $(RTL_FILES) \
+	        > $(LANES_DIR)/$$lanes/synth.log 2>&1 || { tail -n 30 $(LANES_DIR)/$$lanes/synth.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/cell_count.py --table $(foreach lanes,$(LANE_COUNTS),$(lanes)=$(LANES_DIR)/$(lanes)/ite.v) > $@
+	cat $@
+
+# Equivalence against the RTL. eqcheck refuses paths through a link and
+# inputs in its own folder, so each job runs in the real folder with its
+# inputs in in/. Only exit 0 passes; 2 is no answer.
+space := $() $()
+comma := ,
+EQ_LIB_LIST := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),'$(lib)')))
+EQ_JOB = sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" $(TOOLS_DIR)/eqcheck.yaml.in
+
+define run_eqcheck
+cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+    status=$$?; grep -E 'Verdict|error' eqcheck.out | tail -n 5; \
+    test $$status -eq 0 || { echo "eqcheck exit $$status"; exit 1; }
+endef
+
+# synthesized netlist, guided by the synthesis stages
+EQ_SYNTH_DIR := $(BUILD)/eq/synth
+EQ_SYNTH_PASS := $(EQ_SYNTH_DIR)/pass
+
+$(eval $(call content_stamp,eq_synth,$(SYNTH_NETLIST) $(SYNTH_DIR)/ref.v $(TOOLS_DIR)/eqcheck.yaml.in,$(EQCHECK_VERSION) $(EQ_THREADS) $(EQ_WALL_S)))
+
+$(STAMPS)/eq_synth: $(SYNTH_NETLIST)
+
+$(EQ_SYNTH_PASS): $(SYNTH_NETLIST) $(STAMPS)/eq_synth
+	rm -rf $(EQ_SYNTH_DIR)
+	mkdir -p $(EQ_SYNTH_DIR)/in
+	cp $(SYNTH_DIR)/ite.v $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(EQ_SYNTH_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQ_SYNTH_DIR)/in/stages
+	{ $(EQ_JOB); echo "hints: ['in/stages']"; } > $(EQ_SYNTH_DIR)/job.yaml
+	$(call run_eqcheck,$(EQ_SYNTH_DIR))
+	touch $@
+
+# Placed netlist, with scan held off and the scan outputs taken off both
+# sides. The reference is the one that synthesis wrote from the same RTL,
+# so its names fit the synthesis stages that guide the search. A reference
+# written again, without the stages, gave no answer in 20 minutes.
+EQ_PLACE_DIR := $(BUILD)/eq/place
+EQ_PLACE_PASS := $(EQ_PLACE_DIR)/pass
+$(eval $(call content_stamp,eq_place,$(PLACED_NETLIST) $(SYNTH_DIR)/ref.v $(TOOLS_DIR)/eqcheck.yaml.in scripts/drop_outputs.py,$(EQCHECK_VERSION) $(EQ_THREADS) $(EQ_WALL_S)))
+
+$(STAMPS)/eq_place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+
+$(EQ_PLACE_PASS): $(PLACED_NETLIST) $(STAMPS)/eq_place
+	rm -rf $(EQ_PLACE_DIR)
+	mkdir -p $(EQ_PLACE_DIR)/in
+	$(PYTHON) scripts/drop_outputs.py scan_out < $(SYNTH_DIR)/ref.v > $(EQ_PLACE_DIR)/in/ref.v
+	cp $(SYNTH_DIR)/ref.v.boxes $(EQ_PLACE_DIR)/in/
+	$(PYTHON) scripts/drop_outputs.py scan_out < $(PLACED_NETLIST) > $(EQ_PLACE_DIR)/in/ite.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_PLACE_DIR)/in/stages
+	{ $(EQ_JOB); echo "constants: {scan_en: 0}"; echo "hints: ['in/stages']"; } > $(EQ_PLACE_DIR)/job.yaml
+	$(call run_eqcheck,$(EQ_PLACE_DIR))
+	touch $@
