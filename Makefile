@@ -1,0 +1,84 @@
+# Kanazawa-ITE build: synthesis, layout, equivalence, sign-off and CI
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+BUILD ?= build/ite
+STAMPS := $(BUILD)/stamps
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+# sources, in the order that design.json gives them
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard flow/constraints/*.sdc)
+SDC_FUNC := flow/constraints/ite_func.sdc
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# $(call content_stamp,NAME,FILES,WORDS) makes $(STAMPS)/NAME, whose date
+# moves only when the sha256 of FILES, or WORDS, differ from the last run.
+FORCE:
+.PHONY: FORCE
+
+define content_stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) && echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# tools, the layout stages, the reference model and the reset check
+include tools/tools.mk
+-include flow/flow.mk
+-include flow/cts.mk
+MODEL_BUILD ?= $(BUILD)/model
+-include model/model.mk
+-include scripts/xprop.mk
+
+# layout results that later steps read (flow/flow.mk may set them first)
+PLACED_DEF ?= $(BUILD)/place/ite.def
+PLACED_NETLIST ?= $(BUILD)/place/ite.v
+PLACE_TARGET ?= place
+FLOORPLAN_CHECK_TARGET ?= floorplan-check
+
+.PHONY: all synth synth-lanes equiv equiv-place early signoff-bench ci
+
+all: synth synth-lanes equiv place equiv-place early xprop model
+
+synth: $(SYNTH_NETLIST)
+
+equiv: $(EQ_SYNTH_PASS)
+
+equiv-place: $(EQ_PLACE_PASS)
+
+# constraints and taps of the placed design in every mode and corner
+EARLY_OUT ?= $(BUILD)/so_early
+early: $(PLACED_DEF)
+	@mkdir -p $(BUILD)
+	$(SIGNOFF) run signoff/ite.toml --early $(PLACED_DEF) --out $(EARLY_OUT) 2>&1 | tee $(BUILD)/early.log; \
+	    status=$${PIPESTATUS[0]}; \
+	    tail -n 1 $(BUILD)/early.log | grep -q '^SIGNOFF PARTIAL' && test $$status -eq 0
+
+# testbench and design checks of sign-off, as CI runs them
+SIGNOFF_CI_OUT ?= build/ci/so
+signoff-bench:
+	@mkdir -p $(dir $(SIGNOFF_CI_OUT))
+	$(SIGNOFF) run signoff/ite.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT) 2>&1 | tee $(dir $(SIGNOFF_CI_OUT))so.log; \
+	    status=$${PIPESTATUS[0]}; \
+	    ! tail -n 1 $(dir $(SIGNOFF_CI_OUT))so.log | grep -q '^SIGNOFF \(FAIL\|ERROR\)' && test $$status -eq 0
+
+# Each step runs in its own make, and one that can't run counts as failed.
+CI_STEPS := signoff-bench model-test xprop synth $(PLACE_TARGET) place-ci-cases equiv-place early $(FLOORPLAN_CHECK_TARGET)
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,136 @@
+include = "signoff/ite.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ite/synth/ite.v"
+def = "build/ite/final/ite.def"
+gds = "build/ite/final/ite.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/ite_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/ite_shift.sdc"]
+
+# Ports that the specification's limits leave out: the clock and reset pins
+# in both modes, the scan pins, and every port in shift mode. Shift keeps the
+# functional budgets, and the scan pins have 2 ns of each 10 ns cycle outside.
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "reg_clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "reg_rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ch_*"
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "cph_*"
+modes = ["shift"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rp_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# SRAM macros with our own models, since the kit's are missing or have other ports
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# register port: request level into the core, acknowledge level back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.port_req", "u_regs.core_ack"]
+modes = ["func"]
+reason = "four-phase handshake levels, each held until the other side answers"
+
+# register port: words held while the request or acknowledge is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.port_write", "u_regs.u_port.port_addr", "u_regs.u_port.port_wdata", "u_regs.core_rdata"]
+modes = ["func"]
+reason = "held words, read only under the synchronized request or acknowledge of the other side"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous pins, each into the two-flop reset synchronizer of its own clock"
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow; functional mode holds scan_en at 0"
+
+[power]
+mode = "func"
+# The bump sources are not set yet. The detail placement stage writes them
+# from the placed outline (bump_sources.toml beside its database, lines
+# sources.VDD and sources.VSS on M9), and they belong here once the outline
+# is frozen. Until then a whole run has no sources for ir.
