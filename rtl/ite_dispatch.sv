@@ -436,8 +436,13 @@ module ite_dispatch (
     assign inject_request  = (update_state == UPD_INJECT);
     assign inject_id       = update_id;
     assign inject_level    = update_level;
-    assign inject_row      = e_rows[update_id][8 * update_level +: 8];
-    assign inject_slot     = slot_of(e_line[update_id], update_level);
+
+    // Row and path slot of the row being injected, registered for the fill's increment path.
+    // They lag a level change by a cycle, which the fill's idle cycle between rows covers.
+    always_ff @(posedge control_clk) begin
+        inject_row  <= e_rows[update_id][8 * update_level +: 8];
+        inject_slot <= slot_of(e_line[update_id], update_level);
+    end
 
     // Root port: the update has priority over the lookup's counter reads
     logic update_root_read;
@@ -683,11 +688,10 @@ module ite_dispatch (
         .gated_clk   (out_clk)
     );
 
+    // The word is chosen by hit_valid alone, which fe_rsp_ready reaches only through the gate
     always_ff @(posedge out_clk) begin
-        if (bypass) begin
-            fe_rsp_data <= {RSP_COUNTER, ST_PASS, hit_id, hit_value};
-        end else if (pick_to_out) begin
-            fe_rsp_data <= pick_word;
+        if (bypass | pick_to_out) begin
+            fe_rsp_data <= hit_valid ? {RSP_COUNTER, ST_PASS, hit_id, hit_value} : pick_word;
         end
         if (response_take) begin
             pick_stage_id     <= response_pick;

@@ -197,8 +197,9 @@ module ite_lookup (
 
     assign claim_ctx = context_q[claim_context];
 
-    // Tag port
-    logic read_issue;
+    // Tag port. The set of each context's next read is kept in a register, off the reader choice path.
+    logic            read_issue;
+    logic [1:0][5:0] next_set;
 
     assign read_issue = ~walking & ~claim_retag_step & ~sweeping & read_want;
     assign sweep_read = sweeping & ~sweep_scan & ~claim_retag_step & (free_count != 4'd0);
@@ -206,7 +207,7 @@ module ite_lookup (
     always_comb begin
         tag_ce     = 1'b0;
         tag_we     = 1'b0;
-        tag_set    = ctx_set[read_context][context_q[read_context].read_level[1:0]];
+        tag_set    = next_set[read_context];
         tag_way_we = 4'd0;
         tag_wdata  = 13'd0;
         if (walking) begin
@@ -669,6 +670,7 @@ module ite_lookup (
                 compare_level   <= context_q[read_context].read_level[1:0];
                 compare_set     <= tag_set;
                 compare_node    <= ctx_node[read_context][context_q[read_context].read_level[1:0]];
+                next_set[read_context] <= ctx_set[read_context][context_q[read_context].read_level[1:0] + 2'd1];
                 context_q[read_context].read_level <= context_q[read_context].read_level + 3'd1;
             end
 
@@ -749,6 +751,7 @@ module ite_lookup (
             end
             if (load_context) begin
                 context_q[load_slot] <= new_context;
+                next_set[load_slot]  <= new_context.line[8:3];
                 if (!direct_first) begin
                     rr_mask <= ~((16'd2 << pick) - 16'd1);
                 end
