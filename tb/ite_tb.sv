@@ -374,6 +374,7 @@ class ite_bench;
   logic s_cph_nonce_valid;
   logic [127:0] s_cph_nonce;
   logic s_cph_pad_credit;
+  logic s_rst_n;
 
   task sampler();
     forever begin
@@ -389,6 +390,7 @@ class ite_bench;
     s_cph_nonce_valid = vif.cph_nonce_valid;
     s_cph_nonce = vif.cph_nonce;
     s_cph_pad_credit = vif.cph_pad_credit;
+    s_rst_n = vif.rst_n;
     end
   endtask
 
@@ -933,7 +935,7 @@ class ite_bench;
 
   function void monitor_step();
     bit quiet_due;
-    if (!vif.rst_n) begin
+    if (s_rst_n !== 1'b1) begin
       rst_low_edges++;
       rst_seen_low = 1;
     end else if (rst_low_edges > 0) begin
@@ -941,14 +943,16 @@ class ite_bench;
       rst_release_cycle = cycle;
     end
 
-    // outputs are 0 while the synchronized reset holds and until the tag walk has ended
-    quiet_due = (!vif.rst_n && rst_low_edges >= 4) || (vif.rst_n && rst_seen_low && cycle - rst_release_cycle <= 64);
+    // Outputs must be 0 once rst_n has been seen low at four edges (its minimum length), and
+    // until the tag walk has ended. The count starts from the falling-edge sample, so it never
+    // runs ahead of the edges that the engine saw.
+    quiet_due = (s_rst_n !== 1'b1 && rst_low_edges >= 5) || (s_rst_n === 1'b1 && rst_seen_low && cycle - rst_release_cycle <= 64);
     if (quiet_due) begin
       if (s_fe_req_ready !== 1'b0 || s_fe_rsp_valid !== 1'b0 || s_ch_in_ready !== 1'b0
           || s_ch_mreq_valid !== 1'b0 || s_ch_wb_valid !== 1'b0 || s_cph_nonce_valid !== 1'b0
           || s_cph_pad_credit !== 1'b0)
-        fail($sformatf("port active %s rst_n (%0d cycles after its release): fe_req_ready %b fe_rsp_valid %b ch_in_ready %b ch_mreq_valid %b ch_wb_valid %b cph_nonce_valid %b cph_pad_credit %b",
-                       vif.rst_n ? "in the tag walk after" : "during", vif.rst_n ? cycle - rst_release_cycle : 0,
+        fail($sformatf("port active %s rst_n (edge %0d): fe_req_ready %b fe_rsp_valid %b ch_in_ready %b ch_mreq_valid %b ch_wb_valid %b cph_nonce_valid %b cph_pad_credit %b",
+                       s_rst_n ? "in the tag walk after" : "during", s_rst_n ? cycle - rst_release_cycle : rst_low_edges,
                        s_fe_req_ready, s_fe_rsp_valid, s_ch_in_ready, s_ch_mreq_valid, s_ch_wb_valid,
                        s_cph_nonce_valid, s_cph_pad_credit));
       check_count++;
@@ -1018,6 +1022,7 @@ class ite_bench;
   real last_ack_time;
   real rst_release_time;
   bit reg_ack_seen_prev;
+  longint ack_high_samples;
 
   // four-phase protocol monitor
   // a reset may drop an access in flight, so the handshake is judged only well clear of one
@@ -1034,6 +1039,7 @@ class ite_bench;
           fail("rp_ack fell while rp_req was still high");
       end
       reg_ack_seen_prev = vif.rp_ack === 1'b1;
+      if (reg_ack_seen_prev) ack_high_samples++;
     end
   endtask
 
@@ -1278,6 +1284,7 @@ class ite_bench;
     reg_busy = 0;
     reg_accesses = 0;
     reg_ack_seen_prev = 0;
+    ack_high_samples = 0;
     last_ack_time = 0.0;
     rst_release_time = 0.0;
     line_mac_of_object = '0;
@@ -1860,15 +1867,16 @@ class ite_bench;
     miss_pass(2, 3, 0);
     if (group_cycles(2, 16) > miss_cycles) miss_cycles = group_cycles(2, 16);
 
-    // L0 hits one at a time
-    issue(OP_READ, line_of(5, 3, 3, 3, 0));
-    wait_quiet();
-    for (int i = 1; i < 8; i++) begin
-      issue(OP_READ, line_of(5, 3, 3, 3, i), 3);
+    // L0 hits one at a time, each just after its node was fetched, over 64 neighbouring L0 nodes
+    for (int n = 0; n < 64; n++) begin
+      int line = (((5 << 9) + 200 + n) << 3) | (n % 8);
+      issue(OP_READ, line);
+      wait_quiet();
+      issue(OP_READ, line ^ 1, 3);
       wait_quiet();
     end
     foreach (done_q[i])
-      if (done_q[i].stim.group == 3)
+      if (done_q[i].stim.group == 3 && done_q[i].t_first - done_q[i].t_desc > 6)
         note($sformatf("L0 hit on line 0x%05h: descriptor at cycle %0d, counter response at cycle %0d",
                        done_q[i].stim.line, done_q[i].t_desc, done_q[i].t_first));
     hit_cycles = group_max_first_latency(3);
@@ -1905,6 +1913,48 @@ class ite_bench;
   task reset_models_after_core_reset();
     model_enable = 0;
     clear_memory();
+  endtask
+
+  // An access cut by a reset after the given number of reg_clk cycles. A core reset leaves
+  // the request high, so the core must find it high afterwards. A register-port reset takes
+  // the host down too, so the request falls with it.
+  task interrupted_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                          input int phase, input bit core_reset, output bit acknowledged);
+    int waited = 0;
+    longint acks_before = ack_high_samples;
+    @(posedge vif.reg_clk);
+    #1.0;
+    vif.rp_write = write;
+    vif.rp_addr = address;
+    vif.rp_wdata = wdata;
+    vif.rp_req = 1;
+    repeat (phase) @(posedge vif.reg_clk);
+    #2.0;
+    if (core_reset) begin
+      pulse_core_reset(30.5);
+      acknowledged = ack_high_samples != acks_before || vif.rp_ack === 1'b1;
+      reset_models_after_core_reset();
+    end else begin
+      acknowledged = 0;
+      vif.reg_rst_n = 0;
+      vif.rp_req = 0;
+      #30.5;
+      vif.reg_rst_n = 1;
+      return;
+    end
+    while (vif.rp_ack !== 1'b1 && waited < 2000) begin
+      @(negedge vif.reg_clk);
+      waited++;
+    end
+    if (vif.rp_ack !== 1'b1) fail("no rp_ack for a request held over rst_n");
+    @(posedge vif.reg_clk);
+    #1.0;
+    vif.rp_req = 0;
+    waited = 0;
+    while (vif.rp_ack !== 1'b0 && waited < 2000) begin
+      @(negedge vif.reg_clk);
+      waited++;
+    end
   endtask
 
   task test_reset();
@@ -1955,6 +2005,22 @@ class ite_bench;
       note("the write was acknowledged before rst_n ended, aborted not checked");
     reg_write(REG_STATUS, 32'd1 << STATUS_ABORTED);
     expect_status(STATUS_ABORTED, 0, "aborted cleared by writing 1");
+
+    // each reset at each phase of a register access
+    for (int phase = 0; phase < 6; phase++) begin
+      bit acknowledged;
+      interrupted_access(1, REG_ROOT_INDEX, 32'h11, phase, 1, acknowledged);
+      wait_status(STATUS_READY, 1, 2000, "ready after rst_n");
+      reg_expect(REG_ROOT_INDEX, 32'd0, $sformatf("write cut by rst_n %0d reg_clk cycles in", phase));
+      // once rp_ack has reached the host the access is no longer in flight
+      if (!acknowledged) expect_status(STATUS_ABORTED, 1, "request found high after rst_n");
+      reg_write(REG_STATUS, 32'd1 << STATUS_ABORTED);
+      interrupted_access(0, REG_OFFSET0, 32'h0, phase, 0, acknowledged);
+      reg_expect(REG_ID, ID_VALUE, $sformatf("first read after reg_rst_n %0d reg_clk cycles into a read", phase));
+      reg_write(REG_ROOT_INDEX, 32'(phase + 3));
+      reg_expect(REG_ROOT_INDEX, 32'(phase + 3), "write after reg_rst_n");
+      expect_status(STATUS_ABORTED, 0, "reg_rst_n alone aborts nothing");
+    end
     bring_up(1, 1);
     random_traffic(100, lines, 50);
     wait_quiet();
