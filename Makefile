@@ -27,6 +27,13 @@ $(STAMPS)/$(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# CI lays the design out through detailed placement, so the later steps
+# read the legalized DEF and netlist.
+FLOW_DIR := $(BUILD)/layout
+PLACE_TARGET := place
+PLACED_DEF := $(FLOW_DIR)/3_2_detail_place.def
+PLACED_NETLIST := $(FLOW_DIR)/3_2_detail_place.v
+
 # tools, the layout stages, the reference model and the reset check
 include tools/tools.mk
 -include flow/flow.mk
@@ -35,10 +42,6 @@ MODEL_BUILD ?= $(BUILD)/model
 -include model/model.mk
 -include scripts/xprop.mk
 
-# layout results that later steps read (flow/flow.mk may set them first)
-PLACED_DEF ?= $(BUILD)/place/ite.def
-PLACED_NETLIST ?= $(BUILD)/place/ite.v
-PLACE_TARGET ?= place
 FLOORPLAN_CHECK_TARGET ?= floorplan-check
 
 .PHONY: all synth synth-lanes equiv equiv-place early signoff-bench ci
@@ -59,16 +62,16 @@ early: $(PLACED_DEF)
 	    status=$${PIPESTATUS[0]}; \
 	    tail -n 1 $(BUILD)/early.log | grep -q '^SIGNOFF PARTIAL' && test $$status -eq 0
 
-# testbench and design checks of sign-off, as CI runs them
+# testbench, design and mutant checks of sign-off, as CI runs them
 SIGNOFF_CI_OUT ?= build/ci/so
 signoff-bench:
 	@mkdir -p $(dir $(SIGNOFF_CI_OUT))
-	$(SIGNOFF) run signoff/ite.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT) 2>&1 | tee $(dir $(SIGNOFF_CI_OUT))so.log; \
+	$(SIGNOFF) run signoff/ite.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_OUT) 2>&1 | tee $(dir $(SIGNOFF_CI_OUT))so.log; \
 	    status=$${PIPESTATUS[0]}; \
 	    ! tail -n 1 $(dir $(SIGNOFF_CI_OUT))so.log | grep -q '^SIGNOFF \(FAIL\|ERROR\)' && test $$status -eq 0
 
 # Each step runs in its own make, and one that can't run counts as failed.
-CI_STEPS := signoff-bench model-test xprop synth $(PLACE_TARGET) place-ci-cases equiv-place early $(FLOORPLAN_CHECK_TARGET)
+CI_STEPS := signoff-bench model-test xprop synth place-ci place-ci-cases $(PLACE_TARGET) equiv-place early $(FLOORPLAN_CHECK_TARGET)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

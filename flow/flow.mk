@@ -99,3 +99,4 @@ PLACED_NETLIST ?= $(FLOW_DIR)/3_1_global_place.v
 FLOORPLAN_CHECK_TARGET ?= floorplan-check
 
 $(FLOW_DIR)/3_1_global_place.def $(FLOW_DIR)/3_1_global_place.v: $(FLOW_DIR)/3_1_global_place.odb
+$(FLOW_DIR)/3_2_detail_place.def $(FLOW_DIR)/3_2_detail_place.v: $(FLOW_DIR)/3_2_detail_place.odb

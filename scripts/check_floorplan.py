@@ -210,9 +210,13 @@ def main():
     # keep-outs: everything on the L, rows and cells clear of the notch, cells clear of macro halos
     halo = float(settings["macro_halo"])
     macros = {n: c for n, c in cells.items() if c[1]["class"].startswith("BLOCK")}
+    # Before legalization a standard cell may still straddle the L's edge, so
+    # global placement holds only macros and unplaced cells to the L here.
     outside = [n for n, (m, i, p, o, w, h) in cells.items()
-               if p is None or not (in_l(p[0], p[1]) and in_l(p[0] + w, p[1] + h) and in_l(p[0] + w, p[1]) and in_l(p[0], p[1] + h))]
-    report.check(not outside, "every instance placed on the L", ", ".join(outside[:5]))
+               if (not args.global_placement or i["class"].startswith("BLOCK") or p is None)
+               and (p is None or not (in_l(p[0], p[1]) and in_l(p[0] + w, p[1] + h) and in_l(p[0] + w, p[1]) and in_l(p[0], p[1] + h)))]
+    report.check(not outside, "every instance placed on the L" if not args.global_placement else "every macro placed on the L",
+                 ", ".join(outside[:5]))
     notch_rows = [r for r in design.rows if r[2] > notch_x + 1e-6 and r[1] + row > notch_y + 1e-6]
     report.check(not notch_rows, "no rows in the notch", str(notch_rows[:3]))
     core_out = [n for n, (m, i, p, o, w, h) in cells.items() if not i["class"].startswith("BLOCK") and p is not None and
