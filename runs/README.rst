@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that decided something. Times are at the slow corner
+(SS) unless a column says otherwise; before the clock tree the clocks are
+ideal and the wires estimated. "working tree" means the RTL as it stood
+before it was first committed, so those figures come from a netlist that no
+commit reproduces exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 11 9 9 9 8 6 12 20
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-lanes
+     - working tree
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 86,611 cells (4 lanes)
+     - ``synth_lanes.rst``
+   * - place-1
+     - working tree
+     - detailed placement
+     - -196 then +81
+     - 0
+     - -7
+     - 
+     - 
+     - 100,287 instances, 57.0%
+     - ``place_first.rst``
+   * - cts-1
+     - working tree
+     - global route
+     - +0.8
+     - 0
+     - -83 (SS), -83 (FF)
+     - 0
+     - 
+     - 
+     - ``cts_first.rst``
+   * - ci-79df8ce
+     - 79df8ce
+     - detailed placement
+     - +97
+     - 0
+     - -7
+     - 
+     - 
+     - 100,584 instances, 56.9%
+     - ``place_ci.rst``
+
+The DRC column stays empty until the block is routed.

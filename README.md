@@ -1,0 +1,106 @@
+# Kanazawa-ITE
+
+Kanazawa-ITE is the integrity-tree engine of one DDR5 subchannel in a server
+memory encryption controller. It verifies every counter-tree node that it
+fetches against its parent's counter with a Carter-Wegman MAC (a GF(2^64)
+hash XORed with an AES pad from the neighbouring cipher pipeline), updates the
+path on every write, and caches 256 nodes. The block is closed flat in ASAP7
+at 900 MHz, with about 50,000 placed instances and 13 SRAM macros, on an
+L-shaped outline whose notch holds the cipher pipeline.
+
+This design is not signed off. The figures below come from the runs named
+in `runs/`, at the commit given in each row.
+
+![Placed layout at commit 79df8ce: standard cells coloured by unit (lanes red, orange, yellow, green; dispatch blue; lookup violet; node cache magenta; finish cyan), macros grey, the cipher notch at the north-east](doc/layout_placed.png)
+
+The picture is drawn from the placed DEF by `scripts/layout_picture.py`.
+
+## Targets and results
+
+Figures from `make ci` on a fresh clone of commit 79df8ce (`runs/place_ci.rst`),
+and the sign-off bench and mutant checks of the same run. Timing before the
+clock tree is at SS with ideal clocks and estimated wires, so it is an
+estimate; the macros' views are typical only.
+
+| target | specification | measured | status |
+|---|---|---|---|
+| core clock at SS | 1.111 ns | setup WNS +97.5 ps, TNS 0 after detailed placement | met at placement; not routed |
+| hold at SS and FF | no violation | -7.0 ps before the clock tree | open: after the tree |
+| placed instances | about 50,000 | 100,584 (87,290 cells after synthesis) | missed: see below |
+| SRAM macros | 13 | 13 | met |
+| utilization at the floorplan | 52% over the L | 51.89% of 40,137 um2 | met |
+| outline | W = 1.2 H, notch 40% by 45% | 248.184 by 206.820 um, notch at (148.932, 113.670) | met; outline not frozen |
+| static drop of the grid before routing | 1.5% a rail | VDD 1.40%, VSS 1.18% of 0.70 V (1.56% of 0.63 V) | open: borderline at SS supply |
+| read that misses every level | one per 10 cycles | 11 cycles | missed |
+| L0 hit to counter response | 6 cycles | 6 cycles | met |
+| SLVT share | at most 32% | 3.1% at synthesis | met at synthesis |
+| testbench | every run passes | 11 of 11 runs | met |
+| mutants | 85% of all, 70% of control | 86.7% (26 of 30), 80% (16 of 20) | met; 8 survivors listed |
+| equivalence of the placed netlist | proved | equivalent, scan_en held 0 | met |
+| early sign-off (constraints, taps) | pass | lock, placement, sdc, constrained, exceptions pass | met |
+| three manufacturability rules | zero violations on the routed database | applied by script; proofs need routing | open |
+| clock skew and insertion | 80 ps, 350 ps | 151 ps and 483 ps at SS after global route (`runs/cts_first.rst`) | open |
+
+## What is open
+
+The design is placed at full size but not routed, so nothing of the layout
+is signed off yet. These items are open:
+
+- **Size.** The netlist has 87,290 cells against the plan's 50,000. The lanes
+  are about 10,400 cells each, as the design review predicted, but the rest
+  of the engine is about 45,000 against 16,000. The dispatch unit alone has
+  about 17,900 cells and 7,400 registers, mostly the request table's 80
+  parent counters of 56 bits and the multiplexers that read them, and the
+  three 16-deep FIFOs of the finish unit add more. `runs/synth_lanes.rst`
+  has the counts for three, four and five lanes; LANES stays at four, the
+  only count with 13 macros and a 10-cycle lane budget.
+- **Miss throughput.** 11 cycles a read against 10 (listed in
+  `signoff/pending`). Lanes and `ch_in` both run at full load at 10 cycles,
+  so every idle lane cycle counts.
+- **Clock tree.** The balanced M6 and M7 trunk of the plan is not built;
+  the trial with the tree builder's own balancing missed skew and insertion
+  after global route, and hold repair added about 10,000 buffers.
+- **Routing, GDS and the whole sign-off run** have not been done, nor the
+  rule proofs on a routed database, coverage in CI and the RTL freeze.
+- **Grid drop.** 1.40% of the typical supply, 1.56% of the slow corner's.
+- **Tests not yet written.** The testbench checks the behaviour that
+  `doc/interface.rst` defines; it does not cover gaps between the two beats
+  of a `ch_in` object or a reset from a random start state (the four-state
+  reset check covers that at the ports). Eight mutants survive within the
+  bars (`build/ci/so/mutants/mutants.csv` after `make ci`).
+
+Sign-off is the installed `signoff` command, which the project needs but
+does not contain; only SIGNOFF PASS counts as signed off.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` our own macro and clock-gate cell models |
+| `tb/` | the top-level self-checking testbench and its neighbour models |
+| `model/` | the Python reference model and the two Murphi protocol models |
+| `doc/` | the specification, the interface, the integration notes and the design review table |
+| `flow/` | constraints by mode, the floorplan-to-placement stages and their settings, the notch pin order |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
+| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
+| `runs/` | the run table and a record of each run that decided something |
+| `tests/` | the model's tests; `tests/cases/` test inputs and unit benches written here |
+
+## Building and testing
+
+The project needs the installed `signoff` command (the sign-off), the tools
+listed in `tools/README.rst`, and the ASAP7 platform of OpenROAD-flow-scripts
+at `$FLOW_HOME`. `build/` is where every result goes.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the sign-off's lock, design, bench and mutant checks, the reference
+model's tests, the four-state reset check, synthesis, the layout through
+detailed placement with the layout gate's bad-input cases, the equivalence
+of the placed netlist, the early sign-off on the placed DEF and the
+floorplan and scan check, and ends with a line `N passed, N failed`. It takes
+about ten minutes. `tools/README.rst` says which tool runs each step.
+
+`make model` runs the Murphi models (outside CI).
