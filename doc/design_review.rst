@@ -73,8 +73,10 @@ and passes on the current design; the figures are in the README and in
        invalid before ``fe_req_ready`` rises; a core reset sets
        ``tree_lost`` and requests are refused until software recovers the
        region and sets ``enable``.
-     - ``test=reset``; the four-state reset simulation and the full reset
-       tests are still open (see the README).
+     - ``test=reset`` (both resets in mid-traffic at their minimum
+       length, and an access in the first cycle after each); the four-state
+       reset check (``make xprop``), with no control output unknown after
+       reset from an unknown and from three random starts.
    * - 6
      - Key and root values arrive in 32-bit halves while traffic runs, so
        lanes hash with a torn key and a root read-modify-write can
@@ -163,8 +165,8 @@ and passes on the current design; the figures are in the README and in
      - After ``rst_n`` the core acknowledges a request already high without
        executing it and sets ``STATUS.aborted``; it executes only after it
        has seen the request low.
-     - ``test=reset`` (a register write during ``rst_n``); the register
-       port's own test in ``tests/cases/``.
+     - ``test=reset`` (``rst_n`` at each phase of a register access); the
+       register port's own bench, ``tests/cases/regs_tb.sv``.
    * - 16
      - With lanes fixed at dispatch, a line that arrives one request early
        lands on the same lane as the next node, which then waits about five

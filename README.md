@@ -63,6 +63,11 @@ is signed off yet. These items are open:
 - **Routing, GDS and the whole sign-off run** have not been done, nor the
   rule proofs on a routed database, coverage in CI and the RTL freeze.
 - **Grid drop.** 1.40% of the typical supply, 1.56% of the slow corner's.
+- **Protocol counterexamples as tests.** The Murphi models found four
+  faults in the protocol as first written (`model/README.rst`). The first
+  (a write that stops at its first hit) is exercised by the testbench's
+  writes after reads; the other three are races between a failure and late
+  node arrivals, ID reuse and victim choice that no run targets yet.
 - **Tests not yet written.** The testbench checks the behaviour that
   `doc/interface.rst` defines; it does not cover gaps between the two beats
   of a `ch_in` object or a reset from a random start state (the four-state
