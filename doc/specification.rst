@@ -410,6 +410,19 @@ parameter, 3 to 5; cells are counted at the first synthesis for each, and
 LANES is set to come nearest 50,000 placed instances and 13 macros. The
 counts and the choice are in ``runs/``.
 
+The first synthesis gave 76,261, 86,611 and 97,181 cells for three, four and
+five lanes. A lane with its fill buffer and slot table takes about 10,400
+cells, close to the review's 10,100, but the rest of the engine takes about
+45,000 instead of 16,000: the request table keeps five 56-bit counters and a
+56-bit MAC for each of its 16 entries and reads them through wide
+multiplexers, and the finish unit keeps three 16-deep FIFOs. LANES stays at
+four, since only four lanes give 13 macros and a 10-cycle lane budget for a
+read that misses every level. The excess over 50,000 is open.
+
+With that netlist (87,290 cells, 13,118 um2) the floorplan script gives an L
+of 248.2 by 206.8 um with the notch corner at (148.9, 113.7), 40,137 um2 of
+core, 51.9% full. The outline is fixed only at RTL freeze.
+
 Verification
 ------------
 
