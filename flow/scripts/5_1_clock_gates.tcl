@@ -1,4 +1,4 @@
-# Large gated groups split by location, one copy of their clock gate a part
+# Gated groups split by location, one copy of their clock gate a part
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -7,37 +7,59 @@ load_stage 4_1_scan_stitch
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Groups above this size are cut in halves along their longer side until
-# each part is no larger, so the parts of one group hold 16 to 32 loads.
+# A group is cut in halves along its longer side while it has more loads
+# than the limit or spans more than the limit on either side. Parts then
+# stay compact, so their leaf wires are short and seldom detour in the
+# global route; the sizes of parts that differ are evened out in the
+# clock tree stage.
 set gated_group_limit 32
+set gated_group_span [microns_to_dbu 28.0]
 
-proc center {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [list $x $y]
 }
 
-proc bisect {loads limit} {
-    if {[llength $loads] <= $limit} {
-        return [list $loads]
-    }
+proc bisect {loads} {
+    global gated_group_limit gated_group_span
     set xs {}
     set ys {}
     set keyed {}
     foreach iterm $loads {
-        lassign [center $iterm] x y
+        lassign [pin_xy $iterm] x y
         lappend xs $x
         lappend ys $y
         lappend keyed [list $x $y $iterm]
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $loads] <= $gated_group_limit && max($width, $height) <= $gated_group_span || [llength $loads] < 2} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
     set sorted {}
     foreach entry [lsort -integer -index $axis $keyed] {
         lappend sorted [lindex $entry 2]
     }
     set half [expr {[llength $sorted] / 2}]
-    return [concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]]
+    return [concat [bisect [lrange $sorted 0 $half-1]] [bisect [lrange $sorted $half end]]]
+}
+
+proc centroid {loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [pin_xy $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
 set gates {}
@@ -47,6 +69,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Each gate, the original too, goes to the centre of its own part, so the
+# leaf wire from GCLK is short and the trunk carries the distance on M6/M7.
 set copies 0
 set split 0
 set sizes_before {}
@@ -60,15 +84,11 @@ foreach gate $gates {
         }
     }
     lappend sizes_before [llength $loads]
-    set parts [bisect $loads $gated_group_limit]
-    if {[llength $parts] == 1} {
-        lappend sizes_after [llength $loads]
-        continue
+    set parts [bisect $loads]
+    if {[llength $parts] > 1} {
+        incr split
     }
-    incr split
 
-    # The first part stays on the gate; each other part gets a copy that
-    # shares the clock, enable and test enable, placed at the part's centre.
     set inputs {}
     foreach pin {CLK ENA SE} {
         dict set inputs $pin [[$gate findITerm $pin] getNet]
@@ -77,29 +97,25 @@ foreach gate $gates {
     foreach part $parts {
         lappend sizes_after [llength $part]
         if {$index == 0} {
-            incr index
-            continue
+            set copy $gate
+        } else {
+            set name "[$gate getName]_part$index"
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            dict for {pin net} $inputs {
+                [$copy findITerm $pin] connect $net
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_part$index"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
         }
-        set name "[$gate getName]_part$index"
-        set copy [odb::dbInst_create $block [$gate getMaster] $name]
-        dict for {pin net} $inputs {
-            [$copy findITerm $pin] connect $net
-        }
-        set net [odb::dbNet_create $block "[$gated getName]_part$index"]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $part {
-            $iterm disconnect
-            $iterm connect $net
-            lassign [center $iterm] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        lassign [centroid $part] x y
+        $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] [expr {$y - [[$copy getMaster] getHeight] / 2}]
         $copy setPlacementStatus PLACED
-        incr copies
         incr index
     }
 }
@@ -108,15 +124,20 @@ proc spread {sizes} {
     global gated_group_limit
     set sizes [lsort -integer $sizes]
     set over 0
+    set small 0
     foreach size $sizes {
         if {$size > $gated_group_limit} {
             incr over
         }
+        if {$size < 8} {
+            incr small
+        }
     }
-    return [format "%d groups, %d to %d loads, median %d, %d over %d" [llength $sizes] [lindex $sizes 0] \
-        [lindex $sizes end] [lindex $sizes [expr {[llength $sizes] / 2}]] $over $gated_group_limit]
+    return [format "%d groups, %d to %d loads, median %d, %d over %d, %d under 8" [llength $sizes] [lindex $sizes 0] \
+        [lindex $sizes end] [lindex $sizes [expr {[llength $sizes] / 2}]] $over $gated_group_limit $small]
 }
-set summary [list "Clock gates of ite split by location, at most $gated_group_limit loads a part" \
+set summary [list [format "Clock gates of ite split by location, at most %d loads and %.0f um a side a part" \
+        $gated_group_limit [expr {$gated_group_span / double($dbu)}]] \
     "before: [spread $sizes_before]" \
     "after:  [spread $sizes_after]" \
     "$split gates split, $copies copies added"]

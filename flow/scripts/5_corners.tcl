@@ -64,8 +64,9 @@ proc report_corners {stream} {
 
 # Clock nets by role: from a clock port through buffers and inverters up to
 # the gates' CLK pins is the trunk, on M6 and M7 with the trunk rule; behind
-# a gate are the leaf trees, on M2 to M5. For each gate the trunk's buffer
-# count and wire (driver to load, Manhattan) are kept in ::trunk_paths.
+# a gate are the leaf trees, on M2 to M5. For each gate the trunk's cell
+# count, its wire (driver to load, Manhattan, summed along the path) and its
+# clock are kept in ::trunk_paths.
 set leaf_layers M2-M5
 proc clock_net_layers {} {
     global clock_trunk_layers clock_trunk_rule leaf_layers
@@ -81,18 +82,25 @@ proc clock_net_layers {} {
                 lassign [lindex $frontier 0] net buffers length role
                 set frontier [lrange $frontier 1 end]
                 lappend [expr {$role eq "trunk" ? "trunk" : "leaves"}] $net
-                set box [$net getTermBBox]
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL"} {
+                    lassign [$driver getAvgXY] found from_x from_y
+                } else {
+                    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+                    set from_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set from_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
                 foreach iterm [$net getITerms] {
                     if {![$iterm isInputSignal]} {
                         continue
                     }
                     set inst [$iterm getInst]
                     set master [$inst getMaster]
-                    set ibox [$inst getBBox]
-                    set reach [expr {$length + (abs([$ibox xMin] - [$box xMin]) + abs([$ibox yMin] - [$box yMin])) / double($dbu)}]
+                    lassign [$iterm getAvgXY] found to_x to_y
+                    set reach [expr {$length + (abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
                     if {[$master findMTerm GCLK] ne "NULL"} {
                         if {$role eq "trunk"} {
-                            dict set ::trunk_paths [$inst getName] [list $buffers $reach]
+                            dict set ::trunk_paths [$inst getName] [list $buffers $reach [get_name $clock]]
                         }
                         lappend frontier [list [[$inst findITerm GCLK] getNet] 0 0.0 leaf]
                     } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
@@ -113,5 +121,6 @@ proc clock_net_layers {} {
     }
     set_net_routing -layers $clock_trunk_layers [lmap net $trunk {get_nets [$net getName]}]
     set_net_routing -layers $leaf_layers [lmap net $leaves {get_nets [$net getName]}]
+
     puts "clock: [llength $trunk] trunk nets on $clock_trunk_layers, [llength $leaves] leaf nets on $leaf_layers"
 }

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] 5_corners.tcl]
 
 # The SDC is read again with the tree marked as built, so the port delays
 # count from the mean register arrival at each corner.
-load_corners 5_2_clock_tree 1
+load_corners 5_3_clock_tree 1
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -28,5 +28,5 @@ report_corners $stream
 close $stream
 puts [exec cat $report]
 
-save_stage 5_3_repair
-write_verilog $build_dir/5_3_repair.v
+save_stage 5_4_repair
+write_verilog $build_dir/5_4_repair.v

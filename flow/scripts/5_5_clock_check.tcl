@@ -101,12 +101,17 @@ foreach clock [all_clocks] {
 }
 
 # trunk from each port to the gates
-set counts [lmap {gate path} $::trunk_paths {lindex $path 0}]
-set lengths [lmap {gate path} $::trunk_paths {lindex $path 1}]
-lassign [spread $counts] fewest most
-lassign [spread $lengths] shortest longest
-lappend lines "" [format "trunk to %d gates: %d to %d buffers, %.1f to %.1f um of wire" [dict size $::trunk_paths] \
-    [expr {int($fewest)}] [expr {int($most)}] $shortest $longest]
+lappend lines ""
+foreach clock [all_clocks] {
+    set paths [dict filter $::trunk_paths script {gate path} {expr {[lindex $path 2] eq [get_name $clock]}}]
+    if {![dict size $paths]} {
+        continue
+    }
+    lassign [spread [lmap {gate path} $paths {lindex $path 0}]] fewest most
+    lassign [spread [lmap {gate path} $paths {lindex $path 1}]] shortest longest
+    lappend lines [format "trunk of %s to %d gates: %d to %d cells, %.1f to %.1f um of wire" [get_name $clock] \
+        [dict size $paths] [expr {int($fewest)}] [expr {int($most)}] $shortest $longest]
+}
 
 lappend lines "" "path-based skew of the timer, with uncertainty and CRPR"
 with_output_to_variable text {report_clock_skew -scenes $corner -digits 1}
