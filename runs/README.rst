@@ -51,6 +51,16 @@ commit reproduces exactly.
      - 
      - 
      - ``cts_first.rst``
+   * - cts-2
+     - working tree
+     - global route
+     - +59.3
+     - 0
+     - +22.0 (SS), +1.2 (FF)
+     - 0
+     - 
+     - 108,268 instances
+     - ``cts_trunk.rst``
    * - ci-79df8ce
      - 79df8ce
      - detailed placement

@@ -39,7 +39,7 @@ estimate; the macros' views are typical only.
 | equivalence of the placed netlist | proved | equivalent, scan_en held 0 | met |
 | early sign-off (constraints, taps) | pass | lock, placement, sdc, constrained, exceptions pass | met |
 | three manufacturability rules | zero violations on the routed database | applied by script; proofs need routing | open |
-| clock skew and insertion | 80 ps, 350 ps | 151 ps and 483 ps at SS after global route (`runs/cts_first.rst`) | open |
+| clock skew and insertion | 80 ps, 350 ps | 109.6 ps and 408.6 ps at SS after global route (`runs/cts_trunk.rst`, working tree before 23af690) | open |
 
 ## What is open
 
@@ -57,9 +57,10 @@ is signed off yet. These items are open:
 - **Miss throughput.** 11 cycles a read against 10 (listed in
   `signoff/pending`). Lanes and `ch_in` both run at full load at 10 cycles,
   so every idle lane cycle counts.
-- **Clock tree.** The balanced M6 and M7 trunk of the plan is not built;
-  the trial with the tree builder's own balancing missed skew and insertion
-  after global route, and hold repair added about 10,000 buffers.
+- **Clock tree.** A balanced trunk (8 cells and 176 um from the root to
+  every tap) meets skew and insertion at placement, but after global route
+  a few dozen registers of scattered gated groups arrive late, giving
+  109.6 ps of skew and 408.6 ps of insertion at SS (`runs/cts_trunk.rst`).
 - **Routing, GDS and the whole sign-off run** have not been done, nor the
   rule proofs on a routed database, coverage in CI and the RTL freeze.
 - **Grid drop.** 1.40% of the typical supply, 1.56% of the slow corner's.
