@@ -266,14 +266,18 @@ module ite_plq (
         end
     end
 
-    // Start pick, registered
+    // Start pick, registered. The pick rotates from the last started slot, because a fixed
+    // order starves a high slot while the lane stays busy and so holds its request's ID.
     logic [15:0] startable;
+    logic [15:0] start_rotate;
     logic [3:0]  pick_slot;
     logic        pick_any;
 
     assign startable = slot_filled & slot_ready & ~slot_started & ~start_mask;
 
     always_comb begin
+        logic [15:0] upper;
+        upper     = startable & start_rotate;
         pick_slot = 4'd0;
         pick_any  = 1'b0;
         for (int s = 15; s >= 0; s--) begin
@@ -281,6 +285,19 @@ module ite_plq (
                 pick_slot = s[3:0];
                 pick_any  = 1'b1;
             end
+        end
+        for (int s = 15; s >= 0; s--) begin
+            if (upper[s]) begin
+                pick_slot = s[3:0];
+            end
+        end
+    end
+
+    always_ff @(posedge table_clk) begin
+        if (rst) begin
+            start_rotate <= '1;
+        end else if (start) begin
+            start_rotate <= ~((start_mask << 1) - 16'd1);
         end
     end
 
