@@ -56,7 +56,11 @@ is signed off yet. These items are open:
   only count with 13 macros and a 10-cycle lane budget.
 - **Miss throughput.** 11 cycles a read against 10 (listed in
   `signoff/pending`). Lanes and `ch_in` both run at full load at 10 cycles,
-  so every idle lane cycle counts.
+  so every idle lane cycle counts. A trace found the lanes' fixed start
+  order starving high slots; with a rotating pick (commit 82a650a) the
+  measured window gives 10.3 cycles, and what remains is structural: at
+  full load only one lane's fill buffer is free when an object arrives, and
+  requests live 162 to 164 cycles against the 160 that 16 IDs allow.
 - **Clock tree.** A balanced trunk (8 cells and 176 um from the root to
   every tap) meets skew and insertion at placement, but after global route
   a few dozen registers of scattered gated groups arrive late, giving
