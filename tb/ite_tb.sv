@@ -318,6 +318,7 @@ class ite_bench;
   int ch_jitter;
   int ch_l0_extra;
   int ch_in_gap_pct;
+  int ch_beat_gap;
   int line_mode;
   int line_late_delay;
   int cph_latency;
@@ -338,6 +339,7 @@ class ite_bench;
     ch_jitter = 0;
     ch_l0_extra = 0;
     ch_in_gap_pct = 0;
+    ch_beat_gap = 0;
     line_mode = LINES_EARLY;
     line_late_delay = 60;
     cph_latency = 12;
@@ -665,6 +667,7 @@ class ite_bench;
   node_t in_object;
   bit [63:0] in_side;
   int in_stall_cycles;
+  int in_gap_left;
   int wb_phase;
   bit [55:0] line_mac_of_object;
 
@@ -725,6 +728,14 @@ class ite_bench;
     return 1;
   endfunction
 
+  function void present_second_beat();
+    vif.ch_in_valid = 1;
+    vif.ch_in_data = in_object[511:256];
+    vif.ch_in_side = {in_side[63:58], 1'b1, in_side[56:0]};
+    if (!in_is_node && in_side[63:62] == BEAT_READ_LINE)
+      vif.ch_in_side[55:0] = line_mac_of_object;
+  endfunction
+
   function void ch_step();
     if (vif.ch_mreq_ready === 1'b1 && s_ch_mreq_valid === 1'b1) accept_mreq(s_ch_mreq_desc);
 
@@ -766,10 +777,9 @@ class ite_bench;
       in_stall_cycles = 0;
       if (!in_beat) begin
         in_beat = 1;
-        vif.ch_in_data = in_object[511:256];
-        vif.ch_in_side = {in_side[63:58], 1'b1, in_side[56:0]};
-        if (!in_is_node && in_side[63:62] == BEAT_READ_LINE)
-          vif.ch_in_side[55:0] = line_mac_of_object;
+        in_gap_left = ch_beat_gap;
+        if (in_gap_left > 0) vif.ch_in_valid = 0;
+        else present_second_beat();
       end else begin
         in_busy = 0;
         in_beat = 0;
@@ -780,6 +790,10 @@ class ite_bench;
       in_stall_cycles++;
       if (in_stall_cycles == 100)
         fail("ch_in_ready low for 100 cycles with a beat waiting");
+    end else if (in_busy && in_beat) begin
+      // beat 1 held back: the two beats stay consecutive transfers with idle cycles between
+      in_gap_left--;
+      if (in_gap_left <= 0) present_second_beat();
     end
 
     if (!in_busy && !chance(ch_in_gap_pct)) begin
@@ -836,6 +850,7 @@ class ite_bench;
     in_busy = 0;
     in_beat = 0;
     in_stall_cycles = 0;
+    in_gap_left = 0;
     vif.ch_in_valid = 0;
     vif.ch_mreq_ready = 0;
     vif.ch_wb_ready = 0;
@@ -1614,6 +1629,25 @@ class ite_bench;
 
   // +test=victims
 
+  // A write on a cached path, then reads on other L3 nodes whose L0 nodes (or, when the write
+  // misses at L0, whose L1 nodes) share a cache set with the write's. Pads come back slowly, so
+  // the write is in flight while the reads look up.
+  task crowded_write(input int r, input int crowd_root, input bit l0_hit);
+    int a = line_of(r, 0, 7, 5, 0);
+    int b = l0_hit ? a ^ 1 : line_of(r, 0, 7, 6, 1);
+    issue(OP_READ, a);
+    wait_quiet();
+    cph_latency = 150;
+    issue(OP_WRITE, b);
+    for (int i = 0; i < 5; i++)
+      issue(OP_READ, l0_hit ? line_of(crowd_root + 4 * i, 1 + i, 7, 5, 0) : line_of(crowd_root + 4 * i, 0, 7, i, 0));
+    wait_quiet();
+    cph_latency = 12;
+    issue(OP_READ, b);
+    issue(OP_READ, a);
+    wait_quiet();
+  endtask
+
   task test_victims();
     int lines [$];
     bring_up(1, 1);
@@ -1649,6 +1683,18 @@ class ite_bench;
     ch_wb_stall_pct = 0;
     stop_idle("after dirty victims");
     check_roots("after dirty victims");
+
+    // crowded writes, one hitting at L0 and one at L1, each on an empty cache
+    line_mode = LINES_EARLY;
+    fe_rsp_stall_pct = 0;
+    ch_mreq_stall_pct = 0;
+    restart();
+    crowded_write(10, 30, 1);
+    stop_idle("after a crowded write on an L0 hit");
+    restart();
+    crowded_write(11, 31, 0);
+    stop_idle("after a crowded write on an L1 hit");
+    check_roots("after crowded writes");
   endtask
 
   // +test=early_lines
@@ -1677,6 +1723,14 @@ class ite_bench;
       issue(i % 3 == 0 ? OP_READ : OP_WRITE, line_of(44 + i % 4, i % 2, (i / 2) % 4, i % 8, (i / 8) % 8));
     wait_quiet();
     ch_l0_extra = 0;
+    stop_idle("after late L0 nodes");
+
+    // nonce credits returned 500 cycles late, with lines early and 16 reads in flight
+    restart();
+    cph_credit_delay = 500;
+    for (int m = 0; m < 48; m++) issue(OP_READ, line_of(64 + m, m % 8, (m / 8) % 8, m % 3, m % 8));
+    wait_quiet();
+    cph_credit_delay = 2;
     stop_idle("at the end");
   endtask
 
@@ -1848,6 +1902,18 @@ class ite_bench;
     issue(OP_READ, line_of(70, 7, 7, 7, 7));
     issue_init(0, 3);
     wait_quiet();
+    stop_idle("after traffic");
+
+    // initialize writes still waiting for their pads when reads and writes start
+    cph_latency = 300;
+    for (int i = 0; i < 6; i++) issue_init(0, (100 << 9) + 8 * i);
+    while (stim_q.size() > 0) @(posedge vif.clk);
+    restart();
+    ch_mreq_stall_pct = 70;
+    random_traffic(48, lines, 25);
+    wait_quiet();
+    ch_mreq_stall_pct = 0;
+    cph_latency = 12;
     stop_idle("at the end");
     check_roots("at the end");
   endtask
@@ -2059,8 +2125,20 @@ class ite_bench;
     bring_up(1, 1);
     random_traffic(100, lines, 50);
     wait_quiet();
+    stop_idle("after both resets");
+    check_roots("after both resets");
+
+    // beat 1 of every object 10 cycles after beat 0, in the first traffic after rst_n
+    for (int episode = 0; episode < 3; episode++) begin
+      pulse_core_reset(30.5);
+      reset_models_after_core_reset();
+      bring_up(1, 1);
+      ch_beat_gap = 10;
+      for (int i = 0; i <= episode / 2; i++) issue(OP_READ, line_of(112 + 2 * episode + i, episode, i, 1, 2));
+      wait_quiet();
+      ch_beat_gap = 0;
+    end
     stop_idle("at the end");
-    check_roots("at the end");
   endtask
 
   // +test=random
