@@ -76,8 +76,14 @@ is signed off yet. These items are open:
 - **Tests not yet written.** The testbench checks the behaviour that
   `doc/interface.rst` defines; it does not cover gaps between the two beats
   of a `ch_in` object or a reset from a random start state (the four-state
-  reset check covers that at the ports). Eight mutants survive within the
-  bars (`build/ci/so/mutants/mutants.csv` after `make ci`).
+  reset check covers that at the ports). Four mutants survive within the
+  bars: a lost reset on the dispatch's input valid that only a reset
+  shorter than the specification's minimum could show, a pin written on a
+  lookup result that the commit always rewrites (equivalent by reading, not
+  proved), a commit with dirty victims that no longer waits for queued
+  writebacks, and an initialize that can take metadata-queue room while a
+  lookup commits, which a sweep of 64 settings never caught
+  (`build/ci/so/mutants/mutants.csv` after `make ci`).
 
 Sign-off is the installed `signoff` command, which the project needs but
 does not contain; only SIGNOFF PASS counts as signed off.
