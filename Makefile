@@ -62,11 +62,11 @@ early: $(PLACED_DEF)
 	    status=$${PIPESTATUS[0]}; \
 	    tail -n 1 $(BUILD)/early.log | grep -q '^SIGNOFF PARTIAL' && test $$status -eq 0
 
-# testbench, design and mutant checks of sign-off, as CI runs them
+# testbench, design, mutant and coverage checks of sign-off, as CI runs them
 SIGNOFF_CI_OUT ?= build/ci/so
 signoff-bench:
 	@mkdir -p $(dir $(SIGNOFF_CI_OUT))
-	$(SIGNOFF) run signoff/ite.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_OUT) 2>&1 | tee $(dir $(SIGNOFF_CI_OUT))so.log; \
+	$(SIGNOFF) run signoff/ite.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_OUT) 2>&1 | tee $(dir $(SIGNOFF_CI_OUT))so.log; \
 	    status=$${PIPESTATUS[0]}; \
 	    ! tail -n 1 $(dir $(SIGNOFF_CI_OUT))so.log | grep -q '^SIGNOFF \(FAIL\|ERROR\)' && test $$status -eq 0
 

@@ -71,5 +71,15 @@ commit reproduces exactly.
      - 
      - 100,584 instances, 56.9%
      - ``place_ci.rst``
+   * - ci-2dc11af
+     - 2dc11af
+     - detailed placement
+     - +155
+     - 0
+     - -7
+     - 
+     - 
+     - 101,215 instances, 57.2%
+     - ``place_ci.rst``
 
 The DRC column stays empty until the block is routed.

@@ -11,31 +11,33 @@ L-shaped outline whose notch holds the cipher pipeline.
 This design is not signed off. The figures below come from the runs named
 in `runs/`, at the commit given in each row.
 
-![Placed layout at commit 79df8ce: standard cells coloured by unit (lanes red, orange, yellow, green; dispatch blue; lookup violet; node cache magenta; finish cyan), macros grey, the cipher notch at the north-east](doc/layout_placed.png)
+![Placed layout at commit 2dc11af: standard cells coloured by unit (lanes red, orange, yellow, green; dispatch blue; lookup violet; node cache magenta; finish cyan), macros grey, the cipher notch at the north-east](doc/layout_placed.png)
 
 The picture is drawn from the placed DEF by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-Figures from `make ci` on a fresh clone of commit 79df8ce (`runs/place_ci.rst`),
-and the sign-off bench and mutant checks of the same run. Timing before the
+Figures from `make ci` on a fresh clone of commit 2dc11af (`runs/place_ci.rst`),
+and the sign-off bench and mutant checks of the same run; coverage from a
+separate `--only coverage` run on the same RTL and testbench. Timing before the
 clock tree is at SS with ideal clocks and estimated wires, so it is an
 estimate; the macros' views are typical only.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock at SS | 1.111 ns | setup WNS +97.5 ps, TNS 0 after detailed placement | met at placement; not routed |
-| hold at SS and FF | no violation | -7.0 ps before the clock tree | open: after the tree |
-| placed instances | about 50,000 | 100,584 (87,290 cells after synthesis) | missed: see below |
+| core clock at SS | 1.111 ns | setup WNS +155.1 ps, TNS 0 after detailed placement | met at placement; not routed |
+| hold at SS and FF | no violation | -7.2 ps before the clock tree | open: after the tree |
+| placed instances | about 50,000 | 101,215 (87,885 cells after synthesis) | missed: see below |
 | SRAM macros | 13 | 13 | met |
-| utilization at the floorplan | 52% over the L | 51.89% of 40,137 um2 | met |
+| utilization at the floorplan | 52% over the L | 52.00% of 40,137 um2 (57.2% after placement) | met |
 | outline | W = 1.2 H, notch 40% by 45% | 248.184 by 206.820 um, notch at (148.932, 113.670) | met; outline not frozen |
 | static drop of the grid before routing | 1.5% a rail | VDD 1.40%, VSS 1.18% of 0.70 V (1.56% of 0.63 V) | open: borderline at SS supply |
 | read that misses every level | one per 10 cycles | 11 cycles | missed |
 | L0 hit to counter response | 6 cycles | 6 cycles | met |
 | SLVT share | at most 32% | 3.1% at synthesis | met at synthesis |
 | testbench | every run passes | 11 of 11 runs | met |
-| mutants | 85% of all, 70% of control | 86.7% (26 of 30), 80% (16 of 20) | met; 8 survivors listed |
+| mutants | 85% of all, 70% of control | 93.3% (28 of 30), 90% (18 of 20) | met; 4 survivors listed |
+| coverage of lines and branches | 90% | 98.5% and 98.4% | met |
 | equivalence of the placed netlist | proved | equivalent, scan_en held 0 | met |
 | early sign-off (constraints, taps) | pass | lock, placement, sdc, constrained, exceptions pass | met |
 | three manufacturability rules | zero violations on the routed database | applied by script; proofs need routing | open |
@@ -46,7 +48,7 @@ estimate; the macros' views are typical only.
 The design is placed at full size but not routed, so nothing of the layout
 is signed off yet. These items are open:
 
-- **Size.** The netlist has 87,290 cells against the plan's 50,000. The lanes
+- **Size.** The netlist has 87,885 cells against the plan's 50,000. The lanes
   are about 10,400 cells each, as the design review predicted, but the rest
   of the engine is about 45,000 against 16,000. The dispatch unit alone has
   about 17,900 cells and 7,400 registers, mostly the request table's 80
