@@ -18,8 +18,9 @@ The picture is drawn from the placed DEF by `scripts/layout_picture.py`.
 ## Targets and results
 
 Figures from `make ci` on a fresh clone of commit 2dc11af (`runs/place_ci.rst`),
-and the sign-off bench and mutant checks of the same run; coverage from a
-separate `--only coverage` run on the same RTL and testbench. Timing before the
+and the sign-off bench and mutant checks of the same run; coverage from the
+CI's sign-off step run again at eb34c1f, whose RTL and testbench are those of
+2dc11af. Timing before the
 clock tree is at SS with ideal clocks and estimated wires, so it is an
 estimate; the macros' views are typical only.
 
@@ -68,7 +69,7 @@ is signed off yet. These items are open:
   a few dozen registers of scattered gated groups arrive late, giving
   109.6 ps of skew and 408.6 ps of insertion at SS (`runs/cts_trunk.rst`).
 - **Routing, GDS and the whole sign-off run** have not been done, nor the
-  rule proofs on a routed database, coverage in CI and the RTL freeze.
+  rule proofs on a routed database and the RTL freeze. Coverage runs in CI.
 - **Grid drop.** 1.40% of the typical supply, 1.56% of the slow corner's.
 - **Protocol counterexamples as tests.** The Murphi models found four
   faults in the protocol as first written (`model/README.rst`). The first
