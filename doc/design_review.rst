@@ -7,8 +7,8 @@ through it and reported faults they could show. A second reading of the plan
 against the requirements added cases 11 to 16. The table keeps each fault's
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Testbench runs are named by their plusargs (see
-``tb/README.rst``). The status column says whether that test or run exists
-and passes on the current design; the figures are in the README and in
+``tb/README.rst``). Every named run exists and passes on the current design,
+except where the row says open; the figures are in the README and in
 ``runs/``.
 
 .. list-table::
