@@ -61,6 +61,16 @@ commit reproduces exactly.
      - 
      - 108,268 instances
      - ``cts_trunk.rst``
+   * - route-1
+     - 2dc11af
+     - detailed route
+     - +64.9 (SS)
+     - 0
+     - +8.1 (SS), +1.9 (FF)
+     - 60
+     - 840
+     - 
+     - ``route_first.rst``
    * - ci-79df8ce
      - 79df8ce
      - detailed placement
@@ -82,4 +92,4 @@ commit reproduces exactly.
      - 101,215 instances, 57.2%
      - ``place_ci.rst``
 
-The DRC column stays empty until the block is routed.
+The DRC column counts the router's markers after detailed routing.

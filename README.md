@@ -68,8 +68,12 @@ is signed off yet. These items are open:
   every tap) meets skew and insertion at placement, but after global route
   a few dozen registers of scattered gated groups arrive late, giving
   109.6 ps of skew and 408.6 ps of insertion at SS (`runs/cts_trunk.rst`).
-- **Routing, GDS and the whole sign-off run** have not been done, nor the
-  rule proofs on a routed database and the RTL freeze. Coverage runs in CI.
+- **Routing.** A first detailed route met timing after extraction at both
+  corners (SS setup +64.9 ps, hold +8.1 ps) but left 840 router violations,
+  almost all at the cipher pins against the notch's routing blockage and
+  around one PLQ macro's pin edge under the power straps
+  (`runs/route_first.rst`). GDS, the whole sign-off run, the rule proofs on
+  a routed database and the RTL freeze are not done. Coverage runs in CI.
 - **Grid drop.** 1.40% of the typical supply, 1.56% of the slow corner's.
 - **Protocol counterexamples as tests.** The Murphi models found four
   faults in the protocol as first written (`model/README.rst`). The first
