@@ -94,6 +94,10 @@ set signal_layers M2-M7
 set clock_trunk_layers M6-M7
 set clock_trunk_rule clock_trunk
 
+# clock tree: trunk, gates and leaf buffers in SLVT, which cuts about a
+# fifth of the insertion delay for a few thousand cells
+set clock_cell_flavour SL
+
 # placement
 set place_density 0.62
 set place_seed 1

@@ -155,7 +155,8 @@ def main():
     names = ["target_utilization", "width_over_height", "notch_x_fraction", "notch_y_fraction", "core_margin_rows",
              "core_margin_sites", "macro_orientations", "data_macro", "tag_macro", "root_macro", "plq_macro",
              "data_row_west", "data_row_orientations", "macro_halo", "horizontal_pin_layer", "vertical_pin_layer",
-             "clock_pin", "ch_in_west", "south_west_split", "notch_pin_order", "scan_enable_port", "scan_chain_count",
+             "clock_pin", "ch_in_west", "south_west_split", "notch_pin_order", "notch_pin_setback", "scan_enable_port",
+             "scan_chain_count",
              "reserved_track_layers", "reserved_track_period", "reserved_track_index", "signal_layers",
              "clock_trunk_layers", "clock_trunk_rule", "padding_sites", "padding_signal_pins"]
     settings = tcl_settings(args.settings, names)
@@ -263,6 +264,8 @@ def main():
     # pins
     horizontal, vertical = settings["horizontal_pin_layer"], settings["vertical_pin_layer"]
 
+    setback = float(settings["notch_pin_setback"])
+
     def edge(box):
         lx, ly, ux, uy = box
         if lx <= 1e-3:
@@ -273,9 +276,9 @@ def main():
             return "south"
         if uy >= height - 1e-3:
             return "north"
-        if abs(uy - notch_y) <= 1e-3 and lx >= notch_x:
+        if abs(uy - notch_y) <= setback + 1e-3 and lx >= notch_x:
             return "notch_south"
-        if abs(ux - notch_x) <= 1e-3 and ly >= notch_y:
+        if abs(ux - notch_x) <= setback + 1e-3 and ly >= notch_y:
             return "notch_west"
         return "inside"
 

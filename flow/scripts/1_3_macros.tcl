@@ -21,13 +21,64 @@ proc size_of {inst} {
     return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
+# The grid's M5 straps cross the macros and drop vias onto their M4 supply
+# pins. A strap within a few tracks of the pin edge puts those vias among
+# the signal pins' access wires, so each macro moves east by up to ten
+# sites (about one strap pitch) to where its pin edge lies farthest from the
+# nearest strap of either net.
+set m5_first [expr {$core_lx + [track_offset M5]}]
+set m5_half_pitch [expr {$m5_strap_pitch / 2}]
+
+proc pin_edge {inst orientation} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set low 1e9
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set low [expr {min($low, [$geometry xMin] / double($dbu))}]
+            }
+        }
+    }
+    if {$low > 0.1} {
+        error "[$master getName]: signal pins are not on the west edge"
+    }
+    return [expr {$orientation in {MY R180} ? $width : 0.0}]
+}
+
+proc strap_clearance {edge} {
+    global m5_first m5_half_pitch
+    set phase [expr {fmod($edge - $m5_first, $m5_half_pitch)}]
+    if {$phase < 0} {
+        set phase [expr {$phase + $m5_half_pitch}]
+    }
+    return [expr {min($phase, $m5_half_pitch - $phase)}]
+}
+
 proc put {inst x y orientation} {
     global core_lx core_ly site_width row_height
     set x [snap $x $site_width $core_lx]
     set y [snap $y $row_height $core_ly]
+    set edge [pin_edge $inst $orientation]
+    set best $x
+    set best_clearance -1
+    foreach shift {0 1 2 3 4 5 6 7 8 9 10} {
+        set candidate [expr {$x + $shift * $site_width}]
+        set clearance [strap_clearance [expr {$candidate + $edge}]]
+        if {$clearance > $best_clearance + 1e-6} {
+            set best $candidate
+            set best_clearance $clearance
+        }
+    }
+    set x $best
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    puts [format "macro: %-44s %-20s (%8.3f, %8.3f) %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
+    puts [format "macro: %-44s %-20s (%8.3f, %8.3f) %s, pin edge %.3f um from an M5 strap" \
+        [$inst getName] [[$inst getMaster] getName] $x $y $orientation $best_clearance]
 }
 
 proc expect {kind list count} {

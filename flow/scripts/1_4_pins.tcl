@@ -40,7 +40,7 @@ place_pin -pin_name $clock_pin -layer $horizontal_pin_layer \
 
 # Cipher pins in the written order: east along the notch's south edge from
 # its inner corner, then north along its west edge.
-set half [expr {$notch_pin_length / 2}]
+set half [expr {$notch_pin_length / 2 + $notch_pin_setback}]
 set x [expr {$notch_x + $pin_corner_avoidance}]
 set y [expr {$notch_y + $pin_corner_avoidance}]
 set cph_ports [ports cph_*]

@@ -18,27 +18,6 @@ add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
-# Offset from the core edge to the centre line of the track of index 1 mod 4,
-# two tracks clear of the reserved ones on either side. The grid's offsets
-# count to a strap's centre line.
-proc track_offset {layer_name} {
-    global core_lx core_ly reserved_track_period
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    set grid [$block findTrackGrid $layer]
-    if {[$layer getDirection] eq "HORIZONTAL"} {
-        lassign [$grid getGridPatternY 0] origin count step
-        set edge [expr {round($core_ly * $dbu)}]
-    } else {
-        lassign [$grid getGridPatternX 0] origin count step
-        set edge [expr {round($core_lx * $dbu)}]
-    }
-    set first [expr {int(ceil(double($edge - $origin) / $step))}]
-    set center [expr {$origin + ($first + 1) * $step}]
-    return [expr {($center - $edge) / double($dbu)}]
-}
-
 proc strap {layer width spacing pitch offset args} {
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
         -offset $offset {*}$args

@@ -26,8 +26,8 @@ set margin_y [expr {$core_ly}]
 # inverting levels are even in number and an inverter where they are odd,
 # so the gates see a rising edge.
 set trunk_gates_per_tap 24
-set trunk_root_cells {BUFx24_ASAP7_75t_L INVx13_ASAP7_75t_L}
-set trunk_tap_cell BUFx24_ASAP7_75t_L
+set trunk_root_cells [list BUFx24_ASAP7_75t_$clock_cell_flavour INVx13_ASAP7_75t_$clock_cell_flavour]
+set trunk_tap_cell BUFx24_ASAP7_75t_$clock_cell_flavour
 set trunk_input_cap 7.2
 set trunk_wire_cap 0.17
 
@@ -162,9 +162,9 @@ proc place_buffer {name master x y} {
 # Buffers on the merge levels came out 60 ps slower over the trunk.
 proc level_cell {load} {
     if {$load > 24.0} {
-        return INVx13_ASAP7_75t_L
+        return INVx13_ASAP7_75t_$::clock_cell_flavour
     }
-    return INVx11_ASAP7_75t_L
+    return INVx11_ASAP7_75t_$::clock_cell_flavour
 }
 
 proc level_loads {tree depth} {
@@ -313,13 +313,15 @@ foreach inst $all_trunk_buffers {
     $inst setPlacementStatus FIRM
 }
 
-set leaf_clock_cell BUFx4f_ASAP7_75t_L
-set macro_gate_cell ICGx8DC_ASAP7_75t_L
+set leaf_clock_cell BUFx4f_ASAP7_75t_$clock_cell_flavour
+set macro_gate_cell ICGx8DC_ASAP7_75t_$clock_cell_flavour
 
 # Leaf wires are estimated on M5, whose resistance is under half of the
 # platform's default for clocks.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets $gated_nets -apply_ndr none -sink_clustering_size 32 -sink_clustering_max_diameter 90 -max_slew 45
+set leaf_buffers [lmap size {BUFx4 BUFx4f BUFx8 BUFx12 BUFx12f} {expr {"${size}_ASAP7_75t_$clock_cell_flavour"}}]
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $leaf_buffers -apply_ndr none -sink_clustering_size 32 \
+    -sink_clustering_max_diameter 90 -max_slew 45
 report_cts -out_file $build_dir/cts.rpt
 
 # Every register gate then drives its sinks through one level of buffers
@@ -566,7 +568,7 @@ dict for {clock names} $clock_groups {
 
         # smallest gate that keeps its own edge sharp
         foreach size $gate_sizes {
-            $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+            $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$clock_cell_flavour]
             if {[get_property $gate_pin slew_max_rise] <= $gate_slew} {
                 break
             }

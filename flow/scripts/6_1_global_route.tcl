@@ -23,7 +23,9 @@ report_corners $stream
 # incrementally, so the guides match the placement that is saved.
 global_route -start_incremental
 repair_timing -setup -skip_cell_moves
-repair_timing -hold -hold_margin 5 -skip_cell_moves
+# Hold keeps 12 ps over the limit, since the fast corner read about 14 ps
+# worse after extraction than on these estimates.
+repair_timing -hold -hold_margin 12 -skip_cell_moves
 apply_padding
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/placement_faults.rpt
