@@ -67,6 +67,7 @@
       "+test=workload",
       "+test=mixed_lines",
       "+test=reset",
+      "+test=reset_access",
       "+test=random"
     ]
   },

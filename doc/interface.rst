@@ -358,11 +358,11 @@ responses and changes no counter. A request taken while it can't be served
 gets status 2 in all its responses: a read or write while ``CONTROL.enable``
 is 0, an initialize unless ``STATUS.idle`` is 1, and anything taken before
 the tag walk after ``rst_n`` has ended (``STATUS.ready``). A reserved
-operation gets a counter and a line-check response, both with status 2, and
-takes no line. A
-refused or failed response carries value 0. Every read and every write
-still consumes its data line from the channel, so its second response
-follows the line.
+operation is answered like a refused read: a counter and a line-check
+response, both with status 2. A refused or failed response carries value 0.
+Every read, every write and every reserved operation still consumes its data
+line from the channel (a reserved operation's line comes as a read line), so
+its second response follows the line.
 
 A node-cache hit on L0, with no other request in the way, gives its counter
 response at most 6 cycles after the descriptor transfer (the transfer edge
@@ -595,7 +595,7 @@ inside by two flip-flops of their own clock.
      - minimum low time
      - effect
    * - ``rst_n``
-     - 4 cycles of ``clk``
+     - 28 cycles of ``clk`` (31.1 ns)
      - Clears the request table, fill buffers, lane state, credits,
        configuration and status, then walks the 64 tag rows (64 cycles
        after the synchronized reset ends) before ``STATUS.ready``. Sets
@@ -606,8 +606,15 @@ inside by two flip-flops of their own clock.
        The core keeps its registers.
 
 Two cycles fill the synchronizer and the third applies the reset to every
-register, with every clock gate open. The fourth ``clk`` cycle of ``rst_n``
-is margin for the synchronizer's first stage. After ``reg_rst_n`` the port
+register, with every clock gate open. The core itself needs four cycles of
+``rst_n``, the fourth being margin for the synchronizer's first stage, but
+``rst_n`` must also outlast the register port's handshake. A request that
+is on ``rp_req`` when ``rst_n`` falls reaches the core only after the next
+``reg_clk`` edge and the core's request synchronizer, up to 12.3 ns later,
+and the core must find it high when it leaves reset, so that it drops the
+request as below. With 4 cycles, such a request arrived after the reset and
+was executed. Three ``reg_clk`` cycles (28 ``clk`` cycles) cover it with
+margin. After ``reg_rst_n`` the port
 side starts a new access only once it has seen the core's acknowledge low,
 so a stale acknowledge is never taken for a new access.
 

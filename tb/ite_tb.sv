@@ -1,6 +1,11 @@
 // Self-checking top-level testbench of the integrity-tree engine
 `timescale 1ns / 1ps
 
+// The class below takes its delays from the compilation unit, which the four-state simulator
+// would otherwise give a precision of 1 ns, rounding the sub-nanosecond drive delays to 0.
+timeunit 1ns;
+timeprecision 1ps;
+
 // every port of the engine, driven and sampled by the bench
 interface ite_tb_if (input logic clk, input logic reg_clk);
   logic rst_n;
@@ -326,6 +331,9 @@ class ite_bench;
   int cph_credit_delay;
   int max_outstanding;
   int watchdog_cycles;
+  int force_id;
+  int ch_mreq_allowed;
+  bit pad_hold;
 
 
   function void default_knobs();
@@ -347,6 +355,9 @@ class ite_bench;
     cph_credit_delay = 2;
     max_outstanding = 16;
     watchdog_cycles = 4000;
+    force_id = -1;
+    ch_mreq_allowed = -1;
+    pad_hold = 0;
   endfunction
 
   function void stress_knobs();
@@ -393,6 +404,19 @@ class ite_bench;
     s_cph_nonce = vif.cph_nonce;
     s_cph_pad_credit = vif.cph_pad_credit;
     s_rst_n = vif.rst_n;
+    s_rst_low_rises = rst_low_rises;
+    end
+  endtask
+
+  // rising edges of clk that have seen rst_n low in a row
+  int rst_low_rises;
+  int s_rst_low_rises;
+
+  task reset_edge_counter();
+    forever begin
+      @(posedge vif.clk);
+      if (vif.rst_n !== 1'b1) rst_low_rises++;
+      else rst_low_rises = 0;
     end
   endtask
 
@@ -407,6 +431,7 @@ class ite_bench;
   int serial_count;
   int outstanding_count;
   longint last_progress;
+  longint last_take_cycle;
   int status_count [4];
 
   function stimulus_t make_stim(bit [1:0] op, int line, int group, int line_delay);
@@ -608,6 +633,7 @@ class ite_bench;
     if (vif.fe_req_valid === 1'b1 && s_fe_req_ready === 1'b1) begin
       request_table[present_id].taken = 1;
       request_table[present_id].t_desc = cycle;
+      last_take_cycle = cycle;
       request_table[present_id] = evaluate(request_table[present_id], present_id);
       vif.fe_req_valid = 0;
       last_progress = cycle;
@@ -615,7 +641,7 @@ class ite_bench;
 
     if (vif.fe_req_valid !== 1'b1 && stim_q.size() > 0 && outstanding_count < max_outstanding
         && !chance(fe_req_gap_pct)) begin
-      int id = free_id();
+      int id = force_id < 0 ? free_id() : (request_table[force_id].busy ? -1 : force_id);
       if (id >= 0) begin
         request_t request;
         request.busy = 1;
@@ -737,7 +763,10 @@ class ite_bench;
   endfunction
 
   function void ch_step();
-    if (vif.ch_mreq_ready === 1'b1 && s_ch_mreq_valid === 1'b1) accept_mreq(s_ch_mreq_desc);
+    if (vif.ch_mreq_ready === 1'b1 && s_ch_mreq_valid === 1'b1) begin
+      accept_mreq(s_ch_mreq_desc);
+      if (ch_mreq_allowed > 0) ch_mreq_allowed--;
+    end
 
     if (vif.ch_wb_ready === 1'b1 && s_ch_wb_valid === 1'b1) begin
       if (wb_beats_allowed <= 0) begin
@@ -831,7 +860,7 @@ class ite_bench;
       end
     end
 
-    vif.ch_mreq_ready = !chance(ch_mreq_stall_pct);
+    vif.ch_mreq_ready = !chance(ch_mreq_stall_pct) && ch_mreq_allowed != 0;
     if (ch_wb_low_cycles > 0) begin
       wb_phase = (wb_phase + 1) % (ch_wb_low_cycles + ch_wb_high_cycles);
       vif.ch_wb_ready = wb_phase >= ch_wb_low_cycles;
@@ -911,7 +940,7 @@ class ite_bench;
     end
 
     vif.cph_pad_valid = 0;
-    if (pad_q.size() > 0 && pad_q[0].t_ready <= cycle && pad_credits > 0) begin
+    if (pad_q.size() > 0 && pad_q[0].t_ready <= cycle && pad_credits > 0 && !pad_hold) begin
       pad_item_t item = pad_q.pop_front();
       vif.cph_pad_valid = 1;
       vif.cph_pad = item.pad;
@@ -958,16 +987,15 @@ class ite_bench;
       rst_release_cycle = cycle;
     end
 
-    // Outputs must be 0 once rst_n has been seen low at four edges (its minimum length), and
-    // until the tag walk has ended. The count starts from the falling-edge sample, so it never
-    // runs ahead of the edges that the engine saw.
-    quiet_due = (s_rst_n !== 1'b1 && rst_low_edges >= 5) || (s_rst_n === 1'b1 && rst_seen_low && cycle - rst_release_cycle <= 64);
+    // Outputs must be 0 from the third rising edge of clk that sees rst_n low, and until the tag
+    // walk has ended, 64 cycles after the release at the least.
+    quiet_due = (s_rst_n !== 1'b1 && s_rst_low_rises >= 3) || (s_rst_n === 1'b1 && rst_seen_low && cycle - rst_release_cycle <= 64);
     if (quiet_due) begin
       if (s_fe_req_ready !== 1'b0 || s_fe_rsp_valid !== 1'b0 || s_ch_in_ready !== 1'b0
           || s_ch_mreq_valid !== 1'b0 || s_ch_wb_valid !== 1'b0 || s_cph_nonce_valid !== 1'b0
           || s_cph_pad_credit !== 1'b0)
         fail($sformatf("port active %s rst_n (edge %0d): fe_req_ready %b fe_rsp_valid %b ch_in_ready %b ch_mreq_valid %b ch_wb_valid %b cph_nonce_valid %b cph_pad_credit %b",
-                       s_rst_n ? "in the tag walk after" : "during", s_rst_n ? cycle - rst_release_cycle : rst_low_edges,
+                       s_rst_n ? "in the tag walk after" : "during", s_rst_n ? cycle - rst_release_cycle : s_rst_low_rises,
                        s_fe_req_ready, s_fe_rsp_valid, s_ch_in_ready, s_ch_mreq_valid, s_ch_wb_valid,
                        s_cph_nonce_valid, s_cph_pad_credit));
       check_count++;
@@ -1058,13 +1086,16 @@ class ite_bench;
     end
   endtask
 
+  // at_once raises the request in the current reg_clk cycle instead of after the next edge
   task reg_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
-                            output bit [31:0] rdata);
+                  output bit [31:0] rdata, input bit at_once = 0);
     int waited;
     while (reg_busy) @(posedge vif.reg_clk);
     reg_busy = 1;
-    @(posedge vif.reg_clk);
-    #1.0;
+    if (!at_once) begin
+      @(posedge vif.reg_clk);
+      #1.0;
+    end
     vif.rp_write = write;
     vif.rp_addr = address;
     vif.rp_wdata = wdata;
@@ -1109,14 +1140,14 @@ class ite_bench;
     reg_access(1, address, wdata, unused);
   endtask
 
-  task reg_read(input bit [15:0] address, output bit [31:0] rdata);
-    reg_access(0, address, 32'd0, rdata);
+  task reg_read(input bit [15:0] address, output bit [31:0] rdata, input bit at_once = 0);
+    reg_access(0, address, 32'd0, rdata, at_once);
     if ($isunknown(rdata)) fail($sformatf("register 0x%04h reads unknown bits %h", address, rdata));
   endtask
 
-  task reg_expect(input bit [15:0] address, input bit [31:0] expected, input string what);
+  task reg_expect(input bit [15:0] address, input bit [31:0] expected, input string what, input bit at_once = 0);
     bit [31:0] value;
-    reg_read(address, value);
+    reg_read(address, value, at_once);
     check_count++;
     if (value !== expected)
       fail($sformatf("register 0x%04h (%s): expected %h, read %h", address, what, expected, value));
@@ -1198,9 +1229,9 @@ class ite_bench;
   endtask
 
   // roots of the initialized tree are zero: one shadow write serves every index
-  task write_zero_roots();
+  task write_zero_roots(input int count = 128);
     reg_write(REG_ROOT_LO, 32'd0);
-    for (int r = 0; r < 128; r++) begin
+    for (int r = 0; r < count; r++) begin
       reg_write(REG_ROOT_INDEX, 32'(r));
       reg_write(REG_ROOT_HI, 32'd0);
       root[r] = '0;
@@ -1212,13 +1243,14 @@ class ite_bench;
     model_enable = value;
   endtask
 
-  task bring_up(input bit enable, input bit expect_tree_lost);
+  // root_count limits the roots written to those that the run's traffic uses
+  task bring_up(input bit enable, input bit expect_tree_lost, input int root_count = 128);
     wait_status(STATUS_READY, 1, 2000, "ready after rst_n");
     expect_status(STATUS_TREE_LOST, expect_tree_lost, "tree_lost after rst_n");
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_CONTROL, 32'd0, "CONTROL after rst_n");
     write_config();
-    write_zero_roots();
+    write_zero_roots(root_count);
     expect_status(STATUS_REFUSED, 0, "no commit refused at bring-up");
     if (enable) begin
       set_enable(1);
@@ -1285,12 +1317,15 @@ class ite_bench;
     serial_count = 0;
     present_id = 0;
     last_progress = 0;
+    last_take_cycle = 0;
     for (int i = 0; i < 4; i++) status_count[i] = 0;
     node_reads = 0;
     node_writes = 0;
     nonce_count = 0;
     wb_phase = 0;
     rst_low_edges = 0;
+    rst_low_rises = 0;
+    s_rst_low_rises = 0;
     rst_seen_low = 0;
     rst_release_cycle = 0;
     prev_rsp_pending = 0;
@@ -1534,6 +1569,62 @@ class ite_bench;
     wait_status(STATUS_IDLE, 1, 4000, "idle after the replay");
   endtask
 
+  // A write whose L3 node fails while its other node reads still wait on ch_mreq, and a read
+  // that takes the same ID as soon as it is free. The write's later node reads belong to it,
+  // so its second response can't come before they have gone out and come back.
+  task failed_write_id_reuse(input int r);
+    int w = line_of(r, 1, 2, 3, 4);
+    int other = line_of(r + 1, 4, 3, 2, 1);
+    node_t original = node_of_line(3, w);
+    restart();
+    tamper_node(3, r, flip_bit(original, 64 * 2 + 57));
+    ch_mreq_allowed = 1;
+    force_id = 9;
+    issue(OP_WRITE, w, 0, 0);
+    issue(OP_READ, other, 0, 0);
+    wait_cycles(ch_latency + 300);
+    ch_mreq_allowed = -1;
+    wait_quiet();
+    force_id = -1;
+    tamper_node(3, r, original);
+    issue(OP_READ, w);
+    issue(OP_WRITE, w);
+    issue(OP_READ, other);
+    wait_quiet();
+    stop_idle("after a failed write and the reuse of its ID");
+  endtask
+
+  // A read whose L3 node fails while its L0 node is still 300 cycles away, and reads on other
+  // L3 nodes whose L0, L1 and L2 nodes fall in the same cache sets. Every path carries its own
+  // counters, so a row that took the failed read's late node would show in a counter or in
+  // the memory image.
+  task failed_read_rows_reused(input int r);
+    int a = line_of(r, 0, 7, 5, 0);
+    int crowd [$];
+    node_t original;
+    for (int i = 1; i <= 4; i++) crowd.push_back(line_of(r + 8 * i, 0, 7, 5, 0));
+    restart();
+    for (int k = 0; k < 3; k++) issue(OP_WRITE, a);
+    foreach (crowd[i])
+      for (int k = 0; k <= i; k++) issue(OP_WRITE, crowd[i]);
+    stop_idle("before the failed read");
+    original = node_of_line(3, a);
+    tamper_node(3, r, flip_bit(original, 64 + 58));
+    restart();
+    ch_l0_extra = 300;
+    issue(OP_READ, a);
+    wait_cycles(ch_latency + 80);
+    foreach (crowd[i]) issue(OP_READ, crowd[i]);
+    wait_quiet();
+    ch_l0_extra = 0;
+    tamper_node(3, r, original);
+    issue(OP_READ, a);
+    foreach (crowd[i]) issue(OP_WRITE, crowd[i]);
+    foreach (crowd[i]) issue(OP_READ, crowd[i]);
+    wait_quiet();
+    stop_idle("after a failed read whose rows were wanted");
+  endtask
+
   task test_tamper();
     int warm = line_of(1, 2, 2, 2, 2);
     int line;
@@ -1623,7 +1714,11 @@ class ite_bench;
     issue(OP_READ, bad);
     wait_quiet();
     ch_latency = 40;
-    stop_idle("at the end");
+    stop_idle("after the bad L0 node");
+
+    // failures racing with late nodes, ID reuse and victim choice
+    failed_write_id_reuse(24);
+    failed_read_rows_reused(26);
     check_roots("at the end");
   endtask
 
@@ -1644,6 +1739,26 @@ class ite_bench;
     wait_quiet();
     cph_latency = 12;
     issue(OP_READ, b);
+    issue(OP_READ, a);
+    wait_quiet();
+  endtask
+
+  // A write that fetches its L0 node (or its L0 and L1 nodes) with pads late, and reads on
+  // other L3 nodes whose nodes at those levels share the sets. The rows that the write
+  // installs can't be taken as victims until they hold its new counters.
+  task installed_write(input int r, input int crowd_root, input bit two_levels);
+    int a = line_of(r, 0, 7, 5, 0);
+    int b = two_levels ? line_of(r, 0, 6, 6, 1) : line_of(r, 0, 7, 6, 1);
+    issue(OP_READ, a);
+    wait_quiet();
+    cph_latency = 150;
+    issue(OP_WRITE, b);
+    for (int i = 0; i < 5; i++)
+      issue(OP_READ, two_levels ? line_of(crowd_root + 4 * i, 0, 6, 6, i) : line_of(crowd_root + 4 * i, 1 + i, 7, 6, 0));
+    wait_quiet();
+    cph_latency = 12;
+    issue(OP_READ, b);
+    issue(OP_WRITE, b);
     issue(OP_READ, a);
     wait_quiet();
   endtask
@@ -1695,6 +1810,15 @@ class ite_bench;
     crowded_write(11, 31, 0);
     stop_idle("after a crowded write on an L1 hit");
     check_roots("after crowded writes");
+
+    // crowded writes on rows that they install
+    restart();
+    installed_write(12, 50, 0);
+    stop_idle("after a crowded write that installs its L0 node");
+    restart();
+    installed_write(13, 51, 1);
+    stop_idle("after a crowded write that installs its L0 and L1 nodes");
+    check_roots("after crowded installs");
   endtask
 
   // +test=early_lines
@@ -1878,6 +2002,35 @@ class ite_bench;
 
   // +test=init
 
+  // An initialize whose write becomes ready while a read waits for room in the metadata queue.
+  // With ch_mreq_ready low, two full misses fill the queue and a third waits. The pad of the
+  // initialize is released at the given offset from the one ch_mreq transfer that makes room
+  // for the third read, so the initialize's write and the read's claim meet in some cycle.
+  task init_against_claim(input int offset, input int r);
+    int nonces_before;
+    stop_idle($sformatf("before an initialize against a claim, offset %0d", offset));
+    pad_hold = 1;
+    nonces_before = nonce_count;
+    issue_init(0, (100 << 9) + 64 + 8 * (offset + 8));
+    while (nonce_count == nonces_before) @(posedge vif.clk);
+    restart();
+    ch_mreq_allowed = 0;
+    for (int i = 0; i < 3; i++) issue(OP_READ, line_of(r + i, 1, 2, 3, 4));
+    wait_cycles(150);
+    if (offset < 0) begin
+      pad_hold = 0;
+      wait_cycles(-offset);
+      ch_mreq_allowed = 1;
+    end else begin
+      ch_mreq_allowed = 1;
+      wait_cycles(offset);
+      pad_hold = 0;
+    end
+    wait_cycles(100);
+    ch_mreq_allowed = -1;
+    wait_quiet();
+  endtask
+
   task test_init();
     int lines [$];
     int init_keys [int];
@@ -1914,6 +2067,9 @@ class ite_bench;
     wait_quiet();
     ch_mreq_stall_pct = 0;
     cph_latency = 12;
+
+    // an initialize's write and a read's claim on a full metadata queue
+    for (int offset = -6; offset <= 6; offset++) init_against_claim(offset, 80 + 3 * (offset + 6));
     stop_idle("at the end");
     check_roots("at the end");
   endtask
@@ -1976,10 +2132,102 @@ class ite_bench;
 
   // +test=reset
 
+  // rst_n low for exactly the given number of rising edges of clk
+  task core_reset(input int edges);
+    @(posedge vif.clk);
+    #0.1;
+    vif.rst_n = 0;
+    repeat (edges) @(posedge vif.clk);
+    #0.1;
+    vif.rst_n = 1;
+    rst_release_time = $realtime;
+  endtask
+
+  // reg_rst_n low for exactly the given number of rising edges of reg_clk. The host is reset
+  // with the port, so its request falls too.
+  task port_reset(input int edges);
+    vif.reg_rst_n = 0;
+    vif.rp_req = 0;
+    repeat (edges) @(posedge vif.reg_clk);
+    #0.3;
+    check_count++;
+    if (edges >= 3 && vif.rp_ack !== 1'b0) fail("rp_ack not 0 after the third reg_clk edge of reg_rst_n");
+    #0.2;
+    vif.reg_rst_n = 1;
+  endtask
+
+  // neighbours dropped their transfers while rst_n was low; software reloads the tree
   task reset_models_after_core_reset();
     model_enable = 0;
     clear_memory();
   endtask
+
+  // Called at the release of rst_n. A descriptor in the first clk cycle is held until the tag
+  // walk has ended and is refused; a STATUS read in the first reg_clk cycle reports the core
+  // reset, and ready while the walk can't have ended only as 0.
+  task first_cycle_after_core_reset(input int line);
+    bit [31:0] early;
+    bit [31:0] status;
+    bit [31:0] value;
+    real early_ack;
+    reset_models_after_core_reset();
+    issue(OP_READ, line);
+    reg_read(REG_STATUS, early, 1);
+    early_ack = last_ack_time;
+    reg_write(REG_ROOT_INDEX, 32'd42);
+    read_status(status);
+    reg_read(REG_ROOT_INDEX, value);
+    check_count += 3;
+    if (!status[STATUS_ABORTED]) begin
+      if (!early[STATUS_TREE_LOST]) fail($sformatf("STATUS just after rst_n: tree_lost not set (%h)", early));
+      if (early[STATUS_READY] && early_ack - rst_release_time < 64.0 * period_ns)
+        fail($sformatf("STATUS.ready read as 1 %0.1f ns after rst_n, before the tag walk can have ended",
+                       early_ack - rst_release_time));
+      if (value != 32'd42) fail($sformatf("register write just after rst_n: ROOT_INDEX reads %0d", value));
+    end else begin
+      reg_write(REG_STATUS, 32'd1 << STATUS_ABORTED);
+    end
+    if (!status[STATUS_TREE_LOST]) fail("tree_lost not set after rst_n");
+    wait_quiet();
+    check_count++;
+    note($sformatf("after rst_n: descriptor of the first cycle taken at cycle %0d of the release, STATUS %h acknowledged %0.1f ns after it",
+                   last_take_cycle - rst_release_cycle, early, early_ack - rst_release_time));
+    if (last_take_cycle - rst_release_cycle <= 64 || last_take_cycle - rst_release_cycle > 80)
+      fail($sformatf("descriptor presented in the first cycle after rst_n taken %0d cycles after the release",
+                     last_take_cycle - rst_release_cycle));
+  endtask
+
+  // After a core reset, reads and writes are refused until enable is set again, and the first
+  // read fetches its whole path because the tag walk has emptied the cache.
+  task recover_after_core_reset(input int line, input bit check_refusal);
+    int reads_before;
+    if (check_refusal) begin
+      bring_up(0, 1, 8);
+      issue(OP_READ, line);
+      issue(OP_WRITE, line);
+      wait_quiet();
+      expect_status(STATUS_TREE_LOST, 1, "tree_lost until enable is set");
+      set_enable(1);
+      expect_status(STATUS_TREE_LOST, 0, "tree_lost cleared by enable");
+    end else begin
+      bring_up(1, 1, 8);
+    end
+    reads_before = node_reads;
+    issue(OP_READ, line);
+    wait_quiet();
+    check_count++;
+    if (node_reads - reads_before != 4)
+      fail($sformatf("first read after rst_n took %0d node reads, expected 4 on an empty cache",
+                     node_reads - reads_before));
+  endtask
+
+  // state of the neighbours at a reset in mid-traffic
+  function void note_traffic_at_reset(string what);
+    note($sformatf("%s with %0d requests outstanding, %0d node replies and %0d pads in flight, %0d lines waiting",
+                   what, outstanding_count, reply_q.size() + mreq_q.size(), pad_q.size(), line_q.size()));
+    check_count++;
+    if (outstanding_count == 0) fail($sformatf("%s: no traffic outstanding", what));
+  endfunction
 
   // An access cut by a reset after the given number of reg_clk cycles. A core reset leaves
   // the request high, so the core must find it high afterwards. A register-port reset takes
@@ -2002,10 +2250,7 @@ class ite_bench;
       reset_models_after_core_reset();
     end else begin
       acknowledged = 0;
-      vif.reg_rst_n = 0;
-      vif.rp_req = 0;
-      #30.5;
-      vif.reg_rst_n = 1;
+      port_reset(REG_RST_N_MIN_EDGES);
       return;
     end
     while (vif.rp_ack !== 1'b1 && waited < 2000) begin
@@ -2023,37 +2268,230 @@ class ite_bench;
     end
   endtask
 
+  // clk periods from rp_req rising to rp_ack falling, for a plain write
+  task access_span(output int periods);
+    real start;
+    int waited = 0;
+    reg_busy = 1;
+    @(posedge vif.reg_clk);
+    #1.0;
+    vif.rp_write = 1;
+    vif.rp_addr = REG_ROOT_INDEX;
+    vif.rp_wdata = 32'd1;
+    vif.rp_req = 1;
+    start = $realtime;
+    while (vif.rp_ack !== 1'b1 && waited < 200) begin
+      @(negedge vif.reg_clk);
+      waited++;
+    end
+    @(posedge vif.reg_clk);
+    #1.0;
+    vif.rp_req = 0;
+    while (vif.rp_ack !== 1'b0 && waited < 400) begin
+      @(vif.rp_ack);
+      waited++;
+    end
+    periods = int'(($realtime - start) / period_ns) + 1;
+    reg_busy = 0;
+  endtask
+
+  // A ROOT_HI commit while idle, cut by a reset that falls the given number of clk periods
+  // after rp_req rises. The host gets its acknowledge, and the accesses after it return their
+  // own data. The commit takes effect before the reset or not at all, and after rst_n a commit
+  // that did not take effect is reported as aborted. The shadow and ROOT_INDEX are cleared by
+  // rst_n, so a commit executed after it would be refused during the walk or land in root 0.
+  task commit_cut_by_reset(input bit core, input int delay, input int index);
+    bit [55:0] previous = root[index];
+    bit [55:0] value = {core ? 8'h81 : 8'h42, 16'(delay), 8'(index), 24'hC0DE00 + 24'(delay)};
+    bit [55:0] after;
+    bit [31:0] status;
+    bit request_at_release = 0;
+    int waited = 0;
+    reg_write(REG_ROOT_INDEX, 32'(index));
+    reg_write(REG_ROOT_LO, value[31:0]);
+    reg_busy = 1;
+    @(posedge vif.reg_clk);
+    #1.0;
+    vif.rp_write = 1;
+    vif.rp_addr = REG_ROOT_HI;
+    vif.rp_wdata = {8'd0, value[55:32]};
+    vif.rp_req = 1;
+    fork
+      begin
+        #(delay * period_ns);
+        if (core) begin
+          core_reset(RST_N_MIN_EDGES);
+          request_at_release = vif.rp_req === 1'b1;
+        end else begin
+          port_reset(REG_RST_N_MIN_EDGES);
+        end
+      end
+      begin
+        // the host holds its request until rp_ack, unless the port reset takes it down
+        while (vif.rp_req === 1'b1 && vif.rp_ack !== 1'b1 && waited < 300) begin
+          @(negedge vif.reg_clk);
+          waited++;
+        end
+        if (vif.rp_req === 1'b1) begin
+          if (vif.rp_ack !== 1'b1)
+            fail($sformatf("no rp_ack for a commit cut by %s %0d clk periods in", core ? "rst_n" : "reg_rst_n", delay));
+          @(posedge vif.reg_clk);
+          #1.0;
+          vif.rp_req = 0;
+        end
+      end
+    join
+    waited = 0;
+    while (vif.rp_ack !== 1'b0 && waited < 300) begin
+      @(negedge vif.reg_clk);
+      waited++;
+    end
+    if (vif.rp_ack !== 1'b0) fail("rp_ack stays high after a commit cut by a reset");
+    reg_busy = 0;
+
+    if (core) begin
+      wait_status(STATUS_READY, 1, 200, "ready after rst_n");
+      read_status(status);
+      check_count++;
+      if (!request_at_release && status[STATUS_ABORTED])
+        fail($sformatf("aborted set although rp_req was low when rst_n ended (%0d clk periods in)", delay));
+      if (status[STATUS_ABORTED]) reg_write(REG_STATUS, 32'd1 << STATUS_ABORTED);
+    end else begin
+      reg_expect(REG_ID, ID_VALUE, $sformatf("first read after reg_rst_n %0d clk periods into a commit", delay), 1);
+      read_status(status);
+      check_count++;
+      if (status[STATUS_ABORTED]) fail("aborted set by reg_rst_n alone");
+    end
+    if (status[STATUS_REFUSED]) begin
+      fail($sformatf("a commit cut by %s %0d clk periods in was refused, so it was executed after the reset",
+                     core ? "rst_n" : "reg_rst_n", delay));
+      reg_write(REG_STATUS, 32'd1 << STATUS_REFUSED);
+    end
+    read_root(index, after);
+    check_count += 2;
+    if (after !== previous && after !== value)
+      fail($sformatf("root %0d after a commit cut by %s %0d clk periods in: %h, expected %h or %h", index,
+                     core ? "rst_n" : "reg_rst_n", delay, after, previous, value));
+    if (core && after === previous && !status[STATUS_ABORTED])
+      fail($sformatf("commit cut by rst_n %0d clk periods in neither took effect nor was reported as aborted", delay));
+    root[index] = after;
+  endtask
+
+  // A write of enable = 1 cut by rst_n the given number of clk periods after rp_req rises. The
+  // reset clears CONTROL and sets tree_lost, so the write must not be seen after it.
+  task enable_cut_by_core_reset(input int delay);
+    bit [31:0] status;
+    int waited = 0;
+    reg_busy = 1;
+    @(posedge vif.reg_clk);
+    #1.0;
+    vif.rp_write = 1;
+    vif.rp_addr = REG_CONTROL;
+    vif.rp_wdata = 32'd1;
+    vif.rp_req = 1;
+    fork
+      begin
+        #(delay * period_ns);
+        core_reset(RST_N_MIN_EDGES);
+      end
+      begin
+        while (vif.rp_ack !== 1'b1 && waited < 300) begin
+          @(negedge vif.reg_clk);
+          waited++;
+        end
+        if (vif.rp_ack !== 1'b1) fail($sformatf("no rp_ack for an enable write cut by rst_n %0d clk periods in", delay));
+        @(posedge vif.reg_clk);
+        #1.0;
+        vif.rp_req = 0;
+      end
+    join
+    waited = 0;
+    while (vif.rp_ack !== 1'b0 && waited < 300) begin
+      @(negedge vif.reg_clk);
+      waited++;
+    end
+    reg_busy = 0;
+    model_enable = 0;
+    wait_status(STATUS_READY, 1, 200, "ready after rst_n");
+    read_status(status);
+    reg_expect(REG_CONTROL, 32'd0, $sformatf("CONTROL after an enable write cut by rst_n %0d clk periods in", delay));
+    check_count++;
+    if (!status[STATUS_TREE_LOST])
+      fail($sformatf("tree_lost cleared by an enable write cut by rst_n %0d clk periods in", delay));
+    if (status[STATUS_ABORTED]) reg_write(REG_STATUS, 32'd1 << STATUS_ABORTED);
+  endtask
+
+  // One episode from a random traffic state: one reset alone or both at once, each at its
+  // minimum length, then the checks that its domain needs and traffic against the model.
+  task reset_from_random_state(input int episode, input int lines [$]);
+    int kind = episode % 4;
+    string name;
+    default_knobs();
+    stress_knobs();
+    random_traffic(24 + rand_below(40), lines, 50);
+    wait_cycles(60 + rand_below(300));
+    name = kind == 0 ? "rst_n alone" : (kind == 1 ? "reg_rst_n alone"
+         : (kind == 2 ? "rst_n ending while reg_rst_n is low" : "reg_rst_n ending while rst_n is low"));
+    note_traffic_at_reset($sformatf("episode %0d, %s,", episode, name));
+    case (kind)
+      0: core_reset(RST_N_MIN_EDGES);
+      1: port_reset(REG_RST_N_MIN_EDGES);
+      2: fork
+           core_reset(RST_N_MIN_EDGES);
+           begin
+             #((RST_N_MIN_EDGES - 8) * period_ns);
+             port_reset(REG_RST_N_MIN_EDGES);
+           end
+         join
+      default: fork
+           port_reset(REG_RST_N_MIN_EDGES);
+           begin
+             repeat (2) @(posedge vif.reg_clk);
+             #7.0;
+             core_reset(RST_N_MIN_EDGES);
+           end
+         join
+    endcase
+    if (kind == 1) begin
+      reg_expect(REG_ID, ID_VALUE, "ID in the first reg_clk cycle after reg_rst_n", 1);
+      reg_expect(REG_CONTROL, 32'd1, "CONTROL kept over reg_rst_n");
+      reg_expect(REG_OFFSET0 + 16'd12, cfg_offset[3], "offset kept over reg_rst_n");
+      expect_status(STATUS_TREE_LOST, 0, "reg_rst_n alone loses no tree");
+      expect_status(STATUS_ABORTED, 0, "reg_rst_n alone aborts nothing");
+      wait_quiet();
+    end else begin
+      if (kind == 3) wait (vif.rst_n === 1'b1);
+      first_cycle_after_core_reset(lines[rand_below(lines.size())]);
+      recover_after_core_reset(lines[rand_below(lines.size())], 0);
+      stress_knobs();
+      random_traffic(40, lines, 50);
+      wait_quiet();
+    end
+    default_knobs();
+  endtask
+
   task test_reset();
     int lines [$];
+    int random_lines [$];
     bit [31:0] value;
     bit [31:0] status;
-    real reset_start;
     bring_up(1, 1);
     for (int i = 0; i < 32; i++) lines.push_back(line_of(i % 4, i % 2, i % 3, i % 4, i % 8));
 
-    // vif.rst_n in mid-traffic, at the minimum length
+    // rst_n in mid-traffic at its minimum length, a descriptor in the first cycle after it
     ch_latency = 60;
     cph_latency = 20;
     line_mode = LINES_MIXED;
     random_traffic(64, lines, 50);
     wait_cycles(150);
-    if (outstanding_count == 0) fail("no traffic outstanding when rst_n came");
-    pulse_core_reset(30.5);
-    reset_models_after_core_reset();
-    issue(OP_READ, lines[0]);
-    reg_write(REG_ROOT_INDEX, 32'd42);
-    read_status(status);
-    reg_read(REG_ROOT_INDEX, value);
-    check_count++;
-    if (!(status[STATUS_ABORTED] ? value == 32'd0 : value == 32'd42))
-      fail($sformatf("register write just after rst_n: ROOT_INDEX %0d with STATUS.aborted %b", value, status[STATUS_ABORTED]));
-    if (status[STATUS_ABORTED]) reg_write(REG_STATUS, 32'd1 << STATUS_ABORTED);
-    wait_quiet();
-    bring_up(1, 1);
+    note_traffic_at_reset("rst_n at its minimum length");
+    core_reset(RST_N_MIN_EDGES);
+    first_cycle_after_core_reset(lines[0]);
+    recover_after_core_reset(lines[1], 1);
     random_traffic(200, lines, 50);
     wait_quiet();
 
-    // vif.rst_n while a register write is in flight
+    // rst_n while a register write is in flight
     fork
       reg_write(REG_OFFSET0 + 16'd8, 32'h1234);
       begin
@@ -2087,26 +2525,17 @@ class ite_bench;
       reg_expect(REG_ROOT_INDEX, 32'(phase + 3), "write after reg_rst_n");
       expect_status(STATUS_ABORTED, 0, "reg_rst_n alone aborts nothing");
     end
-    bring_up(1, 1);
+
+    bring_up(1, 1, 8);
     random_traffic(100, lines, 50);
     wait_quiet();
 
-    // vif.reg_rst_n alone, with traffic running
+    // reg_rst_n alone at its minimum length, with traffic running
     random_traffic(150, lines, 50);
     wait_cycles(60);
-    reset_start = $realtime;
-    vif.reg_rst_n = 0;
-    fork
-      begin
-        repeat (3) @(negedge vif.reg_clk);
-        while (vif.reg_rst_n === 1'b0) begin
-          if (vif.rp_ack !== 1'b0) fail("rp_ack not 0 during reg_rst_n");
-          @(negedge vif.reg_clk);
-        end
-      end
-      #30.5 vif.reg_rst_n = 1;
-    join
-    reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after reg_rst_n");
+    note_traffic_at_reset("reg_rst_n at its minimum length");
+    port_reset(REG_RST_N_MIN_EDGES);
+    reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after reg_rst_n", 1);
     reg_expect(REG_OFFSET0, cfg_offset[0], "offset kept over reg_rst_n");
     expect_status(STATUS_TREE_LOST, 0, "reg_rst_n alone loses no tree");
     expect_status(STATUS_READY, 1, "reg_rst_n alone keeps ready");
@@ -2114,7 +2543,7 @@ class ite_bench;
     foreach (lines[i]) issue(OP_READ, lines[i]);
     wait_quiet();
 
-    // both resets together
+    // both resets together, long
     random_traffic(64, lines, 50);
     wait_cycles(100);
     vif.reg_rst_n = 0;
@@ -2122,23 +2551,61 @@ class ite_bench;
     vif.reg_rst_n = 1;
     reset_models_after_core_reset();
     wait_quiet();
-    bring_up(1, 1);
+    bring_up(1, 1, 8);
     random_traffic(100, lines, 50);
     wait_quiet();
     stop_idle("after both resets");
     check_roots("after both resets");
 
+    // from random traffic states: each reset alone and both together at their minimum lengths
+    restart();
+    for (int i = 0; i < 40; i++)
+      random_lines.push_back(line_of(rand_below(8), rand_below(3), rand_below(2), rand_below(4), rand_below(8)));
+    for (int episode = 0; episode < 12; episode++) reset_from_random_state(episode, random_lines);
+    stop_idle("after resets from random states");
+    check_roots("after resets from random states");
+
     // beat 1 of every object 10 cycles after beat 0, in the first traffic after rst_n
     for (int episode = 0; episode < 3; episode++) begin
       pulse_core_reset(30.5);
       reset_models_after_core_reset();
-      bring_up(1, 1);
+      bring_up(1, 1, 8);
       ch_beat_gap = 10;
-      for (int i = 0; i <= episode / 2; i++) issue(OP_READ, line_of(112 + 2 * episode + i, episode, i, 1, 2));
+      for (int i = 0; i <= episode / 2; i++) issue(OP_READ, line_of(1 + 2 * episode + i, episode, i, 1, 2));
       wait_quiet();
       ch_beat_gap = 0;
     end
     stop_idle("at the end");
+  endtask
+
+  // +test=reset_access
+
+  task test_reset_access();
+    bit [55:0] sentinel;
+    int span;
+    bring_up(0, 1, 8);
+    access_span(span);
+    note($sformatf("a register write spans %0d clk periods from rp_req rising to rp_ack falling", span));
+
+    // each reset in each clk cycle of a root commit
+    for (int delay = 0; delay <= span; delay++) begin
+      commit_cut_by_reset(1, delay, 8 + delay % 120);
+      commit_cut_by_reset(0, delay, 8 + (delay + 60) % 120);
+    end
+    read_root(0, sentinel);
+    check_count++;
+    if (sentinel !== root[0]) fail($sformatf("root 0 changed by a commit cut by a reset: %h", sentinel));
+
+    // rst_n in each clk cycle of a write of enable
+    for (int delay = 0; delay <= span; delay++) enable_cut_by_core_reset(delay);
+
+    // traffic afterwards
+    reset_models_after_core_reset();
+    bring_up(1, 1, 8);
+    for (int i = 0; i < 16; i++) issue(i % 3 ? OP_READ : OP_WRITE, line_of(i % 8, i % 3, 1, i % 4, i % 8));
+    wait_quiet();
+    stop_idle("at the end");
+    check_roots("at the end");
   endtask
 
   // +test=random
@@ -2184,6 +2651,7 @@ class ite_bench;
     cph_drop();
     fork
       sampler();
+      reset_edge_counter();
       core_loop();
       reg_monitor();
       time_limit();
@@ -2208,6 +2676,7 @@ class ite_bench;
       "workload":    test_workload();
       "mixed_lines": test_mixed_lines();
       "reset":       test_reset();
+      "reset_access": test_reset_access();
       "random":      test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

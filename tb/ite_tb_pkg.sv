@@ -9,6 +9,10 @@ package ite_tb_pkg;
   typedef bit [10:0][127:0] round_keys_t;
 
   // descriptor and response codes
+  // minimum reset lengths of the interface specification, in edges of each reset's own clock
+  localparam int RST_N_MIN_EDGES = 28;
+  localparam int REG_RST_N_MIN_EDGES = 3;
+
   localparam bit [1:0] OP_READ = 2'd0;
   localparam bit [1:0] OP_WRITE = 2'd1;
   localparam bit [1:0] OP_INIT = 2'd2;

@@ -9,7 +9,7 @@ module xprop_tb;
 
     localparam real CLK_PERIOD = 1.111;
     localparam real REG_CLK_PERIOD = 10.0;
-    localparam int RESET_CYCLES = 4;
+    localparam int RESET_CYCLES = 4;  // the core's own need; the specification's 28 also cover the register port
     localparam int REG_RESET_CYCLES = 3;
     localparam int FIRST_CHECKED = 3;
     localparam int WALK_LIMIT = 128;
