@@ -15,20 +15,24 @@ $(eval $(call flow_stage,5_4_repair,$(FLOW_DIR)/5_3_clock_tree.odb $(FLOW_CORNER
 $(eval $(call flow_stage,6_1_global_route,$(FLOW_DIR)/5_4_repair.odb $(FLOW_CORNERS_TCL)))
 $(eval $(call flow_stage,7_1_detail_route,$(FLOW_DIR)/6_1_global_route.odb $(FLOW_CORNERS_TCL)))
 
+$(FLOW_DIR)/5_2_scan_order.v: $(FLOW_DIR)/5_2_scan_order.odb
+
 .PHONY: scan-stitch scan-sim scan-sim-cases clock-tree clock-check-cases global-route cts detail-route
 
 # stitched chains against the floorplan and scan targets
 scan-stitch: $(FLOW_DIR)/4_1_scan_stitch.odb
 	$(FLOORPLAN_CHECK) --stitched $(FLOW_DIR)/4_1_scan_stitch.def
 
-# Shift through every chain of the netlist written after the chains are
-# reordered by gated group and the scan enable tree is built.
-SCAN_SIM_DIR := $(FLOW_DIR)/scan_sim
-SCAN_SIM_RUN = $(FLOW_PYTHON) scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/5_2_scan_order.v \
+# Shift through every chain of a stage's netlist: by default the one
+# written after the chains are reordered by gated group and the scan enable
+# tree is built, and in make signoff the final one.
+SCAN_SIM_STAGE ?= 5_2_scan_order
+SCAN_SIM_DIR := $(FLOW_DIR)/scan_sim_$(SCAN_SIM_STAGE)
+SCAN_SIM_RUN = $(FLOW_PYTHON) scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/$(SCAN_SIM_STAGE).v \
     --chains $(FLOW_DIR)/scan_chains_ordered.rpt --order $(FLOW_DIR)/scan_chains_ordered.order \
     --models $(wildcard rtl/models/*.sv) --simulator "$(SCAN_SIM)"
 
-$(SCAN_SIM_DIR)/pass: $(FLOW_DIR)/5_2_scan_order.odb scripts/scan_shift_sim.py scripts/scan_shift_sim.sv
+$(SCAN_SIM_DIR)/pass: $(FLOW_DIR)/$(SCAN_SIM_STAGE).v scripts/scan_shift_sim.py scripts/scan_shift_sim.sv
 	@test -n "$(SCAN_SIM)" || { echo "SCAN_SIM is not set"; exit 1; }
 	rm -rf $(SCAN_SIM_DIR)
 	$(SCAN_SIM_RUN) --out $(SCAN_SIM_DIR)/stitched | tee $(SCAN_SIM_DIR).log
@@ -38,7 +42,7 @@ scan-sim: $(SCAN_SIM_DIR)/pass
 
 # Each case breaks chains in a copy of the netlist; the run passes only if
 # exactly those chains fail.
-scan-sim-cases: $(FLOW_DIR)/5_2_scan_order.odb
+scan-sim-cases: $(FLOW_DIR)/$(SCAN_SIM_STAGE).v
 	@test -n "$(SCAN_SIM)" || { echo "SCAN_SIM is not set"; exit 1; }
 	@for case in tests/cases/scan_chain_*.txt; do \
 	    name=$$(basename $$case .txt); \

@@ -1,10 +1,18 @@
-include = "signoff/ite.limits.toml"
+include = ["signoff/ite.limits.toml", "signoff/ite_bumps.toml"]
 design = "design.json"
 
+# make signoff builds into build/ite; another build is judged with
+# -D build=FOLDER, or an earlier stage with -D stage=NAME. Sign-off reads
+# the DEF, since the layout database is of a newer schema than its own
+# OpenROAD reads.
+[vars]
+build = "build/ite"
+stage = "8_2_final"
+
 [files]
-synth = "build/ite/synth/ite.v"
-def = "build/ite/final/ite.def"
-gds = "build/ite/final/ite.gds"
+synth = "$build/synth/ite.v"
+def = "$build/layout/$stage.def"
+gds = "$build/layout/ite.gds"
 
 [[mode]]
 name = "func"
@@ -130,7 +138,3 @@ reason = "scan flops and chains are added by the layout flow; functional mode ho
 
 [power]
 mode = "func"
-# The bump sources are not set yet. The detail placement stage writes them
-# from the placed outline (bump_sources.toml beside its database, lines
-# sources.VDD and sources.VSS on M9), and they belong here once the outline
-# is frozen. Until then a whole run has no sources for ir.

@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 2_2_power
 
+# Every signal port meets a buffer of its own before any logic, so the
+# neighbours see one known pin load and drive.
+buffer_ports -inputs -outputs
+
 apply_padding
 global_placement -timing_driven -virtual_cts -density $place_density -random_seed $place_seed \
     -pad_left $padding_sites -pad_right $padding_sites

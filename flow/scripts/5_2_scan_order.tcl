@@ -296,42 +296,53 @@ set root_x [expr {[[$block getCoreArea] xMax] - [microns_to_dbu 2.0]}]
 set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set root_net [new_buffer scan_enable_root [lindex $enable_cells 0] $port_net $root_x $root_y]
 set enable_nets [list $port_net $root_net]
-set trunks [split_pins $enable_pins [expr {$leaf_depth - 6}]]
-set counts {1 0 0 0}
+
+# The root drives two spine buffers, one at the middle of each half of the
+# SE pins, since one net from the east edge to eight trunks across the die
+# left 0.48 ns edges at the trunks.
+set counts {1 0 0 0 0}
 set trunk_index 0
-foreach trunk $trunks {
-    lassign [centroid $trunk] x y
-    set trunk_net [new_buffer scan_enable_trunk_$trunk_index [lindex $enable_cells 1] $root_net $x $y]
-    lappend enable_nets $trunk_net
-    set branch_index 0
-    foreach branch [split_pins $trunk 3] {
-        lassign [centroid $branch] x y
-        set branch_net [new_buffer scan_enable_branch_${trunk_index}_$branch_index [lindex $enable_cells 2] $trunk_net $x $y]
-        lappend enable_nets $branch_net
-        set leaf_index 0
-        foreach leaf [split_pins $branch 3] {
-            lassign [centroid $leaf] x y
-            set leaf_net [new_buffer scan_enable_leaf_${trunk_index}_${branch_index}_$leaf_index [lindex $enable_cells 3] \
-                $branch_net $x $y]
-            lappend enable_nets $leaf_net
-            foreach iterm $leaf {
-                $iterm connect $leaf_net
+set spine_index 0
+foreach half [split_pins $enable_pins 1] {
+    lassign [centroid $half] x y
+    set spine_net [new_buffer scan_enable_spine_$spine_index [lindex $enable_cells 0] $root_net $x $y]
+    lappend enable_nets $spine_net
+    lset counts 1 [expr {[lindex $counts 1] + 1}]
+    incr spine_index
+    foreach trunk [split_pins $half [expr {$leaf_depth - 7}]] {
+        lassign [centroid $trunk] x y
+        set trunk_net [new_buffer scan_enable_trunk_$trunk_index [lindex $enable_cells 1] $spine_net $x $y]
+        lappend enable_nets $trunk_net
+        set branch_index 0
+        foreach branch [split_pins $trunk 3] {
+            lassign [centroid $branch] x y
+            set branch_net [new_buffer scan_enable_branch_${trunk_index}_$branch_index [lindex $enable_cells 2] $trunk_net $x $y]
+            lappend enable_nets $branch_net
+            set leaf_index 0
+            foreach leaf [split_pins $branch 3] {
+                lassign [centroid $leaf] x y
+                set leaf_net [new_buffer scan_enable_leaf_${trunk_index}_${branch_index}_$leaf_index [lindex $enable_cells 3] \
+                    $branch_net $x $y]
+                lappend enable_nets $leaf_net
+                foreach iterm $leaf {
+                    $iterm connect $leaf_net
+                }
+                incr leaf_index
+                lset counts 4 [expr {[lindex $counts 4] + 1}]
             }
-            incr leaf_index
+            incr branch_index
             lset counts 3 [expr {[lindex $counts 3] + 1}]
         }
-        incr branch_index
+        incr trunk_index
         lset counts 2 [expr {[lindex $counts 2] + 1}]
     }
-    incr trunk_index
-    lset counts 1 [expr {[lindex $counts 1] + 1}]
 }
 set largest 0
 foreach net $enable_nets {
     set largest [expr {max($largest, [llength [$net getITerms]] - 1)}]
 }
-set enable_summary [format "scan_en tree: %d cells in 4 levels (%s), largest fanout %d, %d SE pins; %d cells of the old tree removed" \
-    [expr [join $counts +]] [join $counts " / "] $largest [llength $enable_pins] [llength $old_cells]]
+set enable_summary [format "scan_en tree: %d cells in %d levels (%s), largest fanout %d, %d SE pins; %d cells of the old tree removed" \
+    [expr [join $counts +]] [llength $counts] [join $counts " / "] $largest [llength $enable_pins] [llength $old_cells]]
 puts "scan: $enable_summary"
 
 # The tree is kept as built: repair may neither size nor buffer it.
