@@ -25,6 +25,8 @@ sdc = ["flow/constraints/ite_shift.sdc"]
 # Ports that the specification's limits leave out: the clock and reset pins
 # in both modes, the scan pins, and every port in shift mode. Shift keeps the
 # functional budgets, and the scan pins have 2 ns of each 10 ns cycle outside.
+# In functional mode the scan pins are quiet and keep 0.2 ns, so that their
+# paths are still timed.
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_L"
@@ -46,8 +48,8 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 

@@ -16,5 +16,7 @@ if {![info exists scan_enable_free]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-set scan_budget 0
+# The scan pins are quiet in this mode, but keep a budget of a fifth of
+# the cycle so that their paths are still timed.
+set scan_budget 200
 source [file join [file dirname [info script]] ite_ports.sdc]

@@ -678,6 +678,43 @@ foreach gate $split_gates {
     lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 
+# Edges at the registers: each leaf buffer, or a gate that drives its
+# registers itself, is made larger until its registers see at most
+# leaf_slew here. Routed wires read up to 15 ps slower than these
+# estimates, and sign-off holds every clock pin to 60 ps at TT.
+set leaf_slew 50.0
+set sharpened 0
+foreach name $gated_nets {
+    set net [$block findNet $name]
+    lassign [leaf_level $net] leaves pins inner
+    set drivers [expr {[llength $leaves] ? $leaves : [list [[$net getFirstOutput] getInst]]}]
+    foreach driver $drivers {
+        set loads [sink_pins [[$driver findITerm [expr {[llength $leaves] ? "Y" : "GCLK"}]] getNet]]
+        set ladder [expr {[llength $leaves] ? $leaf_sizes : $gate_sizes}]
+        while {[llength $loads] && [worst_slew $loads] > $leaf_slew} {
+            if {![llength [step_cells [list $driver] $ladder 1]]} {
+                break
+            }
+            incr sharpened
+        }
+    }
+}
+lappend balance_lines "$sharpened size steps to bring register clock edges to $leaf_slew ps"
+
+# Taps again: the gates of the late groups were hung on the taps after the
+# taps were sized, so a tap whose gates now see a slow edge is made larger.
+set tap_steps 0
+foreach tap $taps {
+    set pins [sink_pins [[$tap findITerm Y] getNet]]
+    while {[worst_slew $pins] > $tap_slew} {
+        if {![llength [step_cells [list $tap] $tap_sizes -1]]} {
+            break
+        }
+        incr tap_steps
+    }
+}
+lappend balance_lines "$tap_steps size steps on taps whose gates saw more than $tap_slew ps after the late groups were split"
+
 # The whole network is kept as built from here on.
 foreach inst $all_trunk_buffers {
     set_dont_touch [get_cells [$inst getName]]
