@@ -2301,12 +2301,14 @@ class ite_bench;
   // that did not take effect is reported as aborted. The shadow and ROOT_INDEX are cleared by
   // rst_n, so a commit executed after it would be refused during the walk or land in root 0.
   task commit_cut_by_reset(input bit core, input int delay, input int index);
-    bit [55:0] previous = root[index];
+    bit [55:0] previous;
     bit [55:0] value = {core ? 8'h81 : 8'h42, 16'(delay), 8'(index), 24'hC0DE00 + 24'(delay)};
     bit [55:0] after;
     bit [31:0] status;
     bit request_at_release = 0;
     int waited = 0;
+    // a root that was never written holds whatever the macro powered up with
+    read_root(index, previous);
     reg_write(REG_ROOT_INDEX, 32'(index));
     reg_write(REG_ROOT_LO, value[31:0]);
     reg_busy = 1;
