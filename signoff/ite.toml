@@ -110,6 +110,27 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# Fields that the interface specification defines as 0
+[[allow]]
+what = "constant_output"
+names = ["ch_mreq_desc[48]", "ch_mreq_desc[49]", "ch_mreq_desc[50]", "ch_mreq_desc[51]", "ch_mreq_desc[52]", "ch_mreq_desc[53]", "ch_mreq_desc[54]", "ch_mreq_desc[55]", "ch_mreq_desc[56]"]
+reason = "bits 56:48 of a metadata request are 0 in the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["fe_req_desc[19]", "fe_req_desc[20]", "fe_req_desc[21]", "fe_req_desc[22]", "fe_req_desc[23]", "fe_req_desc[24]", "fe_req_desc[25]", "fe_req_desc[26]", "fe_req_desc[27]", "fe_req_desc[28]", "fe_req_desc[29]", "fe_req_desc[30]", "fe_req_desc[31]", "fe_req_desc[32]", "fe_req_desc[33]", "fe_req_desc[34]", "fe_req_desc[35]", "fe_req_desc[36]", "fe_req_desc[37]", "fe_req_desc[38]", "fe_req_desc[39]", "fe_req_desc[40]", "fe_req_desc[41]", "fe_req_desc[42]", "fe_req_desc[43]", "fe_req_desc[44]", "fe_req_desc[45]", "fe_req_desc[46]", "fe_req_desc[47]", "fe_req_desc[48]", "fe_req_desc[49]", "fe_req_desc[50]", "fe_req_desc[51]", "fe_req_desc[52]", "fe_req_desc[53]", "fe_req_desc[54]", "fe_req_desc[55]", "fe_req_desc[56]", "fe_req_desc[57]"]
+reason = "bits 57:19 of a request descriptor are 0 in the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["ch_in_side[56]"]
+reason = "bit 56 of a channel beat's side word is 0 in the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["cph_pad[56]", "cph_pad[57]", "cph_pad[58]", "cph_pad[59]", "cph_pad[60]", "cph_pad[61]", "cph_pad[62]", "cph_pad[63]"]
+reason = "a MAC is 56 bits, so only pad bits 55:0 are used"
+
 # register port: request level into the core, acknowledge level back
 [[crossing]]
 scheme = "synchroniser"
