@@ -38,15 +38,17 @@ PLACED_NETLIST := $(FLOW_DIR)/3_2_detail_place.v
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/cts.mk
+-include flow/final.mk
+-include flow/checks.mk
 MODEL_BUILD ?= $(BUILD)/model
 -include model/model.mk
 -include scripts/xprop.mk
 
 FLOORPLAN_CHECK_TARGET ?= floorplan-check
 
-.PHONY: all synth synth-lanes equiv equiv-place early signoff-bench ci
+.PHONY: all synth synth-lanes equiv equiv-place early signoff-bench ci signoff signoff-run xprop-final bumps
 
-all: synth synth-lanes equiv place equiv-place early xprop model
+all: synth synth-lanes equiv place equiv-place early xprop model final
 
 synth: $(SYNTH_NETLIST)
 
@@ -77,6 +79,44 @@ ci:
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The grid's bump sources for sign-off's IR analysis come from the placed
+# outline, and the committed copy must match.
+bumps: $(FLOW_DIR)/ir_drop.rpt
+	@cat $(FLOW_DIR)/ir_drop.rpt
+	@cmp $(FLOW_DIR)/bump_sources.toml signoff/ite_bumps.toml \
+	    || { echo "bumps: signoff/ite_bumps.toml differs from $(FLOW_DIR)/bump_sources.toml"; exit 1; }
+	@echo "bumps: signoff/ite_bumps.toml matches the placed outline"
+
+# four-state reset check of the final netlist
+xprop-final: $(FLOW_DIR)/8_2_final.v
+	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_DIR)/8_2_final.v XPROP_DIR=$(BUILD)/xprop_final \
+	    XPROP_NETLIST_FLAGS="--chain-outputs scan_out"
+
+# the whole sign-off run on this build's final layout
+SIGNOFF_OUT ?= $(BUILD)/so
+signoff-run: $(FLOW_DIR)/8_2_final.def $(FLOW_DIR)/ite.gds $(SYNTH_NETLIST)
+	@mkdir -p $(BUILD)
+	$(SIGNOFF) run signoff/ite.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# From a clean checkout to GDS and the hand-off views, then the project's
+# own checks on the final layout and the whole sign-off run. Outside CI.
+# Every step runs, and the target fails if any of them did.
+SIGNOFF_STEPS := final scan-sim scan-sim-cases layout-checks layout-checks-cases xprop-final bumps signoff-run
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step SCAN_SIM_STAGE=8_2_final; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); \

@@ -20,6 +20,9 @@ xprop:
 	    --bad-input tests/cases/xprop_unreset.sv --bad-top xprop_unreset --bad-port cph_nonce_valid \
 	    --out $(XPROP_DIR)/rtl
 
+# A stitched netlist passes XPROP_NETLIST_FLAGS = --chain-outputs scan_out,
+# since its scan outputs then carry the chains' last flops.
+XPROP_NETLIST_FLAGS ?=
 xprop-netlist: $(XPROP_NETLIST)
 	$(PYTHON) scripts/xprop_check.py $(XPROP_ARGS) --simulator "$(XPROP_NETLIST_RUN)" \
-	    --netlist $(XPROP_NETLIST) --out $(XPROP_DIR)/netlist
+	    --netlist $(XPROP_NETLIST) $(XPROP_NETLIST_FLAGS) --out $(XPROP_DIR)/netlist

@@ -17,6 +17,10 @@ from scan_shift_sim import cell_models  # noqa: E402
 
 CONTROL_SUFFIXES = ("_valid", "_ready", "_credit", "_ack")
 CONTROL_NAMES = ("scan_out",)
+
+# In a stitched netlist these outputs carry the last flop of each chain,
+# which holds data, so they are reported there but not judged.
+CHAIN_OUTPUTS = set()
 RUN_TIMEOUT_S = 900
 
 SUMMARY_LINES = [
@@ -113,6 +117,10 @@ def judge(name, result, outputs, start_kind):
             problems.append("the bench reports %s, which the top does not have" % port)
 
     for port, fields in result["control"].items():
+        if port in CHAIN_OUTPUTS:
+            print("xprop: %s, driven by the scan chains, unknown in %s of %s samples (not judged)"
+                  % (port, fields["unknown"], fields["samples"]))
+            continue
         if int(fields["samples"]) == 0:
             problems.append("%s: no samples" % port)
         if int(fields["unknown"]):
@@ -207,8 +215,11 @@ def main():
     parser.add_argument("--bad-input", help="wrapper of the top with an unreset control register")
     parser.add_argument("--bad-top", help="module name of that wrapper")
     parser.add_argument("--bad-port", help="the only output that must fail with that wrapper")
+    parser.add_argument("--chain-outputs", nargs="+", default=[],
+                        help="outputs that the scan chains drive in a stitched netlist, reported but not judged")
     parser.add_argument("--out", required=True, help="work folder")
     args = parser.parse_args()
+    CHAIN_OUTPUTS.update(args.chain_outputs)
 
     design = json.load(open(args.design))
     top = design["top"]
