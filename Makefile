@@ -101,11 +101,14 @@ xprop-final: $(FLOW_DIR)/8_2_final.v
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_DIR)/8_2_final.v XPROP_DIR=$(BUILD)/xprop_final \
 	    XPROP_NETLIST_FLAGS="--chain-outputs scan_out"
 
-# the whole sign-off run on this build's final layout
+# The whole sign-off run on this build's final layout. After a change that
+# moves the main figures, SIGNOFF_FLAGS=--record renews runs/signoff.csv,
+# which is then committed.
 SIGNOFF_OUT ?= $(BUILD)/so
+SIGNOFF_FLAGS ?=
 signoff-run: $(FLOW_DIR)/8_2_final.def $(FLOW_DIR)/ite.gds $(SYNTH_NETLIST)
 	@mkdir -p $(BUILD)
-	$(SIGNOFF) run signoff/ite.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
+	$(SIGNOFF) run signoff/ite.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 
 # From a clean checkout to GDS and the hand-off views, then the project's
