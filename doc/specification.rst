@@ -419,9 +419,35 @@ multiplexers, and the finish unit keeps three 16-deep FIFOs. LANES stays at
 four, since only four lanes give 13 macros and a 10-cycle lane budget for a
 read that misses every level. The excess over 50,000 is open.
 
-With that netlist (87,290 cells, 13,118 um2) the floorplan script gives an L
-of 248.2 by 206.8 um with the notch corner at (148.9, 113.7), 40,137 um2 of
-core, 51.9% full. The outline is fixed only at RTL freeze.
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen as of commit 82a650a. Its synthesized netlist has 87,872
+standard cells of 13,162 um2 (87,885 cells with the 13 macros of 7,454 um2).
+With about 257 um2 of taps, 52% utilization of the L gives this outline,
+which the floorplan script derives and which stays fixed from here on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - bounding box W by H
+     - 248.184 by 206.820 um (W/H = 1.2000)
+   * - bounding box area
+     - 51,329 um2
+   * - notch corner
+     - (148.932, 113.670) um, so the notch takes 40.0% of the width and
+       45.0% of the height
+   * - core of the L
+     - 40,137 um2, with a margin of 8 rows and 40 sites inside the die
+   * - utilization at the floorplan
+     - 52.00%
+
+Every number follows from the netlist's cell area by the derivation above,
+so the outline is about 22% wider and taller than the plan's 204 by 170 um,
+because the netlist is larger than the 50,000 instances planned. After
+placement, the clock tree and repair, the L is 59.5% full.
 
 Verification
 ------------

@@ -23,6 +23,10 @@ set core_margin_sites 40
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
+# Outline fixed at RTL freeze (RTL of commit 82a650a at 52%): W, H and the
+# notch corner in um. Empty, the floorplan derives it from the netlist.
+set frozen_outline {248.184 206.820 148.932 113.670}
+
 # scan
 set scan_enable_port scan_en
 set scan_chain_count 16

@@ -88,6 +88,16 @@ set notch_x [expr {$notch_sites * $site_width + 2 * $margin_x}]
 set notch_rows [expr {int(round(($notch_y_fraction * $height - 2 * $margin_y) / $row_height))}]
 set notch_y [expr {$notch_rows * $row_height + 2 * $margin_y}]
 
+# From RTL freeze on, the outline is the frozen one, and a netlist whose own
+# outline would differ is only reported.
+if {[llength $frozen_outline]} {
+    set derived [format "%.3f %.3f %.3f %.3f" $width $height $notch_x $notch_y]
+    lassign $frozen_outline width height notch_x notch_y
+    if {$derived ne [format "%.3f %.3f %.3f %.3f" $width $height $notch_x $notch_y]} {
+        puts "outline: this netlist would give W, H and the notch corner $derived; the frozen outline is kept"
+    }
+}
+
 set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
 set core_right [expr {$width - $margin_x}]
 set core_top [expr {$height - $margin_y}]
