@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases
 through it and reported faults they could show. A second reading of the plan
-against the requirements added cases 11 to 16. The table keeps each fault's
+against the requirements added cases 11 to 16, and the reset tests of the
+first full pass found case 17. The table keeps each fault's
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Testbench runs are named by their plusargs (see
 ``tb/README.rst``). Every named run exists and passes on the current design,
@@ -30,7 +31,9 @@ except where the row says open; the figures are in the README and in
        fetched level from the topmost down has passed. On a failure all its
        pending rows stay invalid.
      - ``test=tamper`` (replay at two and at four levels, and the next
-       access fetches again); both Murphi models.
+       access fetches again; ``failed_write_id_reuse`` and
+       ``failed_read_rows_reused`` follow two Murphi counterexamples); both
+       Murphi models.
    * - 2
      - With ``ch_wb_ready`` low, a second request misses the victim node
        and fetches it before the writeback leaves, so it reads a stale copy
@@ -42,7 +45,8 @@ except where the row says open; the figures are in the README and in
        lookups of that node until both beats have left. The channel orders
        by ``ch_mreq`` handshake order.
      - ``test=victims`` (set conflicts, dirty victims, ``ch_wb_ready`` low
-       for long stretches); both Murphi models.
+       for long stretches; ``installed_write`` follows a Murphi
+       counterexample); both Murphi models.
    * - 3
      - A line that arrives long before its L0 node holds its lane; 15
        objects queue behind it, the lane's slots fill, ``ch_in_ready``
@@ -73,10 +77,12 @@ except where the row says open; the figures are in the README and in
        invalid before ``fe_req_ready`` rises; a core reset sets
        ``tree_lost`` and requests are refused until software recovers the
        region and sets ``enable``.
-     - ``test=reset`` (both resets in mid-traffic at their minimum
-       length, and an access in the first cycle after each); the four-state
-       reset check (``make xprop``), with no control output unknown after
-       reset from an unknown and from three random starts.
+     - ``test=reset`` (each reset alone in mid-traffic at its minimum
+       length with an access in the first cycle after it, both together in
+       either order, 12 resets from random traffic states, the tag walk and
+       ``tree_lost``); the four-state reset check (``make xprop``, and on
+       the final netlist in ``make signoff``), with no control output
+       unknown after reset from an unknown and from three random starts.
    * - 6
      - Key and root values arrive in 32-bit halves while traffic runs, so
        lanes hash with a torn key and a root read-modify-write can
@@ -93,15 +99,17 @@ except where the row says open; the figures are in the README and in
      - The front end, the channel data path and the cipher pipeline share
        ``rst_n`` and drop their outstanding transfers with it; the
        interface and the integration notes say so.
-     - ``test=reset`` (the neighbour models drop outstanding transfers).
+     - ``test=reset`` (the neighbour models drop outstanding transfers,
+       each core reset must find some in flight, and the traffic after it
+       is judged against the model).
    * - 8
      - At about 68 mW an M8 and M9 mesh fed at bump points drops about 4%.
      - high
      - Bumps as points across each pad, array stated; M5 straps; M8 and M9
        widened and tightened over the data-macro row; the grid shows 1.5%
        or less at the estimated power before routing.
-     - The placement run's IR analysis in ``runs/``; sign-off ``ir`` after
-       routing (open).
+     - The placement run's IR analysis in ``runs/``; sign-off ``ir`` on the
+       routed design at the bump sources (``runs/pass_first.rst``).
    * - 9
      - A trunk running east from the west ``clk`` pin spreads the port
        registers by about 124 ps at SS, and unbalanced gated trees take skew
@@ -109,8 +117,9 @@ except where the row says open; the figures are in the README and in
      - high
      - A balanced M6 and M7 trunk to every gate at equal length, small and
        alike gated groups, about 220 ps of insertion.
-     - Open: the clock tree is built in the first full pass (skew script,
-       sign-off ``clocks``, trunk rule check).
+     - The own clock check at both corners and in every mode, sign-off
+       ``clocks``, and the trunk rule check on the routed design
+       (``runs/pass_first.rst``).
    * - 10
      - A lane with its fill buffer counts about 10,100 cells, and hold
        buffers at the macro inputs could add 5,400, so three lanes could
@@ -165,8 +174,10 @@ except where the row says open; the figures are in the README and in
      - After ``rst_n`` the core acknowledges a request already high without
        executing it and sets ``STATUS.aborted``; it executes only after it
        has seen the request low.
-     - ``test=reset`` (``rst_n`` at each phase of a register access); the
-       register port's own bench, ``tests/cases/regs_tb.sv``.
+     - ``test=reset`` (``rst_n`` at each phase of a register access);
+       ``test=reset_access`` (each reset in every ``clk`` cycle of a root
+       commit and of an enable write); the register port's own bench,
+       ``tests/cases/regs_tb.sv``.
    * - 16
      - With lanes fixed at dispatch, a line that arrives one request early
        lands on the same lane as the next node, which then waits about five
@@ -176,3 +187,15 @@ except where the row says open; the figures are in the README and in
        object arrives, in rotation among lanes with a free slot and fill
        buffer.
      - ``test=mixed_lines`` (early, late and mixed lines, its figure).
+   * - 17
+     - ``rst_n`` at its specified minimum of 4 ``clk`` cycles falls just
+       after ``rp_req`` rises on an ``enable`` write. The request reaches
+       the core only at the next ``reg_clk`` edge, after the core's reset
+       has ended, so the core executes it: ``enable`` is set and
+       ``tree_lost`` cleared although the tree was lost.
+     - high
+     - ``rst_n`` must outlast the next ``reg_clk`` edge and the request
+       synchronizer, so that the core finds the request high when it leaves
+       reset and drops it. The minimum is now 28 ``clk`` cycles (31.1 ns);
+       the core's own registers need 4.
+     - ``test=reset_access``, which failed at 4 cycles and passes at 28.

@@ -32,7 +32,15 @@ Shared reset
   outstanding transfers with it: requests and responses, node reads and
   lines, writebacks, nonces, pads and credits. A reply to a transfer made
   before the reset must never reach the engine after it, because IDs and
-  slots restart together.
+  slots restart together. The reset generator holds ``rst_n`` low for at
+  least 28 ``clk`` cycles (31.1 ns), so that a register access in flight is
+  dropped and not executed after the reset.
+
+Cipher pins
+  The cipher pins stop 0.096 um short of the notch edges, inside the
+  block, because the router holds the area outside the L as an obstruction
+  and M5 needs 0.072 um of spacing to it. The cipher pipeline's pin wires
+  reach across that gap to the pins in the abstract LEF.
 
 Software
 --------
