@@ -8,7 +8,7 @@ LAYOUT_CHECK_DEF = $(FLOW_DIR)/$(LAYOUT_CHECK_STAGE).def
 LAYOUT_CHECK_ODB = $(FLOW_DIR)/$(LAYOUT_CHECK_STAGE).odb
 LAYOUT_CHECK_NETLIST = $(FLOW_DIR)/$(LAYOUT_CHECK_STAGE).v
 LAYOUT_CHECK_MODES := func shift flow
-LAYOUT_CHECK_CORNERS := slow fast
+LAYOUT_CHECK_CORNERS := slow typical fast
 SLVT_LIMIT_PCT := 32
 
 # A trunk net may leave M6 and M7 only within this many microns of one of

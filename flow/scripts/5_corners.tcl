@@ -4,8 +4,11 @@ source [file join [file dirname [info script]] common.tcl]
 
 set timing_corners {slow SS fast FF}
 
+# The typical corner is loaded only by the checks that name it.
+set check_corners {typical TT}
+
 proc read_corner_libraries {{corners {}}} {
-    global platform_dir tech_lef cell_flavours lib_flavours macro_masters timing_corners
+    global platform_dir tech_lef cell_flavours lib_flavours macro_masters timing_corners check_corners
     if {![llength $corners]} {
         set corners [dict keys $timing_corners]
     }
@@ -21,7 +24,7 @@ proc read_corner_libraries {{corners {}}} {
     define_corners {*}$corners
     set lib_dir $platform_dir/lib/NLDM
     foreach corner $corners {
-        set process [dict get $timing_corners $corner]
+        set process [dict get [dict merge $timing_corners $check_corners] $corner]
         foreach flavour $lib_flavours {
             foreach group {SEQ INVBUF SIMPLE AO OA} {
                 foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_2*.lib*] {
