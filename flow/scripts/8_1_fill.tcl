@@ -1,8 +1,8 @@
-# Filler in every empty site of the routed block
+# Filler in every empty site of the routed block, after the ECO
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/7_1_detail_route.odb
+read_db $build_dir/7_2_eco.odb
 
 # Plain fillers only, in both flavours, since the filler beside a cell must
 # match its implant. A decap cell placed after routing carries M1 shapes
