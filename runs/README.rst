@@ -91,5 +91,55 @@ commit reproduces exactly.
      - 
      - 101,215 instances, 57.2%
      - ``place_ci.rst``
+   * - route-2
+     - de58e02
+     - detailed route
+     - +99.6
+     - 0
+     - +7.4 (SS), +3.9 (FF)
+     - 
+     - 0
+     - 
+     - ``pass_first.rst``
+   * - route-3
+     - bcd2eef
+     - GDS, whole sign-off
+     - +101.2
+     - 0
+     - +11.6 (SS), +2.8 (FF)
+     - 
+     - 0
+     - 101,561 cells, 59.5%
+     - ``pass_first.rst``
+   * - route-5
+     - 169440f
+     - GDS
+     - +128.2
+     - 0
+     - +24.2 (SS), +3.6 (FF)
+     - 
+     - 0
+     - 
+     - ``pass_first.rst``
+   * - signoff-894e0d5
+     - 894e0d5
+     - GDS, whole sign-off
+     - +91.0
+     - 0
+     - +10.9 (SS), +2.6 (FF)
+     - 0
+     - 0
+     - 59.5%
+     - ``pass_first.rst``
+   * - signoff-5c10817
+     - 5c10817
+     - ECO, GDS, whole sign-off
+     - +91.0
+     - 0
+     - +10.9 (SS), +2.6 (FF)
+     - 0
+     - 0
+     - 101,676 cells, 59.5%
+     - ``pass_first.rst``
 
 The DRC column counts the router's markers after detailed routing.
