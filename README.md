@@ -15,8 +15,9 @@ come from the runs named in `runs/`, at the commits given there.
 
 ![Routed layout: standard cells coloured by unit (lanes red, orange, yellow, green; dispatch blue; lookup violet; node cache magenta; finish cyan), macros grey, the cipher notch at the north-east](doc/layout_routed.png)
 
-The picture is drawn from the routed DEF of the `make signoff` run below by
-`scripts/layout_picture.py`.
+The picture is drawn by `scripts/layout_picture.py` from the routed DEF
+after the ECO (`7_2_eco.def`, before filler) of the `make signoff` run at
+5c10817.
 
 ## RTL freeze
 
