@@ -86,3 +86,10 @@ max = 10.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 248.184 by 206.820 um bounding box, W = 1.2 H,
+# from 52% starting utilization over the L
+[[goal]]
+figure = "die_area_um2"
+min = 51300
+max = 51360
