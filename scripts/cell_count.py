@@ -20,8 +20,8 @@ def strip_comments(text):
     return re.sub(r"//[^\n]*", " ", text)
 
 
-def read_cells(path, top):
-    """Cell type of every instance in module top."""
+def read_cells(path, top, units=None):
+    """Cell type of every instance in module top, and the count a unit when units is a Counter."""
     with open(path) as handle:
         text = strip_comments(handle.read())
     modules = re.findall(r"\bmodule\s+([A-Za-z_][A-Za-z0-9_$]*)\s*(?:\(.*?\))?\s*;(.*?)\bendmodule\b", text, flags=re.S)
@@ -41,9 +41,20 @@ def read_cells(path, top):
         if not match:
             raise NetlistError(f"{path}: statement not read: {statement[:120]}")
         cells[match.group(1)] += 1
+        if units is not None:
+            units[unit_of(match.group(2))] += 1
     if not cells:
         raise NetlistError(f"{path}: module {top} has no cells")
     return cells
+
+
+def unit_of(instance):
+    """First level of a flattened instance name; the lanes count together."""
+    name = instance.lstrip("\\")
+    if "." not in name:
+        return "(no unit)"
+    unit = name.split(".")[0]
+    return re.sub(r"\[\d+\]", "[i]", unit)
 
 
 def classify(cell):
@@ -101,13 +112,17 @@ def main():
     parser.add_argument("--top", default="ite")
     parser.add_argument("--max-slvt-pct", type=float, help="fail above this share of SLVT standard cells")
     parser.add_argument("--table", action="store_true", help="one row a netlist, as a reStructuredText table")
+    parser.add_argument("--units", action="store_true", help="also count cells by the first level of their instance names")
     args = parser.parse_args()
 
     rows = []
+    unit_counts = []
     try:
         for item in args.netlists:
             label, _, path = item.rpartition("=") if "=" in item else ("", "", item)
-            rows.append((label or path, figures(read_cells(path, args.top))))
+            units = Counter()
+            rows.append((label or path, figures(read_cells(path, args.top, units))))
+            unit_counts.append((label or path, units))
     except (OSError, NetlistError) as error:
         print(f"cell_count: {error}", file=sys.stderr)
         return 2
@@ -127,6 +142,12 @@ def main():
             print(label)
             for name, value in row.items():
                 print(f"  {name:15} {value:.1f}" if isinstance(value, float) else f"  {name:15} {value}")
+
+    if args.units:
+        for label, units in unit_counts:
+            print(f"{label}: cells by unit")
+            for unit, count in sorted(units.items(), key=lambda item: -item[1]):
+                print(f"  {unit:15} {count}")
 
     failed = False
     for label, row in rows:
