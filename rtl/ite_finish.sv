@@ -196,6 +196,13 @@ module ite_finish #(
     assign nonce1_line_index = entry_line[nonce1_id];
     assign nonce1_level      = (nonce1_object == OBJ_INIT) ? nonce1_init_node[17:16] : nonce1_object[1:0];
 
+    // Codes 4 to 7 all take the line counter, so the read stays inside entry_counter. An
+    // initialize has its counter zeroed below, and 6 and 7 are never started.
+    logic [55:0] nonce1_counter;
+
+    assign nonce1_counter = nonce1_object[2] ? entry_counter[nonce1_id][OBJ_LINE]
+                                             : entry_counter[nonce1_id][nonce1_object[1:0]];
+
     always_ff @(posedge nonce_clk) begin
         nonce1_id        <= start_id;
         nonce1_object    <= start_object;
@@ -203,7 +210,7 @@ module ite_finish #(
 
         nonce2_line       <= (nonce1_object == OBJ_LINE);
         nonce2_type       <= (nonce1_object == OBJ_LINE) ? 8'd4 : {6'd0, nonce1_level};
-        nonce2_counter    <= (nonce1_object == OBJ_INIT) ? 56'd0 : entry_counter[nonce1_id][nonce1_object];
+        nonce2_counter    <= (nonce1_object == OBJ_INIT) ? 56'd0 : nonce1_counter;
         nonce2_line_index <= nonce1_line_index;
         nonce2_base       <= level_base[nonce1_level];
         nonce2_node       <= (nonce1_object == OBJ_INIT) ? nonce1_init_node[15:0]

@@ -440,6 +440,12 @@ module ite_lookup (
     assign job_start_root = ~hit_take & (unit_state == UNIT_IDLE) & job_root;
     assign job_start_row  = ~hit_take & (unit_state == UNIT_IDLE) & ~job_root & (job_rows != 3'd0);
 
+    // Row of the highest pending level, chosen by the mask so that an empty mask reads no
+    // entry outside job_row[3:1]
+    logic [7:0] job_top_row;
+
+    assign job_top_row = job_rows[3] ? job_row[3] : job_rows[2] ? job_row[2] : job_row[1];
+
     assign counter_read  = (unit_state == UNIT_ISSUE) & ~unit_root;
     assign counter_macro = unit_slot[2:1];
     assign counter_row   = unit_row;
@@ -786,7 +792,7 @@ module ite_lookup (
                         unit_hit    <= 1'b0;
                         unit_id     <= job_entry;
                         unit_object <= {1'b0, job_level - 2'd1};
-                        unit_row    <= job_row[job_level];
+                        unit_row    <= job_top_row;
                         unit_slot   <= slot_of(job_line, job_level);
                         job_rows[job_level] <= 1'b0;
                     end
