@@ -228,6 +228,9 @@ module ite_writeback (
         if (out_sent | ~out_valid) begin
             out_entry   <= skid_valid ? skid_entry : stage_a;
             out_address <= skid_valid ? skid_address : stage_a_address;
+            if (skid_valid ? skid_entry.write : stage_a.write) begin
+                out_entry.id <= 4'd0;
+            end
         end
         if (stage_a_move) begin
             skid_entry   <= stage_a;
@@ -238,7 +241,7 @@ module ite_writeback (
     assign stage_a_address = stage_a_base + {26'd0, stage_a.node, 6'd0};
 
     assign ch_mreq_valid = out_valid & (~out_entry.write | (buffer_state == BUF_LOADED));
-    assign ch_mreq_desc  = {out_entry.write, out_entry.write ? 4'd0 : out_entry.id, out_entry.level, 9'd0, out_address};
+    assign ch_mreq_desc  = {out_entry.write, out_entry.id, out_entry.level, 9'd0, out_address};
 
     // Buffer sequence
     logic buffer_start;
@@ -248,7 +251,7 @@ module ite_writeback (
     assign wb_half      = (buffer_state == BUF_LOAD1);
     assign wb_row       = buffer_row;
     assign ch_wb_valid  = (buffer_state == BUF_SEND0) | (buffer_state == BUF_SEND1);
-    assign ch_wb_data   = (buffer_state == BUF_SEND1) ? buffer_data[511:256] : buffer_data[255:0];
+    assign ch_wb_data   = buffer_data[255:0];
 
     logic buffer_last;
 
@@ -343,8 +346,14 @@ module ite_writeback (
 
     assign init_done_id = buffer_id;
 
-    // Buffer data, one gate per 64 bits
+    // Buffer data, one gate per 64 bits. Words 0 to 3 drive ch_wb_data straight from
+    // their flops, so when beat 0 is taken they load words 4 to 7 for beat 1. Nothing
+    // else loads in BUF_SEND0, so the state alone picks their input and ch_wb_ready
+    // reaches only the gates.
     logic [511:0] init_row;
+    logic         beat_shift;
+
+    assign beat_shift = (buffer_state == BUF_SEND0);
 
     for (genvar w = 0; w < 8; w++) begin : g_init_word
         assign init_row[64 * w +: 64] = {1'b0, init_mac_held[7 * w +: 7], 56'd0};
@@ -353,12 +362,14 @@ module ite_writeback (
     for (genvar w = 0; w < 8; w++) begin : g_buffer
         logic word_clk;
         logic word_load;
+        logic word_shift;
 
-        assign word_load = (w < 4) ? capture0 : capture1;
+        assign word_load  = (w < 4) ? capture0 : capture1;
+        assign word_shift = (w < 4) & beat_shift;
 
         ite_clock_gate u_gate (
             .clk         (clk),
-            .enable      (word_load | (buffer_start & stage_a.init)),
+            .enable      (word_load | (word_shift & ch_wb_ready) | (buffer_start & stage_a.init)),
             .test_enable (scan_en),
             .gated_clk   (word_clk)
         );
@@ -366,7 +377,9 @@ module ite_writeback (
         logic [63:0] word;
 
         always_ff @(posedge word_clk) begin
-            if (word_load) begin
+            if (word_shift) begin
+                word <= buffer_data[64 * ((w + 4) % 8) +: 64];
+            end else if (word_load) begin
                 word <= data_rdata[w / 2][64 * (w % 2) +: 64];
             end else begin
                 word <= init_row[64 * w +: 64];
