@@ -46,7 +46,8 @@ MODEL_BUILD ?= $(BUILD)/model
 
 FLOORPLAN_CHECK_TARGET ?= floorplan-check
 
-.PHONY: all synth synth-lanes equiv equiv-place early signoff-bench ci signoff signoff-run xprop-final bumps
+.PHONY: all synth synth-lanes equiv equiv-place early signoff-bench ci signoff signoff-run xprop-final bumps \
+    output-registers
 
 all: synth synth-lanes equiv place equiv-place early xprop model final
 
@@ -55,6 +56,21 @@ synth: $(SYNTH_NETLIST)
 equiv: $(EQ_SYNTH_PASS)
 
 equiv-place: $(EQ_PLACE_PASS)
+
+# The wide data outputs leave the synthesized netlist straight from flops,
+# through buffers and inverters only. Bits 56:48 of ch_mreq_desc are tied 0.
+# The bad case must fail on its selected bit.
+OUTPUT_REGISTER_PORTS := ch_wb_data ch_mreq_desc fe_rsp_data cph_nonce rp_rdata
+OUTPUT_REGISTER_CHECK = $(PYTHON) scripts/check_output_registers.py --liberty $(CELL_LIBS) $(SRAM_LIBS)
+output-registers: $(SYNTH_NETLIST)
+	$(OUTPUT_REGISTER_CHECK) --require $(OUTPUT_REGISTER_PORTS) --constant 'ch_mreq_desc[56:48]' \
+	    --netlist $(SYNTH_NETLIST) \
+	    2>&1 | tee $(SYNTH_DIR)/output_registers.txt; test $${PIPESTATUS[0]} -eq 0
+	@$(OUTPUT_REGISTER_CHECK) --require data word --netlist tests/cases/output_registers_bad.v \
+	    > $(SYNTH_DIR)/output_registers_bad.txt 2>&1; status=$$?; \
+	    if test $$status -ne 1 || ! grep -q 'first data\[0\]: OAI22' $(SYNTH_DIR)/output_registers_bad.txt; then \
+	        echo "case output_registers_bad was not caught: status $$status"; exit 1; fi; \
+	    echo "case output_registers_bad caught: $$(grep -m 1 '^FAIL' $(SYNTH_DIR)/output_registers_bad.txt)"
 
 # constraints and taps of the placed design in every mode and corner
 EARLY_OUT ?= $(BUILD)/so_early
