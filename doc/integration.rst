@@ -74,3 +74,98 @@ placed but not yet routed, so only the netlist and the SDC exist so far;
 the README lists what is open. The macros'
 Liberty views are typical only, so timing through them carries a 10%
 derate and is an estimate.
+
+Outputs and their registers
+---------------------------
+
+Each wide data output leaves the block straight from a flip-flop, so that
+its whole output budget (445 ps on the front end, 555 ps on the channel,
+390 ps to the cipher pipeline) is left to the neighbour's wire and logic.
+The flops that synthesis may use have only an inverted output, so a port
+bit is the flop's ``QN`` through an inverter, and layout adds a buffer at
+every port. ``make output-registers`` reads the synthesized netlist and fails
+if a bit of ``fe_rsp_data``, ``ch_mreq_desc``, ``ch_wb_data``,
+``cph_nonce`` or ``rp_rdata`` passes any other cell.
+
+The table lists every output of the netlist synthesized from commit
+8786552, as ``make output-registers`` printed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 18 54
+
+   * - output
+     - bits
+     - from a register
+     - register
+   * - ``fe_req_ready``
+     - 1
+     - yes
+     - ``u_dispatch.fe_req_ready``
+   * - ``fe_rsp_valid``
+     - 1
+     - yes
+     - ``u_dispatch.fe_rsp_valid``
+   * - ``fe_rsp_data``
+     - 64
+     - yes
+     - ``u_dispatch.fe_rsp_data``
+   * - ``ch_mreq_valid``
+     - 1
+     - no
+     - ``u_writeback.out_valid``, gated by the write buffer's state
+   * - ``ch_mreq_desc``
+     - 64
+     - yes, bits 56:48 tied to 0
+     - ``u_writeback.out_entry``, ``u_writeback.out_address``
+   * - ``ch_in_ready``
+     - 1
+     - no
+     - logic of ``u_fill``
+   * - ``ch_wb_valid``
+     - 1
+     - no
+     - decoded from ``u_writeback.buffer_state``
+   * - ``ch_wb_data``
+     - 256
+     - yes
+     - ``u_writeback.g_buffer[0..3].word``
+   * - ``cph_nonce_valid``
+     - 1
+     - yes
+     - ``u_finish.cph_nonce_valid``
+   * - ``cph_nonce``
+     - 128
+     - yes
+     - ``u_finish.cph_nonce``
+   * - ``cph_pad_credit``
+     - 1
+     - yes
+     - ``u_finish.cph_pad_credit``
+   * - ``rp_ack``
+     - 1
+     - yes
+     - ``u_regs.u_port.rp_ack``
+   * - ``rp_rdata``
+     - 32
+     - yes
+     - ``u_regs.u_port.rp_rdata``
+   * - ``scan_out``
+     - 16
+     - tied to 0
+     - the chains' last flops once they are stitched in layout
+
+``ch_wb_data`` is driven by the lower four words of the writeback buffer.
+When beat 0 is taken, the upper four words move into them on the same edge
+and become beat 1, so the register stage adds no cycle at the port. A
+write's beats follow its descriptor transfer on ``ch_mreq``, in descriptor
+order, and a back-pressured beat stays stable because nothing loads the
+lower words until ``ch_wb_ready`` is high. While ``ch_wb_valid`` is low the
+port shows whatever the buffer holds. In ``ch_mreq_desc`` the request ID
+field of a node write is cleared as the descriptor register loads, so no
+gate sits between that register and the port.
+
+The three outputs marked no are single valid and ready bits. In the same
+netlist they leave two or three cells after their registers
+(``ch_mreq_valid`` and ``ch_in_ready`` three, ``ch_wb_valid`` two), and
+the port constraints time them against the same budgets.
