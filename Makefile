@@ -89,7 +89,7 @@ signoff-bench:
 	    ! tail -n 1 $(dir $(SIGNOFF_CI_OUT))so.log | grep -q '^SIGNOFF \(FAIL\|ERROR\)' && test $$status -eq 0
 
 # Each step runs in its own make, and one that can't run counts as failed.
-CI_STEPS := signoff-bench model-test xprop synth place-ci place-ci-cases $(PLACE_TARGET) equiv-place early $(FLOORPLAN_CHECK_TARGET)
+CI_STEPS := signoff-bench model-test xprop synth output-registers place-ci place-ci-cases $(PLACE_TARGET) equiv-place early $(FLOORPLAN_CHECK_TARGET)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
