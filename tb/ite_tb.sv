@@ -51,6 +51,10 @@ interface ite_tb_if (input logic clk, input logic reg_clk);
   logic scan_en;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
+
+  // throughput window and its line order, for the measurement-only lane probe
+  logic measure_window;
+  logic [1:0] measure_lines;
 endinterface
 
 import ite_tb_pkg::*;
@@ -434,6 +438,78 @@ class ite_bench;
   longint last_take_cycle;
   int status_count [4];
 
+  // Throughput window. It opens at a line response of the measured group, once the first
+  // WINDOW_SKIP reads have completed, in a cycle that ends with every ID held by a read
+  // (accepted, or presented on fe_req), and closes when the group's last read is presented.
+  // Every cycle of the window must end with all IDs held.
+
+  int window_group;
+  int window_completed;
+  bit window_completion_seen;
+  longint window_open_cycle;
+  longint window_close_cycle;
+  int window_reads;
+  int window_short_cycles;
+  longint window_first_short;
+  int window_partial_reads;
+  string window_first_partial;
+
+  function void window_start(int group, int mode);
+    window_group = group;
+    window_completed = 0;
+    window_completion_seen = 0;
+    window_open_cycle = -1;
+    window_close_cycle = -1;
+    window_reads = 0;
+    window_short_cycles = 0;
+    window_first_short = -1;
+    window_partial_reads = 0;
+    window_first_partial = "";
+    vif.measure_lines = 2'(mode);
+  endfunction
+
+  // the line response, a read's last, completes it and frees its ID
+  function void window_completion(request_t request);
+    window_completed++;
+    window_completion_seen = 1;
+    if (window_open_cycle < 0 || window_close_cycle >= 0) return;
+    window_reads++;
+    if (request.stim.op != OP_READ || request.fetches != 4) begin
+      if (window_partial_reads == 0)
+        window_first_partial = $sformatf("%s with %0d node reads", describe(request), request.fetches);
+      window_partial_reads++;
+    end
+  endfunction
+
+  function void window_step();
+    if (window_group == 0) return;
+    if (window_open_cycle < 0) begin
+      if (window_completion_seen && window_completed >= WINDOW_SKIP && outstanding_count == ENGINE_IDS
+          && stim_q.size() > 0) begin
+        window_open_cycle = cycle;
+        vif.measure_window = 1;
+      end
+    end else if (window_close_cycle < 0) begin
+      if (outstanding_count < ENGINE_IDS) begin
+        if (window_short_cycles == 0) window_first_short = cycle;
+        window_short_cycles++;
+      end
+      if (stim_q.size() == 0) begin
+        window_close_cycle = cycle;
+        vif.measure_window = 0;
+      end
+    end
+    window_completion_seen = 0;
+  endfunction
+
+  // cycles a read, rounded half up to one or two decimals, from exact integers
+  function string cycles_per_read(longint cycles, int reads, int decimals);
+    longint scale = decimals == 2 ? 100 : 10;
+    longint scaled = (2 * scale * cycles + longint'(reads)) / (2 * longint'(reads));
+    return decimals == 2 ? $sformatf("%0d.%02d", scaled / scale, scaled % scale)
+                         : $sformatf("%0d.%0d", scaled / scale, scaled % scale);
+  endfunction
+
   function stimulus_t make_stim(bit [1:0] op, int line, int group, int line_delay);
     stimulus_t stim;
     stim.op = op;
@@ -613,6 +689,7 @@ class ite_bench;
     request_table[id].received++;
     if (request_table[id].received == request_table[id].expected) begin
       done_q.push_back(request_table[id]);
+      if (window_group != 0 && request_table[id].stim.group == window_group) window_completion(request_table[id]);
       request_table[id].busy = 0;
       request_table[id].taken = 0;
       outstanding_count--;
@@ -650,6 +727,7 @@ class ite_bench;
         request.serial = serial_count++;
         request.expected = 0;
         request.received = 0;
+        request.fetches = 0;
         request_table[id] = request;
         present_id = id;
         outstanding_count++;
@@ -744,6 +822,7 @@ class ite_bench;
       else if (index >= 0 && index != ite_ref::node_index(request.level, owner.stim.line))
         fail($sformatf("ch_mreq read of %s node %0d for ID %0d is not on the path of its %s",
                        ite_ref::level_name(request.level), index, request.id, describe(owner)));
+      if (owner.busy && owner.taken) request_table[request.id].fetches++;
     end
     mreq_q.push_back(request);
   endfunction
@@ -1041,6 +1120,7 @@ class ite_bench;
         cph_drop();
       end else begin
         fe_step();
+        window_step();
         ch_step();
         cph_step();
       end
@@ -1358,6 +1438,8 @@ class ite_bench;
     vif.rp_wdata = '0;
     vif.scan_en = 0;
     vif.scan_in = '0;
+    vif.measure_window = 0;
+    vif.measure_lines = '0;
   endfunction
 
   function void default_config();
@@ -1433,15 +1515,10 @@ class ite_bench;
     note($sformatf("%s: read of line 0x%05h took %0d node reads", what, line, node_reads - reads_before));
   endtask
 
-  // full misses on distinct L3 nodes with the cache emptied first
-  task miss_pass(input int group, input int variant, input bit worst_pattern);
-    for (int m = 0; m < 128; m++) begin
-      int r = (m * 37 + variant * 11) % 128;
-      if (worst_pattern)
-        issue(OP_READ, line_of(r, 0, 0, 0, 0), group);
-      else
-        issue(OP_READ, line_of(r, (m + variant) % 8, (m / 8 + variant) % 8, (m * 3 + variant) % 8, m % 8), group);
-    end
+  // full misses on distinct L3 nodes, all counter indices 0, with the cache emptied first
+  task worst_pass(input int group, input int variant);
+    for (int m = 0; m < 128; m++)
+      issue(OP_READ, line_of((m * 37 + variant * 11) % 128, 0, 0, 0, 0), group);
     wait_quiet();
   endtask
 
@@ -1864,11 +1941,11 @@ class ite_bench;
     int cycles;
     bring_up(1, 1);
     line_mode = LINES_EARLY;
-    miss_pass(1, 0, 1);
+    worst_pass(1, 0);
     cycles = group_cycles(1, 16);
     stop_idle("after the worst pattern");
     restart();
-    miss_pass(2, 5, 1);
+    worst_pass(2, 5);
     if (group_cycles(2, 16) > cycles) cycles = group_cycles(2, 16);
     $display("FIGURE worst_miss_read_cycles %0d", cycles);
     stop_idle("at the end");
@@ -2074,20 +2151,152 @@ class ite_bench;
     check_roots("at the end");
   endtask
 
+  // Reads for a stream that misses every level. There are only 128 L3 nodes, so each comes
+  // back after some 64 slots, and its cache set must be refilled in between. A slot is two
+  // reads, on L3 nodes P and P + 64, which share a set, each with an L2 node it never had
+  // before. Their L0 and L2 nodes fall into the set of an L3 pair read at least
+  // REFILL_DELAY_SLOTS slots before, so that the two reads, while both are pending, claim every
+  // way of that set, and a pair comes back only after such a refill. Slots are also chosen so
+  // that the reads in flight never ask one set for more than its four rows, since a claim that
+  // waits would slow the stream for reasons other than throughput. The set of a node is its
+  // index bits 5:0 with each bit pair XOR the level, as the node cache has it. Whether every
+  // read really missed is checked from its node reads, not assumed.
+  function void miss_stream_lines(input int slots, ref int lines [$]);
+    int last_visit [64];
+    int refilled_at [64];
+    bit [7:0] used_s3 [64];
+    int slot_sets [$];
+    int slot_rows [$];
+    bit refill_first = !$test$plusargs("no_refill");
+    for (int pair = 0; pair < 64; pair++) begin
+      last_visit[pair] = -1;
+      refilled_at[pair] = -1;
+      used_s3[pair] = '0;
+    end
+    for (int slot = 0; slot < slots; slot++) begin
+      int pending [64];
+      longint best_score = -1;
+      int best_pair = -1;
+      int best_s3 = 0;
+      int best_target = 0;
+      bit best_refills = 0;
+
+      // rows claimed by the slots still in flight, by set
+      for (int set = 0; set < 64; set++) pending[set] = 0;
+      for (int i = slot_sets.size() - 3 * REFILL_SLOTS_IN_FLIGHT; i < slot_sets.size(); i++)
+        if (i >= 0) pending[slot_sets[i]] += slot_rows[i];
+
+      // order of preference: no set over four rows, a refill due, little contention, the pair read longest ago
+      for (int pair = 0; pair < 64; pair++) begin
+        if (refill_first && last_visit[pair] >= 0
+            && (refilled_at[pair] < last_visit[pair] || slot - refilled_at[pair] < REVISIT_MARGIN_SLOTS))
+          continue;
+        for (int s3 = 0; s3 < 8; s3++) begin
+          int target = (((pair & 7) ^ 2) << 3) | (s3 ^ 5);
+          int sets [3] = '{pair ^ 63, ((s3 ^ 2) << 3) | (pair & 7), target ^ 63};
+          int rows [3] = '{2, 2, 4};
+          int over = 0;
+          int touched = 0;
+          bit refills = last_visit[target] >= 0 && refilled_at[target] < last_visit[target]
+                        && slot - last_visit[target] >= REFILL_DELAY_SLOTS;
+          longint score;
+          if (used_s3[pair][s3]) continue;
+          for (int a = 0; a < 3; a++) begin
+            int total = pending[sets[a]];
+            for (int b = 0; b < 3; b++)
+              if (sets[b] == sets[a]) total += rows[b];
+            if (total > 4) over++;
+            touched += pending[sets[a]];
+          end
+          score = (over == 0 ? 64'd1_000_000_000_000 : 64'd0) + (refills ? 64'd100_000_000_000 : 64'd0)
+                + 64'(100 - touched) * 100_000_000
+                + 64'(last_visit[pair] < 0 ? 2000 : 1000 - last_visit[pair]) * 1000
+                + 64'(refills ? slot - last_visit[target] : 0);
+          if (score > best_score) begin
+            best_score = score;
+            best_pair = pair;
+            best_s3 = s3;
+            best_target = target;
+            best_refills = refills;
+          end
+        end
+      end
+      if (best_pair < 0) begin
+        fail($sformatf("miss stream: no L3 pair can be read at slot %0d", slot));
+        return;
+      end
+
+      if (best_refills) refilled_at[best_target] = slot;
+      last_visit[best_pair] = slot;
+      used_s3[best_pair][best_s3] = 1;
+      slot_sets.push_back(best_pair ^ 63);
+      slot_rows.push_back(2);
+      slot_sets.push_back(((best_s3 ^ 2) << 3) | (best_pair & 7));
+      slot_rows.push_back(2);
+      slot_sets.push_back(best_target ^ 63);
+      slot_rows.push_back(4);
+      for (int half = 0; half < 2; half++)
+        lines.push_back(line_of(best_pair + 64 * half, best_s3, (best_pair & 7) ^ 5, best_s3 ^ 2, slot % 8));
+    end
+  endfunction
+
+  // Full misses kept 16 in flight, measured over the window
+  task miss_window(input int group, input int mode, input string figure);
+    int in_flight_cap = ENGINE_IDS;
+    int issue_gap_pct = 0;
+    int stream_slots = MISS_STREAM_SLOTS;
+    int errors_before = error_count;
+    int lines [$];
+    longint cycles;
+    string lines_name = mode == LINES_EARLY ? "early" : (mode == LINES_LATE ? "late" : "mixed");
+    void'($value$plusargs("max_in_flight=%d", in_flight_cap));
+    void'($value$plusargs("issue_gap_pct=%d", issue_gap_pct));
+    void'($value$plusargs("miss_stream_slots=%d", stream_slots));
+    line_mode = mode;
+    ch_latency = 40;
+    max_outstanding = in_flight_cap;
+    fe_req_gap_pct = issue_gap_pct;
+    window_start(group, mode);
+    miss_stream_lines(stream_slots, lines);
+    foreach (lines[i]) issue(OP_READ, lines[i], group);
+    wait_quiet();
+    window_group = 0;
+    vif.measure_window = 0;
+    max_outstanding = ENGINE_IDS;
+    fe_req_gap_pct = 0;
+
+    check_count++;
+    if (window_open_cycle < 0 || window_close_cycle < 0) begin
+      fail($sformatf("throughput window with lines %s could not be formed: %0d IDs were never all held at a line response after the first %0d (reads in flight capped at %0d)",
+                     lines_name, ENGINE_IDS, WINDOW_SKIP, in_flight_cap));
+      return;
+    end
+    cycles = window_close_cycle - window_open_cycle;
+    note($sformatf("window with lines %s: cycles %0d to %0d, %0d cycles, %0d line responses, %s cycles a read",
+                   lines_name, window_open_cycle, window_close_cycle, cycles, window_reads,
+                   window_reads > 0 ? cycles_per_read(cycles, window_reads, 2) : "no"));
+    if (window_short_cycles > 0)
+      fail($sformatf("throughput window with lines %s: fewer than %0d reads in flight at the end of %0d of its cycles, first at cycle %0d",
+                     lines_name, ENGINE_IDS, window_short_cycles, window_first_short));
+    if (window_reads < WINDOW_MIN_READS)
+      fail($sformatf("throughput window with lines %s holds %0d reads, fewer than %0d",
+                     lines_name, window_reads, WINDOW_MIN_READS));
+    if (window_partial_reads > 0)
+      fail($sformatf("throughput window with lines %s: %0d reads did not miss every level, first %s",
+                     lines_name, window_partial_reads, window_first_partial));
+    if (error_count == errors_before)
+      $display("FIGURE %s %s", figure, cycles_per_read(cycles, window_reads, 1));
+  endtask
+
   // +test=workload
 
   task test_workload();
-    int miss_cycles;
     int hit_cycles;
     bring_up(1, 1);
-    line_mode = LINES_EARLY;
-    ch_latency = 40;
-    miss_pass(1, 0, 0);
-    miss_cycles = group_cycles(1, 16);
-    stop_idle("after the first pass");
+    miss_window(1, LINES_EARLY, "miss_read_cycles");
+    stop_idle("after the full misses");
     restart();
-    miss_pass(2, 3, 0);
-    if (group_cycles(2, 16) > miss_cycles) miss_cycles = group_cycles(2, 16);
+    line_mode = LINES_EARLY;
 
     // L0 hits one at a time, each just after its node was fetched, over 64 neighbouring L0 nodes
     for (int n = 0; n < 64; n++) begin
@@ -2102,7 +2311,6 @@ class ite_bench;
         note($sformatf("L0 hit on line 0x%05h: descriptor at cycle %0d, counter response at cycle %0d",
                        done_q[i].stim.line, done_q[i].t_desc, done_q[i].t_first));
     hit_cycles = group_max_first_latency(3);
-    $display("FIGURE miss_read_cycles %0d", miss_cycles);
     $display("FIGURE hit_latency_cycles %0d", hit_cycles);
     check_count++;
     if (hit_cycles > 6 || hit_cycles < 0)
@@ -2113,20 +2321,11 @@ class ite_bench;
   // +test=mixed_lines
 
   task test_mixed_lines();
-    int worst = 0;
     bring_up(1, 1);
-    for (int mode = 0; mode < 3; mode++) begin
-      int cycles;
-      line_mode = mode;
-      miss_pass(10 + mode, mode, 0);
-      cycles = group_cycles(10 + mode, 16);
-      note($sformatf("full misses with lines %s: %0d cycles a read",
-                     mode == LINES_EARLY ? "early" : (mode == LINES_LATE ? "late" : "mixed"), cycles));
-      if (cycles > worst) worst = cycles;
-      stop_idle("after a pass");
-      restart();
-    end
-    $display("FIGURE mixed_miss_read_cycles %0d", worst);
+    miss_window(11, LINES_LATE, "late_miss_read_cycles");
+    stop_idle("after the full misses with lines late");
+    restart();
+    miss_window(12, LINES_MIXED, "mixed_miss_read_cycles");
     stop_idle("at the end");
   endtask
 

@@ -62,6 +62,15 @@ package ite_tb_pkg;
   localparam byte NODE_GOOD = 1;
   localparam byte NODE_BAD = 2;
 
+  // throughput window: a stream of full misses, the first line responses left out
+  localparam int MISS_STREAM_SLOTS = 320;
+  localparam int REFILL_DELAY_SLOTS = 24;
+  localparam int REFILL_SLOTS_IN_FLIGHT = 10;
+  localparam int REVISIT_MARGIN_SLOTS = 4;
+  localparam int WINDOW_SKIP = 32;
+  localparam int WINDOW_MIN_READS = 500;
+  localparam int ENGINE_IDS = 16;
+
   // when the channel sends a request's line
   localparam int LINES_EARLY = 0;
   localparam int LINES_LATE = 1;
@@ -90,6 +99,7 @@ package ite_tb_pkg;
     int received;
     bit [1:0][63:0] response;
     bit [1:0] check_value;
+    int fetches;
   } request_t;
 
   typedef struct {
