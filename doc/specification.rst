@@ -145,12 +145,34 @@ A lane spends eight cycles on an object, so four lanes finish one MAC every
 two cycles. A read that misses every level brings five objects (four nodes
 and its line), ten beats on ``ch_in`` and forty lane cycles, so both the
 channel and the lanes allow one such read every ten cycles. That is the
-specification's figure, and the testbench measures it
-(``FIGURE miss_read_cycles``). Because both resources are then fully used,
+specification's figure. Because both resources are then fully used,
 no lane may idle while an object waits. Lanes therefore start any ready
 slot, not only the oldest, and an arriving object goes to any lane with a
 free slot and a free fill buffer, so an early line does not collide with the
 next node on one lane.
+
+The testbench measures the figure over a steady-state window. It keeps 16
+reads in flight, each missing every level with clean victims, at a channel
+latency of 40 cycles and with lines sent early. The window opens at the line
+response of the 32nd read, in a cycle in which all 16 IDs are held, and
+closes when the last read of the stream is presented, before the issue
+stops. A read counts when its line response, the second and last, arrives
+and frees its ID. The figure is the window's cycles divided by the reads
+that completed in it, rounded half up to one decimal (10.04 prints as 10.0,
+10.05 as 10.1), and is printed as ``FIGURE miss_read_cycles``. The run
+fails instead when the window can't be formed, that is, when fewer than 16
+IDs are held by reads (accepted, or waiting on ``fe_req``) at the end of any
+cycle of the window, when it holds fewer than 500 reads, or when one of its
+reads did not fetch all four nodes. The same window with lines sent late and
+with lines mixed gives ``late_miss_read_cycles`` and
+``mixed_miss_read_cycles``, which no limit binds.
+
+The tree has only 128 L3 nodes, so the stream comes back to each of them
+after about 128 reads, and the testbench lays it out so that the cache set
+of every L3 node has been refilled before then. It also keeps the reads in
+flight from asking any set for more than its four ways, because a read
+that waits for a row of a full set is held up by the cache rather than by
+the channel or the lanes, which this figure is about.
 
 The hit path has six stages: the input register, the hazard check and set
 index, the tag read, the data read, the counter select, and the output
