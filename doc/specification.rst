@@ -153,9 +153,9 @@ next node on one lane.
 
 The testbench measures the figure over a steady-state window. It keeps 16
 reads in flight, each missing every level with clean victims, at a channel
-latency of 40 cycles and with lines sent early. The window opens at the line
-response of the 32nd read, in a cycle in which all 16 IDs are held, and
-closes when the last read of the stream is presented, before the issue
+latency of 40 cycles and with lines sent early. The window opens at the
+first line response, from the 32nd read's on, that leaves all 16 IDs held,
+and closes when the last read of the stream is presented, before the issue
 stops. A read counts when its line response, the second and last, arrives
 and frees its ID. The figure is the window's cycles divided by the reads
 that completed in it, rounded half up to one decimal (10.04 prints as 10.0,
