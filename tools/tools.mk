@@ -20,6 +20,9 @@ XPROP_RUN ?= $(SIM) --threads $(SIM_THREADS) -f {files} --top {top} --seed {seed
 XPROP_RANDOM_START ?= --two-state=random:{seed} --two-state-module ite
 XPROP_NETLIST_RUN ?= $(XPROP_RUN) -nospecify
 
+# the bench with the profiling monitor bound in (scripts/profile.mk)
+PROFILE_SIM ?= $(SIM) --threads 1
+
 SYNTH_THREADS ?= 4
 EQ_THREADS ?= 4
 EQ_WALL_S ?= 1800
