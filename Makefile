@@ -43,6 +43,7 @@ include tools/tools.mk
 MODEL_BUILD ?= $(BUILD)/model
 -include model/model.mk
 -include scripts/xprop.mk
+-include scripts/profile.mk
 
 FLOORPLAN_CHECK_TARGET ?= floorplan-check
 
