@@ -533,6 +533,7 @@ module ite #(
 
     // Lanes
     logic [LANES-1:0]       lane_free;
+    logic [LANES-1:0][4:0]  lane_load;
     logic [LANES-1:0]       lane_pick;
     logic [LANES-1:0]       beat_valid;
     logic                   beat_first;
@@ -582,6 +583,7 @@ module ite #(
         .inject_grant        (inject_grant),
         .data_rdata          (data_rdata),
         .lane_free           (lane_free),
+        .lane_load           (lane_load),
         .lane_pick           (lane_pick),
         .beat_valid          (beat_valid),
         .beat_first          (beat_first),
@@ -611,6 +613,7 @@ module ite #(
             .rst              (rst),
             .scan_en          (scan_en),
             .lane_free        (lane_free[l]),
+            .lane_load        (lane_load[l]),
             .lane_pick        (lane_pick[l]),
             .beat_valid       (beat_valid[l]),
             .beat_first       (beat_first),

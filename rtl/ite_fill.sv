@@ -1,6 +1,6 @@
 // Fill path from ch_in. A beat is registered, written into its half row of the
-// data macros (nodes only) and into a lane's fill buffer, the lane being chosen
-// in rotation on an object's first beat. As a node passes, the counter on the
+// data macros (nodes only) and into a lane's object buffer, the lane being the
+// free one with the least ready work, chosen on an object's first beat. As a node passes, the counter on the
 // request's path is copied into the request table for the level below. A
 // write's rehash reads its rows through the same stage while ch_in is held off.
 module ite_fill #(
@@ -43,6 +43,7 @@ module ite_fill #(
 
     // lanes
     input  logic [LANES-1:0]       lane_free,
+    input  logic [LANES-1:0][4:0]  lane_load,
     output logic [LANES-1:0]       lane_pick,
     output logic [LANES-1:0]       beat_valid,
     output logic                   beat_first,
@@ -94,27 +95,60 @@ module ite_fill #(
     assign inject_read_row = inject_row;
     assign inject_done     = (inject_state == INJECT_TAIL);
 
-    // Lane rotation
+    // Lane pick. An object that can start on arrival goes to the free lane with the least
+    // ready work, and a line still waiting for its counter to the one with the most, so that
+    // no lane is left holding only objects that cannot start. Ties go in rotation.
     logic [LANES-1:0] rotate_mask;
     logic [LANES-1:0] pick;
+    logic [LANES-1:0] pick_least;
+    logic [LANES-1:0] pick_most;
     logic [LANES-1:0] current_lane;
     logic             first_beat_in;
+    logic [LANES-1:0] least;
+    logic [LANES-1:0] most;
+    logic             arrive_ready;
 
     always_comb begin
+        logic [4:0] lowest;
+        logic [4:0] highest;
+        lowest  = 5'd31;
+        highest = 5'd0;
+        for (int l = 0; l < LANES; l++) begin
+            if (lane_free[l] && lane_load[l] < lowest) begin
+                lowest = lane_load[l];
+            end
+            if (lane_free[l] && lane_load[l] > highest) begin
+                highest = lane_load[l];
+            end
+        end
+        for (int l = 0; l < LANES; l++) begin
+            least[l] = lane_free[l] & (lane_load[l] == lowest);
+            most[l]  = lane_free[l] & (lane_load[l] == highest);
+        end
+    end
+
+    function automatic logic [LANES-1:0] rotate_pick(input logic [LANES-1:0] want, input logic [LANES-1:0] mask);
         logic [LANES-1:0] upper;
-        upper = lane_free & rotate_mask;
-        pick  = '0;
+        logic [LANES-1:0] one;
+        upper = want & mask;
+        one   = '0;
         for (int l = LANES - 1; l >= 0; l--) begin
-            if (lane_free[l]) begin
-                pick = LANES'(1) << l;
+            if (want[l]) begin
+                one = LANES'(1) << l;
             end
         end
         for (int l = LANES - 1; l >= 0; l--) begin
             if (upper[l]) begin
-                pick = LANES'(1) << l;
+                one = LANES'(1) << l;
             end
         end
-    end
+        return one;
+    endfunction
+
+    assign pick_least   = rotate_pick(least, rotate_mask);
+    assign pick_most    = rotate_pick(most, rotate_mask);
+    assign arrive_ready = inject_data | (side_kind != BEAT_READ_LINE) | entry_counter_valid[side_id][4];
+    assign pick         = arrive_ready ? pick_least : pick_most;
 
     assign first_beat_in = (transfer & ~side_beat) | (inject_data & ~inject_data_half);
     assign lane_pick     = first_beat_in ? pick : '0;
