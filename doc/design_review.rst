@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases
 through it and reported faults they could show. A second reading of the plan
-against the requirements added cases 11 to 16, and the reset tests of the
-first full pass found case 17. The table keeps each fault's
+against the requirements added cases 11 to 16, the reset tests of the
+first full pass found case 17, and the lane profile at the RTL freeze
+found case 18. The table keeps each fault's
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Testbench runs are named by their plusargs (see
 ``tb/README.rst``). Every named run exists and passes on the current design,
@@ -199,3 +200,21 @@ except where the row says open; the figures are in the README and in
        reset and drops it. The minimum is now 28 ``clk`` cycles (31.1 ns);
        the core's own registers need 4.
      - ``test=reset_access``, which failed at 4 cycles and passes at 28.
+   * - 18
+     - Full misses with lines early, 16 in flight. With one fill buffer a
+       lane takes an object only every 8 cycles, so the lane of each object
+       is set by its place in the ``ch_in`` stream. A lane that draws a run
+       of early lines has nothing it can start and idles while the others
+       queue up to five objects, and IDs live 162 to 165 cycles against the
+       160 that one read every 10 cycles allows: 10.4 cycles a read.
+     - medium
+     - Two object buffers a lane. The write port leaves alone a buffer
+       whose object could start now, and the lane starts it straight from
+       the buffer, so write cycles are spared and a lane can take two
+       objects in a row. The fill sends an object that can start to the
+       free lane with the least ready work and a waiting line to the one
+       with the most.
+     - ``test=workload``, ``test=mixed_lines``, ``test=early_lines``
+       (nonce credits 500 cycles late, which held buffers would stall);
+       ``make profile`` (``runs/throughput_profile.rst``). The goal itself
+       is still open: the bench's rounded figure stays at 11.

@@ -66,11 +66,11 @@ Units and data flow
      - ``ite_fill``
      - takes ``ch_in`` beats, writes node beats into the data macros,
        takes parent counters from the beats as they pass, and puts every
-       object into a lane's fill buffer
+       object into an object buffer of the lane it picks
    * - pending-level queues
      - ``ite_plq`` (one a lane)
-     - one fakeregfile_128x64 (16 slots of 8 words) fed from a two-beat
-       fill buffer, and the slot table that starts ready objects
+     - one fakeregfile_128x64 (16 slots of 8 words), two object buffers
+       of two beats each, and the slot table that starts ready objects
    * - hash lanes
      - ``ite_hash_lane`` (one a lane)
      - one word a cycle; a 64 by 64 carry-less multiply and a reduction
@@ -94,11 +94,12 @@ trusted. On an L0 hit the counter is read from the data macros and
 answered at once. Otherwise the dispatch claims a victim row for every
 missing level, reserves a PLQ slot for each of them, and sends the fetches
 top-down on ``ch_mreq``. As the nodes come back, the fill unit writes each
-one into its pending row and into a lane's fill buffer, and copies the
+one into its pending row and into an object buffer of a lane, and copies the
 counter at the child's slot into the request table as the child's parent
 counter. A lane starts any object whose words are in its queue and whose
 parent counter is known, issues the nonce and streams the eight words into
-its hash unit. The finish unit pairs each hash with its pad, compares, and
+its hash unit. An object whose lane is free to start when it arrives is
+read straight from its buffer and never written into the queue. The finish unit pairs each hash with its pad, compares, and
 once every fetched level has passed it makes the pending rows valid
 together and sends the counter response. The line has its own slot from
 acceptance, goes through a lane in the same way with the line counter as
@@ -146,11 +147,59 @@ two cycles. A read that misses every level brings five objects (four nodes
 and its line), ten beats on ``ch_in`` and forty lane cycles, so both the
 channel and the lanes allow one such read every ten cycles. That is the
 specification's figure, and the testbench measures it
-(``FIGURE miss_read_cycles``). Because both resources are then fully used,
-no lane may idle while an object waits. Lanes therefore start any ready
-slot, not only the oldest, and an arriving object goes to any lane with a
-free slot and a free fill buffer, so an early line does not collide with the
-next node on one lane.
+(``FIGURE miss_read_cycles``). The queues' write ports are loaded as much,
+since every object that is not started straight from a buffer is written
+once, a word a cycle. With ``ch_in``, the write ports and the lanes all
+fully used, a cycle in which a lane idles or ``ch_in`` waits is lost for
+good. Lanes therefore start any ready slot, not only the oldest, and an
+object is bound to a lane only when its first beat arrives.
+
+Lane pick
+  The fill picks a lane on each object's first beat, among the free lanes.
+  A lane is free when, after the pick still in flight (which lands a cycle
+  later), it keeps an empty object buffer and a free slot. An object whose
+  parent counter is valid when it arrives (every node, a rehashed row, and
+  a line whose L0 node has passed) goes to the free lane with the fewest
+  ready objects not yet started. A line that still waits for its counter
+  goes to the free lane with the most. Ties go in rotation from the last
+  pick, and beat 1 follows beat 0 into the same buffer. For example, with
+  all four lanes free and 1, 0, 3 and 0 ready objects, a node goes to lane
+  1 or lane 3, whichever comes first in rotation, and an early line goes to
+  lane 2.
+
+Object buffers and the write port
+  Each lane has two buffers of one object each. The write port copies a
+  buffer into the object's slot a word a cycle, the older buffer first, and
+  frees it after the eighth word. It leaves a buffer alone while the lane is
+  free to start (not reading, or reading its last word), the buffer's
+  object has a valid parent counter, and the lane's start request was not
+  refused in the previous cycle. Such an object is started straight from
+  its buffer: the lane reads its words from the buffer with the same
+  latency as from the register file, the slot is never written, and the
+  buffer frees once the lane has read the eighth word. After a refused start
+  (no nonce credit, a full record FIFO or another lane's start) the buffer
+  goes to the write port after all, because nonce credits can stay away for
+  hundreds of cycles and held buffers would then stop ``ch_in``.
+
+Start pick
+  A slot may start when its parent counter is valid and either its eight
+  words are in the register file or its object waits in a buffer whose
+  second beat is in or arrives in this cycle. Among those the pick rotates
+  from the last started slot and is registered, so a slot that becomes
+  ready starts a cycle later at the earliest. A buffered object that the
+  write port has already begun is read from the register file behind the
+  port: the port then writes a word every cycle, and it wrote word k at
+  least one edge before the lane reads it, since the read starts the cycle
+  after the start. Every start, from a buffer or from the file, takes the
+  same number of cycles to the lane's hash, which the finish unit's
+  in-order pairing needs.
+
+The second buffer lets a lane that has run out of ready work take two
+objects in a row while another lane works off its queue, so early lines,
+which wait for their L0 node, no longer leave one lane idle while the others
+queue. In the profile runs of ``runs/throughput_profile.rst`` the early-line
+windows had ``ch_in`` busy in every cycle and each lane in 98.9% to 99.9% of
+them, against 98.6% to 99.3% and 96.5% to 98.5% at the RTL freeze.
 
 The hit path has six stages: the input register, the hazard check and set
 index, the tag read, the data read, the counter select, and the output
@@ -177,7 +226,10 @@ Slots
   are 16 line slots, one for each ID, kept apart from 48 node slots, so a
   line that arrives for a held request always finds room and can never
   block the node beats behind it. Node slots are reserved by count before
-  a request sends its first fetch. With 16 full misses in flight the
+  a request sends its first fetch, and each object's lane is picked only
+  when it arrives (see Lane pick), so some lane always has a free slot,
+  and its buffers free within about nine cycles, since neither the write
+  port nor a start from a buffer waits on anything but a refused start. With 16 full misses in flight the
   requests need 64 node slots, so some wait at dispatch, never at
   ``ch_in``.
 

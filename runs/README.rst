@@ -142,4 +142,15 @@ commit reproduces exactly.
      - 101,676 cells, 59.5%
      - ``pass_first.rst``
 
+   * - profile-a9e85ea
+     - a9e85ea
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 95,417 cells
+     - ``throughput_profile.rst``
+
 The DRC column counts the router's markers after detailed routing.
