@@ -12,7 +12,8 @@ MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection off --pack-
 MODEL_RUNS := messages:ite_messages \
               messages_reuse:ite_messages:NID=1:NREQ=3 \
               pipeline:ite_pipeline \
-              pipeline_reuse:ite_pipeline:NID=1:NREQ=3:MAXC=3
+              pipeline_reuse:ite_pipeline:NID=1:NREQ=3:MAXC=3 \
+              pipeline_buffers:ite_pipeline:NLANE=1:NSLOT=4:NONCE_CREDITS=1
 
 # Each fault run switches one fix off and must end in the error named after it.
 MODEL_FAULTS := \
@@ -23,7 +24,9 @@ MODEL_FAULTS := \
   fault_pipeline_write_levels:ite_pipeline:WRITE_ALL_LEVELS=false:write~finds~no~row \
   fault_pipeline_pin:ite_pipeline:PIN_WRITE_ROWS=false:holds~another~node|no~longer~holds \
   fault_pipeline_starts:ite_pipeline:ONE_START_PER_CYCLE=false:different~objects|hash~queue \
-  fault_pipeline_fill:ite_pipeline:DRAIN_TO_PLQ=false:liveness~property.*violated
+  fault_pipeline_direct:ite_pipeline:DIRECT_ONLY_UNBEGUN=false:buffer~that~has~lost~its~object \
+  fault_pipeline_fill:ite_pipeline:FREE_AFTER_WRITE=false:NLANE=1:NSLOT=4:NONCE_CREDITS=1:ch_in~takes~a~waiting~beat.~violated \
+  fault_pipeline_hold:ite_pipeline:WRITE_AFTER_REFUSAL=false:NLANE=1:NSLOT=4:NONCE_CREDITS=1:ch_in~takes~a~waiting~beat.~violated
 
 .PHONY: model model-test model-faults
 

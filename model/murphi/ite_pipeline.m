@@ -8,8 +8,7 @@ const
   NLANE: 2;
   NSLOT: 2;
   NODE_SLOTS: 2;
-  DRAIN: 2;
-  READ: 2;
+  WORDS: 2;
   LATENCY: 3;
   NONCE_CREDITS: 2;
   PAD_CREDITS: 2;
@@ -21,9 +20,14 @@ const
   WRITE_ALL_LEVELS: true;
   PIN_WRITE_ROWS: true;
 
-  -- Rules of the plan whose removal the fault runs check
+  -- Rules of the design whose removal the fault runs check
   ONE_START_PER_CYCLE: true;  -- at most one object starts in a cycle
-  DRAIN_TO_PLQ: true;         -- a fill buffer frees once it has drained
+  FREE_AFTER_WRITE: true;     -- a buffer frees once the write port has copied it
+  WRITE_AFTER_REFUSAL: true;  -- a held buffer goes to the write port after a refused start
+  DIRECT_ONLY_UNBEGUN: true;  -- a start reads a buffer only if the write port has not begun it
+
+  -- The cipher may keep every nonce credit for good once it holds them all
+  CIPHER_MAY_STOP: true;
 
 type
   Id: 0..NID-1;
@@ -36,6 +40,7 @@ type
   Slot: 0..1;
   Lane: 0..NLANE-1;
   LaneSlot: 0..NSLOT-1;
+  Buffer: 0..1;
   Obj: enum {OB, OT, OL, UB, UT};
   Op: enum {RD, WR};
   State: enum {FREE, WAIT, ACTIVE};
@@ -111,18 +116,32 @@ type
 
   LaneSlotState: record
     used: boolean;
-    ready: boolean;
+    words: 0..WORDS;
     tag: Tag;
+  end;
+
+  BufferState: record
+    used: boolean;
+    second: boolean;
+    begun: boolean;
+    direct: boolean;
+    slot: LaneSlot;
   end;
 
   LaneState: record
     slot: array [LaneSlot] of LaneSlotState;
-    fill_busy: boolean;
-    fill_slot: LaneSlot;
-    fill_count: 0..DRAIN;
-    fill_full: boolean;
-    read_count: 0..READ;
+    buffer: array [Buffer] of BufferState;
+    older: Buffer;
+    write_active: boolean;
+    write_buffer: Buffer;
+    read_count: 0..WORDS;
     read_slot: LaneSlot;
+    read_direct: boolean;
+    read_buffer: Buffer;
+    candidate: boolean;
+    candidate_slot: LaneSlot;
+    refused: boolean;
+    start_from: LaneSlot;
   end;
 
   HashStage: record
@@ -143,6 +162,8 @@ var
   offer: enum {NONE, NODE0, NODE1, LINE0, LINE1};
   offer_id: Id;
   fill_lane: Lane;
+  pick_from: Lane;
+  grant_from: Lane;
   lanes: array [Lane] of LaneState;
   node_slots: 0..NODE_SLOTS;
   update_queue: array [0..1] of Tag;
@@ -152,6 +173,7 @@ var
   cqn: 0..NONCE_CREDITS;
   pads: array [0..PAD_CREDITS-1] of Tag;
   pqn: 0..PAD_CREDITS;
+  cipher_stopped: boolean;
   hash_pipe: array [0..LATENCY-1] of HashStage;
   hashes: array [0..HQ-1] of Tag;
   hqn: 0..HQ;
@@ -281,19 +303,49 @@ begin
   return count;
 end;
 
-function lane_can_take(l: Lane): boolean;
+function ready(t: Tag): boolean;
 begin
-  if lanes[l].fill_busy then return false; end;
+  return entry[t.id].pcv[t.obj];
+end;
+
+function reading(l: Lane; s: LaneSlot): boolean;
+begin
+  return lanes[l].read_count > 0 & lanes[l].read_slot = s;
+end;
+
+function lane_load(l: Lane): 0..NSLOT;
+var
+  count: 0..NSLOT;
+begin
+  count := 0;
   for s: LaneSlot do
-    if !lanes[l].slot[s].used then return true; end;
+    if lanes[l].slot[s].used & ready(lanes[l].slot[s].tag) & !reading(l, s) then count := count + 1; end;
   end;
-  return false;
+  return count;
+end;
+
+function lane_free(l: Lane): boolean;
+begin
+  return (exists b: Buffer do !lanes[l].buffer[b].used end)
+       & (exists s: LaneSlot do !lanes[l].slot[s].used end);
 end;
 
 function ch_in_ready(): boolean;
 begin
   if offer = NODE1 | offer = LINE1 then return true; end;
-  return exists l: Lane do lane_can_take(l) end;
+  return exists l: Lane do lane_free(l) end;
+end;
+
+-- the second beat of the object on ch_in lands in this cycle
+function buffered(l: Lane; s: LaneSlot): boolean;
+begin
+  for b: Buffer do
+    if lanes[l].buffer[b].used & !lanes[l].buffer[b].direct & lanes[l].buffer[b].slot = s
+       & (lanes[l].buffer[b].second | ((offer = NODE1 | offer = LINE1) & fill_lane = l)) then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 -- Row and entry helpers
@@ -368,13 +420,18 @@ begin
     undefine lanes[l];
     for s: LaneSlot do
       lanes[l].slot[s].used := false;
-      lanes[l].slot[s].ready := false;
     end;
-    lanes[l].fill_busy := false;
-    lanes[l].fill_full := false;
-    lanes[l].fill_count := 0;
+    for b: Buffer do
+      lanes[l].buffer[b].used := false;
+    end;
+    lanes[l].write_active := false;
     lanes[l].read_count := 0;
+    lanes[l].candidate := false;
+    lanes[l].refused := false;
+    lanes[l].start_from := 0;
   end;
+  pick_from := 0;
+  grant_from := 0;
   for q: 0..LATENCY-1 do
     hash_pipe[q].valid := false;
     undefine hash_pipe[q].tag;
@@ -387,6 +444,7 @@ begin
   cqn := 0;
   undefine pads;
   pqn := 0;
+  cipher_stopped := false;
   undefine hashes;
   hqn := 0;
   undefine records;
@@ -485,7 +543,7 @@ begin
       end;
     end;
 
-    if e.st = ACTIVE & e.op = WR & e.path = PPASS & !e.committed & node_slots = 2 & uqn = 0 then
+    if e.st = ACTIVE & e.op = WR & e.path = PPASS & !e.committed & node_slots >= 2 & uqn = 0 then
       for k: Level do
         if !e.need[k] & !e.hit[k] then error "write finds no row for a level of its path"; end;
         assert rows[e.row[k]].valid & rows[e.row[k]].node = node_of(e.line, k)
@@ -533,13 +591,29 @@ begin
   end;
 end;
 
--- Lanes: start, word reads, hash timers and slot release
+-- Lanes: word reads, the write ports, starts, hash timers and start picks
+
+procedure free_buffer(l: Lane; b: Buffer);
+begin
+  undefine lanes[l].buffer[b];
+  lanes[l].buffer[b].used := false;
+  undefine lanes[l].older;
+end;
 
 procedure lanes_step();
 var
-  started: boolean;
-  o: Obj;
-  i: Id;
+  granted: boolean;
+  first: 0..NLANE;
+  begins: array [Lane] of boolean;
+  begin_buffer: array [Lane] of Buffer;
+  starts: array [Lane] of boolean;
+  direct: array [Lane] of boolean;
+  direct_buffer: array [Lane] of Buffer;
+  may_begin: array [Buffer] of boolean;
+  word: 0..WORDS;
+  b: Buffer;
+  s: LaneSlot;
+  t: Tag;
 begin
   -- every lane has the same latency, so one shift register stands for all
   if hash_pipe[0].valid then
@@ -553,70 +627,159 @@ begin
   hash_pipe[LATENCY - 1].valid := false;
   undefine hash_pipe[LATENCY - 1].tag;
 
+  -- reads, one word a cycle, from the buffer or from the register file
   for l: Lane do
     alias ln: lanes[l] do
     if ln.read_count > 0 then
+      word := WORDS - ln.read_count;
+      if ln.read_direct then
+        alias bf: ln.buffer[ln.read_buffer] do
+        assert bf.used & bf.direct & bf.slot = ln.read_slot "a lane reads a buffer that has lost its object";
+        assert word = 0 | bf.second "a lane reads a beat that has not arrived";
+        endalias;
+      else
+        assert ln.slot[ln.read_slot].words > word "a lane reads a word that the write port has not written";
+      end;
       ln.read_count := ln.read_count - 1;
       if ln.read_count = 0 then
-        if is_node(ln.slot[ln.read_slot].tag.obj) then
+        t := ln.slot[ln.read_slot].tag;
+        if is_node(t.obj) then
           give_node_slots(1);
         end;
-        entry[ln.slot[ln.read_slot].tag.id].freed[ln.slot[ln.read_slot].tag.obj] := true;
+        entry[t.id].freed[t.obj] := true;
+        for x: Buffer do
+          if ln.buffer[x].used & ln.buffer[x].slot = ln.read_slot then
+            assert ln.buffer[x].direct | !FREE_AFTER_WRITE "a written buffer outlives the read of its object";
+            free_buffer(l, x);
+          end;
+        end;
         undefine ln.slot[ln.read_slot];
         ln.slot[ln.read_slot].used := false;
-        ln.slot[ln.read_slot].ready := false;
         undefine ln.read_slot;
+        undefine ln.read_direct;
+        undefine ln.read_buffer;
       end;
     end;
     endalias;
   end;
 
-  -- one start a cycle over all lanes, lowest lane and slot first
-  started := false;
-  for l: Lane do
-    for s: LaneSlot do
-      alias ln: lanes[l] do
-      if (!started | !ONE_START_PER_CYCLE) & ln.read_count = 0 & ln.slot[s].used & ln.slot[s].ready
-         & nonce_credits > 0 & recn < HQ then
-        o := ln.slot[s].tag.obj;
-        i := ln.slot[s].tag.id;
-        if entry[i].pcv[o] then
-          started := true;
-          nonce_credits := nonce_credits - 1;
-          cipher[cqn] := ln.slot[s].tag;
-          cqn := cqn + 1;
-          records[recn] := ln.slot[s].tag;
-          recn := recn + 1;
-          ln.read_count := READ;
-          ln.read_slot := s;
-          if ln.fill_busy & ln.fill_full & ln.fill_count = 0 & ln.fill_slot = s then
-            ln.fill_busy := false;
-            ln.fill_full := false;
-            undefine ln.fill_slot;
-          end;
-          hash_pipe[LATENCY - 1].valid := true;
-          hash_pipe[LATENCY - 1].tag := ln.slot[s].tag;
-        end;
-      end;
-      endalias;
-    end;
-  end;
-end;
-
--- Fill: drains fill buffers and places objects into a lane at their first beat
-
-procedure drain_step();
-begin
+  -- the write port leaves alone a buffer that could start now, unless the last start was refused
   for l: Lane do
     alias ln: lanes[l] do
-    if ln.fill_busy & ln.fill_full & ln.fill_count > 0 then
-      ln.fill_count := ln.fill_count - 1;
-      if ln.fill_count = 0 then
-        ln.slot[ln.fill_slot].ready := true;
-        if DRAIN_TO_PLQ then
-          ln.fill_busy := false;
-          ln.fill_full := false;
-          undefine ln.fill_slot;
+    begins[l] := false;
+    if !ln.write_active then
+      for x: Buffer do
+        may_begin[x] := ln.buffer[x].used & !ln.buffer[x].begun & !ln.buffer[x].direct
+          & !(ready(ln.slot[ln.buffer[x].slot].tag) & ln.read_count = 0 & !(WRITE_AFTER_REFUSAL & ln.refused));
+      end;
+      if may_begin[0] | may_begin[1] then
+        begins[l] := true;
+        if !ln.buffer[0].used | !ln.buffer[1].used then
+          if may_begin[0] then begin_buffer[l] := 0; else begin_buffer[l] := 1; end;
+        elsif may_begin[ln.older] then
+          begin_buffer[l] := ln.older;
+        else
+          begin_buffer[l] := 1 - ln.older;
+        end;
+      end;
+    end;
+    endalias;
+  end;
+
+  -- one start a cycle, granted in rotation from the lane after the last one granted
+  first := NLANE;
+  for l: Lane do
+    if lanes[l].candidate & lanes[l].read_count = 0 then
+      if first = NLANE | (first < grant_from & l >= grant_from) then first := l; end;
+    end;
+  end;
+  granted := false;
+  for l: Lane do
+    alias ln: lanes[l] do
+    starts[l] := false;
+    direct[l] := false;
+    if ln.candidate & ln.read_count = 0 then
+      if (l = first | !ONE_START_PER_CYCLE) & nonce_credits > 0 & recn < HQ then
+        s := ln.candidate_slot;
+        assert ln.slot[s].used & ready(ln.slot[s].tag) "start of a slot that cannot start";
+        granted := true;
+        starts[l] := true;
+        grant_from := (l + 1) % NLANE;
+        ln.refused := false;
+        for x: Buffer do
+          if ln.buffer[x].used & ln.buffer[x].slot = s & ln.slot[s].words < WORDS
+             & (!DIRECT_ONLY_UNBEGUN | (!ln.buffer[x].begun & !(begins[l] & begin_buffer[l] = x))) then
+            direct[l] := true;
+            direct_buffer[l] := x;
+          end;
+        end;
+        nonce_credits := nonce_credits - 1;
+        cipher[cqn] := ln.slot[s].tag;
+        cqn := cqn + 1;
+        records[recn] := ln.slot[s].tag;
+        recn := recn + 1;
+        hash_pipe[LATENCY - 1].valid := true;
+        hash_pipe[LATENCY - 1].tag := ln.slot[s].tag;
+      else
+        ln.refused := true;
+      end;
+    else
+      ln.refused := false;
+    end;
+    endalias;
+  end;
+
+  -- write port: word 0 comes from beat 0, word 1 waits for beat 1
+  for l: Lane do
+    alias ln: lanes[l] do
+    if ln.write_active then
+      b := ln.write_buffer;
+      if ln.buffer[b].second then
+        ln.slot[ln.buffer[b].slot].words := WORDS;
+        ln.write_active := false;
+        undefine ln.write_buffer;
+        if FREE_AFTER_WRITE & !ln.buffer[b].direct then
+          free_buffer(l, b);
+        end;
+      end;
+    elsif begins[l] then
+      b := begin_buffer[l];
+      ln.buffer[b].begun := true;
+      ln.slot[ln.buffer[b].slot].words := 1;
+      ln.write_active := true;
+      ln.write_buffer := b;
+    end;
+    endalias;
+  end;
+
+  for l: Lane do
+    alias ln: lanes[l] do
+    if starts[l] then
+      ln.read_count := WORDS;
+      ln.read_slot := ln.candidate_slot;
+      ln.start_from := (ln.candidate_slot + 1) % NSLOT;
+      ln.read_direct := direct[l];
+      if direct[l] then
+        ln.read_buffer := direct_buffer[l];
+        if ln.buffer[direct_buffer[l]].used then
+          ln.buffer[direct_buffer[l]].direct := true;
+        end;
+      end;
+    end;
+    endalias;
+  end;
+
+  -- start pick for the next cycle, in rotation from the slot after the last one started
+  for l: Lane do
+    alias ln: lanes[l] do
+    ln.candidate := false;
+    undefine ln.candidate_slot;
+    for x: LaneSlot do
+      if ln.slot[x].used & !reading(l, x) & ready(ln.slot[x].tag)
+         & (ln.slot[x].words = WORDS | buffered(l, x)) then
+        if !ln.candidate | (ln.candidate_slot < ln.start_from & x >= ln.start_from) then
+          ln.candidate := true;
+          ln.candidate_slot := x;
         end;
       end;
     end;
@@ -624,35 +787,81 @@ begin
   end;
 end;
 
-procedure place(l: Lane; t: Tag; full: boolean);
+-- Fill: an object takes the lower free buffer and the lowest free slot of its lane at its first beat
+
+procedure place(l: Lane; t: Tag; second: boolean);
 var
-  placed: boolean;
+  b: Buffer;
+  s: 0..NSLOT;
 begin
-  placed := false;
-  for s: LaneSlot do
-    if !placed & !lanes[l].slot[s].used then
-      placed := true;
-      lanes[l].slot[s].used := true;
-      lanes[l].slot[s].ready := false;
-      lanes[l].slot[s].tag := t;
-      lanes[l].fill_busy := true;
-      lanes[l].fill_slot := s;
-      lanes[l].fill_full := full;
-      lanes[l].fill_count := DRAIN;
-    end;
+  alias ln: lanes[l] do
+  s := NSLOT;
+  for x: LaneSlot do
+    if s = NSLOT & !ln.slot[x].used then s := x; end;
   end;
-  assert placed "lane without a free slot";
+  assert s != NSLOT & !(ln.buffer[0].used & ln.buffer[1].used) "lane without a free buffer and slot";
+  if ln.buffer[0].used then b := 1; else b := 0; end;
+  ln.slot[s].used := true;
+  ln.slot[s].words := 0;
+  ln.slot[s].tag := t;
+  ln.buffer[b].used := true;
+  ln.buffer[b].second := second;
+  ln.buffer[b].begun := false;
+  ln.buffer[b].direct := false;
+  ln.buffer[b].slot := s;
+  if ln.buffer[1 - b].used then
+    ln.older := 1 - b;
+  end;
+  endalias;
   entry[t.id].inlane[t.obj] := true;
   entry[t.id].queued[t.obj] := false;
 end;
 
-function first_lane(): Lane;
+procedure second_beat();
+var
+  found: boolean;
 begin
-  for l: Lane do
-    if lane_can_take(l) then return l; end;
+  found := false;
+  for b: Buffer do
+    if lanes[fill_lane].buffer[b].used & !lanes[fill_lane].buffer[b].second then
+      found := true;
+      lanes[fill_lane].buffer[b].second := true;
+    end;
   end;
-  error "no lane can take a beat";
-  return 0;
+  assert found "second beat without the buffer of its first";
+  undefine fill_lane;
+end;
+
+-- An object that can start goes to the free lane with the least ready work, a line that
+-- waits for its counter to the one with the most, and a tie in rotation from the lane
+-- after the last pick
+procedure pick_lane(can_start: boolean; skip: 0..NLANE; var chosen: Lane);
+var
+  best: 0..NSLOT;
+  found: boolean;
+  want: array [Lane] of boolean;
+begin
+  found := false;
+  for l: Lane do
+    if l != skip & lane_free(l) then
+      if !found | (can_start & lane_load(l) < best) | (!can_start & lane_load(l) > best) then
+        best := lane_load(l);
+      end;
+      found := true;
+    end;
+  end;
+  if !found then
+    error "no lane can take an object";
+  end;
+  found := false;
+  for l: Lane do
+    want[l] := l != skip & lane_free(l) & lane_load(l) = best;
+    if want[l] & (!found | (chosen < pick_from & l >= pick_from)) then
+      chosen := l;
+      found := true;
+    end;
+  end;
+  pick_from := (chosen + 1) % NLANE;
 end;
 
 -- Channel beats on ch_in
@@ -672,7 +881,7 @@ begin
     assert ret[0].node = node_of(e.line, k) "node belongs to another request";
     t.id := i;
     if k = 0 then t.obj := OB; else t.obj := OT; end;
-    fill_lane := first_lane();
+    pick_lane(true, NLANE, fill_lane);
     e.queued[t.obj] := true;
     place(fill_lane, t, false);
     offer := NODE1;
@@ -694,8 +903,7 @@ begin
       e.pc[OL] := ret[0].data.ctr[0];
     end;
     endalias;
-    lanes[fill_lane].fill_full := true;
-    undefine fill_lane;
+    second_beat();
     for q := 0 to RQ - 2 do
       ret[q] := ret[q + 1];
     end;
@@ -705,34 +913,33 @@ begin
   elsif offer = LINE0 & ch_in_ready() then
     t.id := offer_id;
     t.obj := OL;
-    fill_lane := first_lane();
+    pick_lane(entry[offer_id].pcv[OL], NLANE, fill_lane);
     entry[offer_id].queued[OL] := true;
     place(fill_lane, t, false);
     offer := LINE1;
   elsif offer = LINE1 then
     entry[offer_id].line_sent := true;
-    lanes[fill_lane].fill_full := true;
-    undefine fill_lane;
+    second_beat();
     undefine offer_id;
     offer := NONE;
   end;
 end;
 
--- Update objects of a write enter a lane whose fill buffer ch_in leaves free
+-- Update objects of a write enter a free lane that ch_in does not use in the cycle
 
 procedure update_step();
 var
-  done: boolean;
+  skip: 0..NLANE;
+  l: Lane;
 begin
-  done := false;
-  for l: Lane do
-    if !done & uqn > 0 & lane_can_take(l) then
-      done := true;
-      place(l, update_queue[0], true);
-      update_queue[0] := update_queue[1];
-      undefine update_queue[1];
-      uqn := uqn - 1;
-    end;
+  skip := NLANE;
+  if offer = NODE1 | offer = LINE1 then skip := fill_lane; end;
+  if uqn > 0 & exists l: Lane do l != skip & lane_free(l) end then
+    pick_lane(true, skip, l);
+    place(l, update_queue[0], true);
+    update_queue[0] := update_queue[1];
+    undefine update_queue[1];
+    uqn := uqn - 1;
   end;
 end;
 
@@ -956,11 +1163,13 @@ end;
 
 procedure cipher_step(pad: boolean);
 begin
-  if pad & cqn > 0 & pqn < PAD_CREDITS then
+  if pad & !cipher_stopped & cqn > 0 & pqn < PAD_CREDITS then
     pads[pqn] := cipher[0];
     pqn := pqn + 1;
-    for q := 0 to NONCE_CREDITS - 2 do
-      cipher[q] := cipher[q + 1];
+    for q: 0..NONCE_CREDITS - 1 do
+      if q + 1 < NONCE_CREDITS then
+        cipher[q] := cipher[q + 1];
+      end;
     end;
     undefine cipher[NONCE_CREDITS - 1];
     cqn := cqn - 1;
@@ -1023,6 +1232,10 @@ ruleset request: 0..6; line_offer: 0..NID; hold_nodes: boolean; wb_ready: boolea
     (request = 0 | (issued < NREQ & exists j: Id do entry[j].st = FREE end))
     & (line_offer = 0 | (offer = NONE & entry[line_offer - 1].st != FREE & !entry[line_offer - 1].line_sent
                          & !entry[line_offer - 1].queued[OL] & !entry[line_offer - 1].inlane[OL]))
+    -- a neighbour's choice that changes nothing is taken one way only
+    & (!hold_nodes | (offer = NONE & line_offer = 0 & rqn > 0))
+    & (!wb_ready | wbn > 0)
+    & (!pad | (!cipher_stopped & (cqn > 0 | exists l: Lane do lanes[l].candidate end)))
   ==>
   begin
     -- the channel raises valid with a node or a line and holds it until taken
@@ -1038,7 +1251,6 @@ ruleset request: 0..6; line_offer: 0..NID; hold_nodes: boolean; wb_ready: boolea
     end;
     finish_requests();
     lanes_step();
-    drain_step();
     ch_in_step();
     update_step();
     mreq_step();
@@ -1050,6 +1262,14 @@ ruleset request: 0..6; line_offer: 0..NID; hold_nodes: boolean; wb_ready: boolea
       if request <= 3 then accept(RD, request - 1); else accept(WR, request - 4); end;
     end;
   end;
+end;
+
+-- Nonce credits can stay away for any time, so the cipher may hold them all for good
+rule "the cipher stops"
+  CIPHER_MAY_STOP & !cipher_stopped & nonce_credits = 0
+==>
+begin
+  cipher_stopped := true;
 end;
 
 -- Properties
@@ -1114,11 +1334,31 @@ invariant "reserved slots cover every object still to come"
 invariant "credits and queues agree"
   nonce_credits + cqn <= NONCE_CREDITS & hqn <= recn & pqn <= recn;
 
+invariant "a buffer holds an object in a slot of its own"
+  forall l: Lane do
+    forall b: Buffer do
+      lanes[l].buffer[b].used
+      -> (lanes[l].slot[lanes[l].buffer[b].slot].used
+          & (lanes[l].buffer[1 - b].used -> lanes[l].buffer[1 - b].slot != lanes[l].buffer[b].slot))
+    end
+  end;
+
+invariant "a buffer marked direct is the one its lane reads"
+  forall l: Lane do
+    forall b: Buffer do
+      (lanes[l].buffer[b].used & lanes[l].buffer[b].direct)
+      -> (lanes[l].read_count > 0 & lanes[l].read_direct & lanes[l].read_buffer = b
+          & lanes[l].read_slot = lanes[l].buffer[b].slot)
+    end
+  end;
+
+-- holds also while the cipher keeps every nonce credit
 liveness "ch_in takes a waiting beat"
   offer = NONE | ch_in_ready();
 
 liveness "every request can drain"
-  (forall i: Id do entry[i].st = FREE end) & wbn = 0 & mqn = 0 & rqn = 0 & offer = NONE;
+  cipher_stopped
+  | ((forall i: Id do entry[i].st = FREE end) & wbn = 0 & mqn = 0 & rqn = 0 & offer = NONE);
 
 -- with one ID there is neither a second request nor a shortage of lane room
 cover "two requests in the table at once"
@@ -1127,8 +1367,10 @@ cover "two requests in the table at once"
 cover "a dirty victim waits for ch_wb"
   wbn > 0 & wbq[0].desc;
 
+-- with two slots a lane every used buffer holds a used slot, so a lane with a free
+-- slot also has a free buffer and ch_in is refused only with more slots
 cover "ch_in is refused for a cycle"
-  NID < 2 | offer != NONE & !ch_in_ready();
+  NID < 2 | NSLOT < 3 | offer != NONE & !ch_in_ready();
 
 cover "a line is in a lane before the node that gives its counter"
   exists i: Id do entry[i].st = ACTIVE & entry[i].inlane[OL] & !entry[i].pcv[OL] end;
@@ -1138,3 +1380,25 @@ cover "a write rehashes its nodes"
 
 cover "a request finds too few node slots"
   NID < 2 | exists i: Id do entry[i].st = WAIT end & node_slots < 2;
+
+cover "an object starts straight from its buffer"
+  exists l: Lane do lanes[l].read_count > 0 & lanes[l].read_direct end;
+
+-- without the write after a refused start the port begins a ready object only while its
+-- lane reads, and has written it by the time the lane is free
+cover "a lane reads a slot behind the write port"
+  !WRITE_AFTER_REFUSAL | exists l: Lane do
+    lanes[l].read_count > 0 & !lanes[l].read_direct & lanes[l].slot[lanes[l].read_slot].words < WORDS
+  end;
+
+cover "both buffers of a lane hold objects"
+  exists l: Lane do lanes[l].buffer[0].used & lanes[l].buffer[1].used end;
+
+cover "an object that can start is written while its lane is idle"
+  exists l: Lane do
+    lanes[l].write_active & lanes[l].read_count = 0
+    & ready(lanes[l].slot[lanes[l].buffer[lanes[l].write_buffer].slot].tag)
+  end;
+
+cover "the cipher keeps every nonce credit"
+  !CIPHER_MAY_STOP | cipher_stopped;
