@@ -25,6 +25,9 @@ MODEL_FAULTS := \
   fault_pipeline_pin:ite_pipeline:PIN_WRITE_ROWS=false:holds~another~node|no~longer~holds \
   fault_pipeline_starts:ite_pipeline:ONE_START_PER_CYCLE=false:different~objects|hash~queue \
   fault_pipeline_direct:ite_pipeline:DIRECT_ONLY_UNBEGUN=false:buffer~that~has~lost~its~object \
+  fault_pipeline_second:ite_pipeline:START_AFTER_SECOND=false:beat~that~has~not~arrived \
+  fault_pipeline_from_buffer:ite_pipeline:START_FROM_BUFFER=false:word~that~the~write~port~has~not~written \
+  fault_pipeline_free_read:ite_pipeline:FREE_AFTER_READ=false:holds~an~object~in~a~slot~of~its~own \
   fault_pipeline_fill:ite_pipeline:FREE_AFTER_WRITE=false:NLANE=1:NSLOT=4:NONCE_CREDITS=1:ch_in~takes~a~waiting~beat.~violated \
   fault_pipeline_hold:ite_pipeline:WRITE_AFTER_REFUSAL=false:NLANE=1:NSLOT=4:NONCE_CREDITS=1:ch_in~takes~a~waiting~beat.~violated
 

@@ -25,6 +25,9 @@ const
   FREE_AFTER_WRITE: true;     -- a buffer frees once the write port has copied it
   WRITE_AFTER_REFUSAL: true;  -- a held buffer goes to the write port after a refused start
   DIRECT_ONLY_UNBEGUN: true;  -- a start reads a buffer only if the write port has not begun it
+  START_AFTER_SECOND: true;   -- a buffered object starts only once its second beat is in
+  START_FROM_BUFFER: true;    -- a start from a buffer that the port has not begun reads the buffer
+  FREE_AFTER_READ: true;      -- a buffer read straight by its lane frees after the last word
 
   -- The cipher may keep every nonce credit for good once it holds them all
   CIPHER_MAY_STOP: true;
@@ -336,12 +339,12 @@ begin
   return exists l: Lane do lane_free(l) end;
 end;
 
--- the second beat of the object on ch_in lands in this cycle
-function buffered(l: Lane; s: LaneSlot): boolean;
+-- a buffered object counts as complete in the cycle that its second beat lands (beat)
+function buffered(l: Lane; s: LaneSlot; beat: boolean): boolean;
 begin
   for b: Buffer do
     if lanes[l].buffer[b].used & !lanes[l].buffer[b].direct & lanes[l].buffer[b].slot = s
-       & (lanes[l].buffer[b].second | ((offer = NODE1 | offer = LINE1) & fill_lane = l)) then
+       & (lanes[l].buffer[b].second | (beat & fill_lane = l) | !START_AFTER_SECOND) then
       return true;
     end;
   end;
@@ -600,7 +603,7 @@ begin
   undefine lanes[l].older;
 end;
 
-procedure lanes_step();
+procedure lanes_step(beat: boolean);
 var
   granted: boolean;
   first: 0..NLANE;
@@ -649,8 +652,9 @@ begin
         entry[t.id].freed[t.obj] := true;
         for x: Buffer do
           if ln.buffer[x].used & ln.buffer[x].slot = ln.read_slot then
-            assert ln.buffer[x].direct | !FREE_AFTER_WRITE "a written buffer outlives the read of its object";
-            free_buffer(l, x);
+            if FREE_AFTER_READ | !ln.buffer[x].direct then
+              free_buffer(l, x);
+            end;
           end;
         end;
         undefine ln.slot[ln.read_slot];
@@ -707,7 +711,7 @@ begin
         grant_from := (l + 1) % NLANE;
         ln.refused := false;
         for x: Buffer do
-          if ln.buffer[x].used & ln.buffer[x].slot = s & ln.slot[s].words < WORDS
+          if START_FROM_BUFFER & ln.buffer[x].used & ln.buffer[x].slot = s & ln.slot[s].words < WORDS
              & (!DIRECT_ONLY_UNBEGUN | (!ln.buffer[x].begun & !(begins[l] & begin_buffer[l] = x))) then
             direct[l] := true;
             direct_buffer[l] := x;
@@ -776,7 +780,7 @@ begin
     undefine ln.candidate_slot;
     for x: LaneSlot do
       if ln.slot[x].used & !reading(l, x) & ready(ln.slot[x].tag)
-         & (ln.slot[x].words = WORDS | buffered(l, x)) then
+         & (ln.slot[x].words = WORDS | buffered(l, x, beat)) then
         if !ln.candidate | (ln.candidate_slot < ln.start_from & x >= ln.start_from) then
           ln.candidate := true;
           ln.candidate_slot := x;
@@ -866,7 +870,7 @@ end;
 
 -- Channel beats on ch_in
 
-procedure ch_in_step();
+procedure ch_in_step(waits: boolean);
 var
   t: Tag;
   k: Level;
@@ -886,7 +890,7 @@ begin
     place(fill_lane, t, false);
     offer := NODE1;
     endalias;
-  elsif offer = NODE1 then
+  elsif offer = NODE1 & !waits then
     i := ret[0].id;
     k := ret[0].level;
     alias e: entry[i] do
@@ -917,7 +921,7 @@ begin
     entry[offer_id].queued[OL] := true;
     place(fill_lane, t, false);
     offer := LINE1;
-  elsif offer = LINE1 then
+  elsif offer = LINE1 & !waits then
     entry[offer_id].line_sent := true;
     second_beat();
     undefine offer_id;
@@ -1227,22 +1231,23 @@ end;
 
 -- One clock cycle
 
-ruleset request: 0..6; line_offer: 0..NID; hold_nodes: boolean; wb_ready: boolean; pad: boolean do
+ruleset request: 0..6; line_offer: 0..NID; channel_waits: boolean; wb_ready: boolean; pad: boolean do
   rule "cycle"
     (request = 0 | (issued < NREQ & exists j: Id do entry[j].st = FREE end))
     & (line_offer = 0 | (offer = NONE & entry[line_offer - 1].st != FREE & !entry[line_offer - 1].line_sent
                          & !entry[line_offer - 1].queued[OL] & !entry[line_offer - 1].inlane[OL]))
     -- a neighbour's choice that changes nothing is taken one way only
-    & (!hold_nodes | (offer = NONE & line_offer = 0 & rqn > 0))
+    & (!channel_waits | (offer = NONE & line_offer = 0 & rqn > 0) | offer = NODE1 | offer = LINE1)
     & (!wb_ready | wbn > 0)
     & (!pad | (!cipher_stopped & (cqn > 0 | exists l: Lane do lanes[l].candidate end)))
   ==>
   begin
-    -- the channel raises valid with a node or a line and holds it until taken
+    -- the channel raises valid with a node or a line and holds it until taken, and it may
+    -- wait before a node return or between the beats of an object
     if offer = NONE & line_offer > 0 then
       offer := LINE0;
       offer_id := line_offer - 1;
-    elsif offer = NONE & rqn > 0 & !hold_nodes then
+    elsif offer = NONE & rqn > 0 & !channel_waits then
       offer := NODE0;
     end;
 
@@ -1250,8 +1255,8 @@ ruleset request: 0..6; line_offer: 0..NID; hold_nodes: boolean; wb_ready: boolea
       finish_pair();
     end;
     finish_requests();
-    lanes_step();
-    ch_in_step();
+    lanes_step((offer = NODE1 | offer = LINE1) & !channel_waits);
+    ch_in_step(channel_waits);
     update_step();
     mreq_step();
     wb_step(wb_ready);
@@ -1334,21 +1339,15 @@ invariant "reserved slots cover every object still to come"
 invariant "credits and queues agree"
   nonce_credits + cqn <= NONCE_CREDITS & hqn <= recn & pqn <= recn;
 
-invariant "a buffer holds an object in a slot of its own"
+invariant "a buffer holds an object in a slot of its own, and its lane reads it once started"
   forall l: Lane do
     forall b: Buffer do
       lanes[l].buffer[b].used
       -> (lanes[l].slot[lanes[l].buffer[b].slot].used
-          & (lanes[l].buffer[1 - b].used -> lanes[l].buffer[1 - b].slot != lanes[l].buffer[b].slot))
-    end
-  end;
-
-invariant "a buffer marked direct is the one its lane reads"
-  forall l: Lane do
-    forall b: Buffer do
-      (lanes[l].buffer[b].used & lanes[l].buffer[b].direct)
-      -> (lanes[l].read_count > 0 & lanes[l].read_direct & lanes[l].read_buffer = b
-          & lanes[l].read_slot = lanes[l].buffer[b].slot)
+          & (lanes[l].buffer[1 - b].used -> lanes[l].buffer[1 - b].slot != lanes[l].buffer[b].slot)
+          & (lanes[l].buffer[b].direct
+             -> (lanes[l].read_count > 0 & lanes[l].read_direct & lanes[l].read_buffer = b
+                 & lanes[l].read_slot = lanes[l].buffer[b].slot)))
     end
   end;
 
