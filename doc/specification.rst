@@ -522,3 +522,15 @@ and the cipher, in which a message that a state does not expect is an
 error, and one of the pipeline cycle by cycle with all its tables. Both
 check ownership, data, order and deadlock freedom at the smallest size at
 which requests collide.
+
+The pipeline model has the lanes as `Throughput and latency`_ describes
+them: the lane pick by ready work, two object buffers a lane, the write
+port that leaves a buffer alone while its object could start until a start
+is refused, and starts straight from a buffer or from the register file
+behind the port. It also checks that ``ch_in`` takes every beat while the
+cipher keeps its nonce credits for good. With two slots a lane the buffers
+can never refuse a beat, so a third size has one lane of four slots and
+one nonce credit. The model places an object at its first beat, without the
+cycle that the design's lane pick spends in flight, and objects are scaled
+to two beats of one word. Each pipeline run takes under 30 s on 4 threads,
+and every model run under two minutes (``make model`` at 4bcf62a).
