@@ -51,10 +51,6 @@ interface ite_tb_if (input logic clk, input logic reg_clk);
   logic scan_en;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
-
-  // throughput window and its line order, for the measurement-only lane probe
-  logic measure_window;
-  logic [1:0] measure_lines;
 endinterface
 
 import ite_tb_pkg::*;
@@ -453,8 +449,10 @@ class ite_bench;
   longint window_first_short;
   int window_partial_reads;
   string window_first_partial;
+  int window_node_nonces;
+  int window_line_nonces;
 
-  function void window_start(int group, int mode);
+  function void window_start(int group);
     window_group = group;
     window_completed = 0;
     window_completion_seen = 0;
@@ -465,7 +463,8 @@ class ite_bench;
     window_first_short = -1;
     window_partial_reads = 0;
     window_first_partial = "";
-    vif.measure_lines = 2'(mode);
+    window_node_nonces = 0;
+    window_line_nonces = 0;
   endfunction
 
   // the line response, a read's last, completes it and frees its ID
@@ -487,7 +486,6 @@ class ite_bench;
       if (window_completion_seen && window_completed >= WINDOW_SKIP && outstanding_count == ENGINE_IDS
           && stim_q.size() > 0) begin
         window_open_cycle = cycle;
-        vif.measure_window = 1;
       end
     end else if (window_close_cycle < 0) begin
       if (outstanding_count < ENGINE_IDS) begin
@@ -496,7 +494,6 @@ class ite_bench;
       end
       if (stim_q.size() == 0) begin
         window_close_cycle = cycle;
-        vif.measure_window = 0;
       end
     end
     window_completion_seen = 0;
@@ -518,6 +515,7 @@ class ite_bench;
     stim.index = 0;
     stim.line_delay = line_delay;
     stim.group = group;
+    stim.slot = -1;
     return stim;
   endfunction
 
@@ -696,8 +694,16 @@ class ite_bench;
     end
   endfunction
 
+  // A stream takes IDs in rotation, the order in which the dispatch picks waiting requests.
+  bit id_rotation;
+
   function int free_id();
     int candidates [$];
+    if (id_rotation) begin
+      for (int step = 1; step <= 16; step++)
+        if (!request_table[(present_id + step) % 16].busy) return (present_id + step) % 16;
+      return -1;
+    end
     for (int id = 0; id < 16; id++)
       if (!request_table[id].busy) candidates.push_back(id);
     if (candidates.size() == 0) return -1;
@@ -705,6 +711,7 @@ class ite_bench;
   endfunction
 
   function void fe_step();
+    stream_top_up();
     if (vif.fe_rsp_ready === 1'b1 && s_fe_rsp_valid === 1'b1) take_response(s_fe_rsp_data);
 
     if (vif.fe_req_valid === 1'b1 && s_fe_req_ready === 1'b1) begin
@@ -822,7 +829,10 @@ class ite_bench;
       else if (index >= 0 && index != ite_ref::node_index(request.level, owner.stim.line))
         fail($sformatf("ch_mreq read of %s node %0d for ID %0d is not on the path of its %s",
                        ite_ref::level_name(request.level), index, request.id, describe(owner)));
-      if (owner.busy && owner.taken) request_table[request.id].fetches++;
+      if (owner.busy && owner.taken) begin
+        request_table[request.id].fetches++;
+        stream_fetch(request_table[request.id], request.level);
+      end
     end
     mreq_q.push_back(request);
   endfunction
@@ -892,7 +902,11 @@ class ite_bench;
         in_busy = 0;
         in_beat = 0;
         vif.ch_in_valid = 0;
-        if (in_is_node) reads_pending[in_id]--;
+        if (in_is_node) begin
+          reads_pending[in_id]--;
+          if (reads_pending[in_id] == 0 && request_table[in_id].busy && request_table[in_id].taken)
+            stream_settled(request_table[in_id]);
+        end
       end
     end else if (vif.ch_in_valid === 1'b1) begin
       in_stall_cycles++;
@@ -999,6 +1013,10 @@ class ite_bench;
       longint ready_at = cycle + cph_latency + rand_below(cph_jitter + 1);
       longint credit_at = cycle + cph_credit_delay;
       nonce_count++;
+      if (window_group != 0 && window_open_cycle >= 0 && window_close_cycle < 0) begin
+        if (s_cph_nonce[127:120] == 8'd4) window_line_nonces++;
+        else window_node_nonces++;
+      end
       if (engine_nonce_credits <= 0)
         fail("cph_nonce_valid with no nonce credit left");
       engine_nonce_credits--;
@@ -1102,7 +1120,7 @@ class ite_bench;
   endfunction
 
   function bit work_pending();
-    return outstanding_count > 0 || stim_q.size() > 0;
+    return outstanding_count > 0 || stim_q.size() > 0 || (stream_group != 0 && stream_next < stream_slots);
   endfunction
 
   // every neighbour acts once a cycle, shortly after the rising edge
@@ -1418,6 +1436,11 @@ class ite_bench;
     last_ack_time = 0.0;
     rst_release_time = 0.0;
     line_mac_of_object = '0;
+    window_group = 0;
+    id_rotation = 0;
+    stream_group = 0;
+    stream_slots = 0;
+    stream_next = 0;
   endfunction
 
   function void init_signals();
@@ -1438,8 +1461,6 @@ class ite_bench;
     vif.rp_wdata = '0;
     vif.scan_en = 0;
     vif.scan_in = '0;
-    vif.measure_window = 0;
-    vif.measure_lines = '0;
   endfunction
 
   function void default_config();
@@ -1932,6 +1953,11 @@ class ite_bench;
     for (int m = 0; m < 48; m++) issue(OP_READ, line_of(64 + m, m % 8, (m / 8) % 8, m % 3, m % 8));
     wait_quiet();
     cph_credit_delay = 2;
+    stop_idle("after late nonce credits");
+
+    // full misses whose nodes meet in cache sets, with lines early
+    restart();
+    miss_window(21, LINES_EARLY, "contended_miss_read_cycles", 1, CONTENDED_BOUND_TENTHS);
     stop_idle("at the end");
   endtask
 
@@ -2154,116 +2180,219 @@ class ite_bench;
   // Reads for a stream that misses every level. There are only 128 L3 nodes, so each comes
   // back after some 64 slots, and its cache set must be refilled in between. A slot is two
   // reads, on L3 nodes P and P + 64, which share a set, each with an L2 node it never had
-  // before. Their L0 and L2 nodes fall into the set of an L3 pair read at least
-  // REFILL_DELAY_SLOTS slots before, so that the two reads, while both are pending, claim every
-  // way of that set, and a pair comes back only after such a refill. Slots are also chosen so
-  // that the reads in flight never ask one set for more than its four rows, since a claim that
-  // waits would slow the stream for reasons other than throughput. The set of a node is its
-  // index bits 5:0 with each bit pair XOR the level, as the node cache has it. Whether every
-  // read really missed is checked from its node reads, not assumed.
-  function void miss_stream_lines(input int slots, ref int lines [$]);
-    int last_visit [64];
-    int refilled_at [64];
-    bit [7:0] used_s3 [64];
-    int slot_sets [$];
-    int slot_rows [$];
-    bit refill_first = !$test$plusargs("no_refill");
+  // before. Their L0 and L2 nodes fall into the set of another L3 pair, the slot's target,
+  // read at least REFILL_DELAY_SLOTS slots before. The set of a node is its index bits 5:0
+  // with each bit pair XOR the level, as the node cache has it.
+  //
+  // The stream is chosen a slot at a time as the front end takes it, because a refill counts
+  // only once the ports have shown it. Its four rows evict the target's rows only while all
+  // four are pending together, and the dispatch takes reads that wait for node slots by ID,
+  // not by age, so with lines late the two reads of a slot can claim 100 cycles apart. A
+  // refill is done when all four of its fetches of the target set have left on ch_mreq before
+  // either read has all its nodes back (a row stays pending until its read is verified), and
+  // after both L3 fetches of the target's last visit. This takes fetches to leave in the order
+  // of their claims. A pair comes back only after a refill is done.
+  //
+  // The plain stream also keeps the reads in flight from asking one set for more than its four
+  // rows, since a claim that waits would slow the stream for reasons other than throughput.
+  // The contended stream keeps only its target sets within four rows, because a refill whose
+  // claims wait is seldom shown, and lets the L3 and L1 sets be asked for more, so that claims
+  // wait for rows as they do under a user's addresses.
+
+  int stream_group;
+  int stream_slots;
+  int stream_next;
+  bit stream_contended;
+  bit stream_refill_first;
+  int stream_last_visit [64];
+  bit stream_refilled [64];
+  int stream_refills_open [64];
+  bit [7:0] stream_used_s3 [64];
+  stream_slot_t stream_slot_q [$];
+  int stream_refills_done;
+  int stream_refills_missed;
+
+  function int stream_target(int pair, int s3);
+    return (((pair & 7) ^ 2) << 3) | (s3 ^ 5);
+  endfunction
+
+  function void stream_begin(int group, int slots, bit contended);
+    stream_group = group;
+    stream_slots = slots;
+    stream_next = 0;
+    stream_contended = contended;
+    stream_refill_first = !$test$plusargs("no_refill");
+    stream_slot_q.delete();
+    stream_refills_done = 0;
+    stream_refills_missed = 0;
     for (int pair = 0; pair < 64; pair++) begin
-      last_visit[pair] = -1;
-      refilled_at[pair] = -1;
-      used_s3[pair] = '0;
-    end
-    for (int slot = 0; slot < slots; slot++) begin
-      int pending [64];
-      longint best_score = -1;
-      int best_pair = -1;
-      int best_s3 = 0;
-      int best_target = 0;
-      bit best_refills = 0;
-
-      // rows claimed by the slots still in flight, by set
-      for (int set = 0; set < 64; set++) pending[set] = 0;
-      for (int i = slot_sets.size() - 3 * REFILL_SLOTS_IN_FLIGHT; i < slot_sets.size(); i++)
-        if (i >= 0) pending[slot_sets[i]] += slot_rows[i];
-
-      // order of preference: no set over four rows, a refill due, little contention, the pair read longest ago
-      for (int pair = 0; pair < 64; pair++) begin
-        if (refill_first && last_visit[pair] >= 0
-            && (refilled_at[pair] < last_visit[pair] || slot - refilled_at[pair] < REVISIT_MARGIN_SLOTS))
-          continue;
-        for (int s3 = 0; s3 < 8; s3++) begin
-          int target = (((pair & 7) ^ 2) << 3) | (s3 ^ 5);
-          int sets [3] = '{pair ^ 63, ((s3 ^ 2) << 3) | (pair & 7), target ^ 63};
-          int rows [3] = '{2, 2, 4};
-          int over = 0;
-          int touched = 0;
-          bit refills = last_visit[target] >= 0 && refilled_at[target] < last_visit[target]
-                        && slot - last_visit[target] >= REFILL_DELAY_SLOTS;
-          longint score;
-          if (used_s3[pair][s3]) continue;
-          for (int a = 0; a < 3; a++) begin
-            int total = pending[sets[a]];
-            for (int b = 0; b < 3; b++)
-              if (sets[b] == sets[a]) total += rows[b];
-            if (total > 4) over++;
-            touched += pending[sets[a]];
-          end
-          score = (over == 0 ? 64'd1_000_000_000_000 : 64'd0) + (refills ? 64'd100_000_000_000 : 64'd0)
-                + 64'(100 - touched) * 100_000_000
-                + 64'(last_visit[pair] < 0 ? 2000 : 1000 - last_visit[pair]) * 1000
-                + 64'(refills ? slot - last_visit[target] : 0);
-          if (score > best_score) begin
-            best_score = score;
-            best_pair = pair;
-            best_s3 = s3;
-            best_target = target;
-            best_refills = refills;
-          end
-        end
-      end
-      if (best_pair < 0) begin
-        fail($sformatf("miss stream: no L3 pair can be read at slot %0d", slot));
-        return;
-      end
-
-      if (best_refills) refilled_at[best_target] = slot;
-      last_visit[best_pair] = slot;
-      used_s3[best_pair][best_s3] = 1;
-      slot_sets.push_back(best_pair ^ 63);
-      slot_rows.push_back(2);
-      slot_sets.push_back(((best_s3 ^ 2) << 3) | (best_pair & 7));
-      slot_rows.push_back(2);
-      slot_sets.push_back(best_target ^ 63);
-      slot_rows.push_back(4);
-      for (int half = 0; half < 2; half++)
-        lines.push_back(line_of(best_pair + 64 * half, best_s3, (best_pair & 7) ^ 5, best_s3 ^ 2, slot % 8));
+      stream_last_visit[pair] = -1;
+      stream_refilled[pair] = 0;
+      stream_refills_open[pair] = 0;
+      stream_used_s3[pair] = '0;
     end
   endfunction
 
-  // Full misses kept 16 in flight, measured over the window
-  task miss_window(input int group, input int mode, input string figure);
+  function void stream_top_up();
+    while (stream_group != 0 && stream_next < stream_slots && stim_q.size() < 2)
+      stream_add_slot();
+  endfunction
+
+  function void stream_add_slot();
+    int slot = stream_next;
+    int pending [64];
+    longint best_score = -1;
+    int best_pair = -1;
+    int best_s3 = 0;
+    bit best_refills = 0;
+    stream_slot_t entry;
+
+    // rows claimed by the slots still in flight, by set
+    for (int set = 0; set < 64; set++) pending[set] = 0;
+    for (int i = slot - REFILL_SLOTS_IN_FLIGHT; i < slot; i++)
+      if (i >= 0) begin
+        int pair = stream_slot_q[i].pair;
+        int s3 = stream_slot_q[i].s3;
+        pending[pair ^ 63] += 2;
+        pending[((s3 ^ 2) << 3) | (pair & 7)] += 2;
+        pending[stream_target(pair, s3) ^ 63] += 4;
+      end
+
+    // order of preference: no set over four rows (the contended stream: not the target set), a
+    // refill due that no slot in flight makes, little contention (plain stream only), the pair
+    // read longest ago
+    for (int pair = 0; pair < 64; pair++) begin
+      if (stream_refill_first && stream_last_visit[pair] >= 0 && !stream_refilled[pair]) continue;
+      for (int s3 = 0; s3 < 8; s3++) begin
+        int target = stream_target(pair, s3);
+        int sets [3] = '{pair ^ 63, ((s3 ^ 2) << 3) | (pair & 7), target ^ 63};
+        int rows [3] = '{2, 2, 4};
+        int over = 0;
+        int over_target = 0;
+        int touched = 0;
+        bit refills = stream_last_visit[target] >= 0 && !stream_refilled[target]
+                      && slot - stream_last_visit[target] >= REFILL_DELAY_SLOTS;
+        longint score;
+        if (stream_used_s3[pair][s3]) continue;
+        for (int a = 0; a < 3; a++) begin
+          int total = pending[sets[a]];
+          for (int b = 0; b < 3; b++)
+            if (sets[b] == sets[a]) total += rows[b];
+          if (total > 4) over++;
+          if (total > 4 && a == 2) over_target++;
+          touched += pending[sets[a]];
+        end
+        score = ((stream_contended ? over_target : over) == 0 ? 64'd1_000_000_000_000 : 64'd0)
+              + (refills ? (stream_refills_open[target] == 0 ? 64'd200_000_000_000 : 64'd100_000_000_000) : 64'd0)
+              + (stream_contended ? 64'd0 : longint'(300 - touched) * 100_000_000)
+              + longint'(stream_last_visit[pair] < 0 ? 2000 : 1000 - stream_last_visit[pair]) * 1000
+              + longint'(refills ? slot - stream_last_visit[target] : 0);
+        if (score > best_score) begin
+          best_score = score;
+          best_pair = pair;
+          best_s3 = s3;
+          best_refills = refills;
+        end
+      end
+    end
+    stream_next++;
+    if (best_pair < 0) begin
+      fail($sformatf("miss stream: no L3 pair has had its set refilled at slot %0d (%0d refills done, %0d missed)",
+                     slot, stream_refills_done, stream_refills_missed));
+      stream_next = stream_slots;
+      return;
+    end
+
+    entry = '{pair: best_pair, s3: best_s3, target: -1, target_visit: -1, default: 0};
+    if (best_refills) begin
+      entry.target = stream_target(best_pair, best_s3);
+      entry.target_visit = stream_last_visit[entry.target];
+      stream_refills_open[entry.target]++;
+    end
+    stream_slot_q.push_back(entry);
+    stream_last_visit[best_pair] = slot;
+    stream_refilled[best_pair] = 0;
+    stream_used_s3[best_pair][best_s3] = 1;
+    for (int half = 0; half < 2; half++) begin
+      stimulus_t stim = make_stim(OP_READ, line_of(best_pair + 64 * half, best_s3, (best_pair & 7) ^ 5,
+                                                   best_s3 ^ 2, slot % 8), stream_group, -1);
+      stim.slot = slot;
+      stim_q.push_back(stim);
+    end
+  endfunction
+
+  function bit stream_member(request_t request);
+    return stream_group != 0 && request.stim.group == stream_group && request.stim.slot >= 0
+           && request.stim.slot < stream_slot_q.size();
+  endfunction
+
+  // a node read of a stream read left on ch_mreq
+  function void stream_fetch(request_t request, int level);
+    int slot = request.stim.slot;
+    if (!stream_member(request)) return;
+    if (level == 3) begin
+      stream_slot_q[slot].l3_fetches++;
+      stream_slot_q[slot].l3_last = cycle;
+    end else if (level == 0 || level == 2) begin
+      if (stream_slot_q[slot].target_fetches == 0) stream_slot_q[slot].target_first = cycle;
+      stream_slot_q[slot].target_fetches++;
+      stream_slot_q[slot].target_last = cycle;
+    end
+  endfunction
+
+  // the last of a stream read's four nodes came in on ch_in
+  function void stream_settled(request_t request);
+    stream_slot_t entry;
+    stream_slot_t visit;
+    if (!stream_member(request) || request.fetches != 4) return;
+    entry = stream_slot_q[request.stim.slot];
+    if (entry.settled == 0) entry.settled_first = cycle;
+    entry.settled++;
+    if (entry.settled == 2 && entry.target >= 0) begin
+      visit = stream_slot_q[entry.target_visit];
+      stream_refills_open[entry.target]--;
+      if (entry.target_fetches == 4 && entry.target_last < entry.settled_first
+          && visit.l3_fetches == 2 && visit.l3_last < entry.target_first
+          && stream_last_visit[entry.target] == entry.target_visit) begin
+        stream_refilled[entry.target] = 1;
+        stream_refills_done++;
+      end else begin
+        stream_refills_missed++;
+      end
+    end
+    stream_slot_q[request.stim.slot] = entry;
+  endfunction
+
+  // Full misses kept 16 in flight, measured over the window. A bound in tenths of a cycle, when
+  // given, fails the run above it.
+  task miss_window(input int group, input int mode, input string figure, input bit contended = 0,
+                   input int bound_tenths = 0);
     int in_flight_cap = ENGINE_IDS;
     int issue_gap_pct = 0;
     int stream_slots = MISS_STREAM_SLOTS;
     int errors_before = error_count;
-    int lines [$];
     longint cycles;
-    string lines_name = mode == LINES_EARLY ? "early" : (mode == LINES_LATE ? "late" : "mixed");
+    longint hashed;
+    string lines_name = contended ? "early, contended" : (mode == LINES_EARLY ? "early" : (mode == LINES_LATE ? "late" : "mixed"));
     void'($value$plusargs("max_in_flight=%d", in_flight_cap));
     void'($value$plusargs("issue_gap_pct=%d", issue_gap_pct));
     void'($value$plusargs("miss_stream_slots=%d", stream_slots));
+    void'($value$plusargs("nonce_credit_delay=%d", cph_credit_delay));
     line_mode = mode;
     ch_latency = 40;
     max_outstanding = in_flight_cap;
     fe_req_gap_pct = issue_gap_pct;
-    window_start(group, mode);
-    miss_stream_lines(stream_slots, lines);
-    foreach (lines[i]) issue(OP_READ, lines[i], group);
+    id_rotation = 1;
+    window_start(group);
+    stream_begin(group, stream_slots, contended);
+    stream_top_up();
     wait_quiet();
+    stream_group = 0;
     window_group = 0;
-    vif.measure_window = 0;
+    id_rotation = 0;
     max_outstanding = ENGINE_IDS;
     fe_req_gap_pct = 0;
+    cph_credit_delay = 2;
 
     check_count++;
     if (window_open_cycle < 0 || window_close_cycle < 0) begin
@@ -2272,9 +2401,10 @@ class ite_bench;
       return;
     end
     cycles = window_close_cycle - window_open_cycle;
-    note($sformatf("window with lines %s: cycles %0d to %0d, %0d cycles, %0d line responses, %s cycles a read",
+    note($sformatf("window with lines %s: cycles %0d to %0d, %0d cycles, %0d line responses, %s cycles a read, %0d refills shown and %0d not",
                    lines_name, window_open_cycle, window_close_cycle, cycles, window_reads,
-                   window_reads > 0 ? cycles_per_read(cycles, window_reads, 2) : "no"));
+                   window_reads > 0 ? cycles_per_read(cycles, window_reads, 2) : "no",
+                   stream_refills_done, stream_refills_missed));
     if (window_short_cycles > 0)
       fail($sformatf("throughput window with lines %s: fewer than %0d reads in flight at the end of %0d of its cycles, first at cycle %0d",
                      lines_name, ENGINE_IDS, window_short_cycles, window_first_short));
@@ -2284,8 +2414,18 @@ class ite_bench;
     if (window_partial_reads > 0)
       fail($sformatf("throughput window with lines %s: %0d reads did not miss every level, first %s",
                      lines_name, window_partial_reads, window_first_partial));
-    if (error_count == errors_before)
-      $display("FIGURE %s %s", figure, cycles_per_read(cycles, window_reads, 1));
+    if (error_count != errors_before) return;
+
+    // Each object that a lane hashes issues one nonce as it starts and takes eight lane cycles.
+    // The stream holds only reads, so every nonce of the window is a node or a read line.
+    hashed = window_node_nonces + window_line_nonces;
+    $display("FIGURE %s %s", figure, cycles_per_read(cycles, window_reads, 1));
+    note($sformatf("lanes busy %s%% of the window with lines %s: %0d objects hashed (%0d nodes, %0d lines), 8 lane cycles each, over 4 lanes and %0d cycles",
+                   cycles_per_read(800 * hashed, 4 * int'(cycles), 1), lines_name, hashed, window_node_nonces,
+                   window_line_nonces, cycles));
+    if (bound_tenths > 0 && 10 * cycles > longint'(bound_tenths) * window_reads)
+      fail($sformatf("throughput window with lines %s: %s cycles a read, above the bound of %0d.%0d",
+                     lines_name, cycles_per_read(cycles, window_reads, 2), bound_tenths / 10, bound_tenths % 10));
   endtask
 
   // +test=workload

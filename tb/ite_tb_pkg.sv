@@ -66,9 +66,9 @@ package ite_tb_pkg;
   localparam int MISS_STREAM_SLOTS = 320;
   localparam int REFILL_DELAY_SLOTS = 24;
   localparam int REFILL_SLOTS_IN_FLIGHT = 10;
-  localparam int REVISIT_MARGIN_SLOTS = 4;
   localparam int WINDOW_SKIP = 32;
   localparam int WINDOW_MIN_READS = 500;
+  localparam int CONTENDED_BOUND_TENTHS = 102;
   localparam int ENGINE_IDS = 16;
 
   // when the channel sends a request's line
@@ -84,7 +84,23 @@ package ite_tb_pkg;
     int index;
     int line_delay;
     int group;
+    int slot;
   } stimulus_t;
+
+  // a slot of the miss stream and what the ports showed of its refill
+  typedef struct {
+    int pair;
+    int s3;
+    int target;
+    int target_visit;
+    int l3_fetches;
+    longint l3_last;
+    int target_fetches;
+    longint target_first;
+    longint target_last;
+    int settled;
+    longint settled_first;
+  } stream_slot_t;
 
   typedef struct {
     bit busy;
