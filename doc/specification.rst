@@ -205,26 +205,43 @@ them, against 98.6% to 99.3% and 96.5% to 98.5% at the RTL freeze.
 
 The testbench measures the figure over a steady-state window. It keeps 16
 reads in flight, each missing every level with clean victims, at a channel
-latency of 40 cycles and with lines sent early. The window opens at the
-first line response, from the 32nd read's on, that leaves all 16 IDs held,
-and closes when the last read of the stream is presented, before the issue
-stops. A read counts when its line response, the second and last, arrives
-and frees its ID. The figure is the window's cycles divided by the reads
-that completed in it, rounded half up to one decimal (10.04 prints as 10.0,
-10.05 as 10.1), and is printed as ``FIGURE miss_read_cycles``. The run
-fails instead when the window can't be formed, that is, when fewer than 16
-IDs are held by reads (accepted, or waiting on ``fe_req``) at the end of any
-cycle of the window, when it holds fewer than 500 reads, or when one of its
-reads did not fetch all four nodes. The same window with lines sent late and
-with lines mixed gives ``late_miss_read_cycles`` and
-``mixed_miss_read_cycles``, which no limit binds.
+latency of 40 cycles and with lines sent early. Its front end gives the
+reads their IDs in rotation, which is the order in which the dispatch takes
+requests that wait for node slots. The window opens at the first line
+response, from the 32nd read's on, that leaves all 16 IDs held, and closes
+when the last read of the stream is presented, before the issue stops. A
+read counts when its line response, the second and last, arrives and frees
+its ID. The figure is the window's cycles divided by the reads that
+completed in it, rounded half up to one decimal (10.04 prints as 10.0, 10.05
+as 10.1), and is printed as ``FIGURE miss_read_cycles``. The run fails
+instead when the window can't be formed, that is, when fewer than 16 IDs are
+held by reads (accepted, or waiting on ``fe_req``) at the end of any cycle of
+the window, when it holds fewer than 500 reads, or when one of its reads did
+not fetch all four nodes. The same window with lines sent late and with
+lines mixed gives ``late_miss_read_cycles`` and ``mixed_miss_read_cycles``,
+which no limit binds.
 
 The tree has only 128 L3 nodes, so the stream comes back to each of them
-after about 128 reads, and the testbench lays it out so that the cache set
-of every L3 node has been refilled before then. It also keeps the reads in
-flight from asking any set for more than its four ways, because a read
-that waits for a row of a full set is held up by the cache rather than by
-the channel or the lanes, which this figure is about.
+after about 128 reads, and each must have left the cache by then. The
+testbench can't see the cache, so it picks the stream two reads at a time as
+they are issued, and brings an L3 node back only after its node reads on
+``ch_mreq`` have shown four new rows of that node's set pending together. It
+also keeps the reads in flight from asking any set for more than its four
+ways, because a read that waits for a row of a full set is held up by the
+cache rather than by the channel or the lanes, which this figure is about.
+
+A second stream with lines early lets the reads in flight crowd the sets of
+their L3 and L1 nodes, as ordinary addresses do, so that claims wait for
+rows and node replies come in bursts that the lanes must absorb. Its window
+gives ``contended_miss_read_cycles``, and the run fails above 10.2 cycles a
+read. That bound is a regression guard for the lane rules above, not a
+limit: the first stream can't tell them from the lane rules at the RTL
+freeze, and this one can (``tb/README.rst``, Throughput window).
+
+The lanes' busy share is measured at the ports. Each object that a lane
+hashes issues exactly one nonce as it starts and keeps the lane for eight
+cycles, so over a window of reads the share is 8 x nonces / (4 x cycles).
+The testbench prints it beside each figure.
 
 The hit path has six stages: the input register, the hazard check and set
 index, the tag read, the data read, the counter select, and the output
