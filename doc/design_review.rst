@@ -6,7 +6,9 @@ and saw only the requirements and the plan. They worked concrete cases
 through it and reported faults they could show. A second reading of the plan
 against the requirements added cases 11 to 16, the reset tests of the
 first full pass found case 17, and the lane profile at the RTL freeze
-found case 18. The table keeps each fault's
+found case 18. The change of case 18 was reviewed in the same way, by
+reviewers who had no part in it and saw the specification and the change,
+which found cases 19 to 21. The table keeps each fault's
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Testbench runs are named by their plusargs (see
 ``tb/README.rst``). Every named run exists and passes on the current design,
@@ -216,5 +218,42 @@ except where the row says open; the figures are in the README and in
        with the most.
      - ``test=workload``, ``test=mixed_lines``, ``test=early_lines``
        (nonce credits 500 cycles late, which held buffers would stall);
-       ``make profile`` (``runs/throughput_profile.rst``). The goal itself
-       is still open: the bench's rounded figure stays at 11.
+       ``make profile`` (``runs/throughput_profile.rst``), and the
+       contended window of ``test=early_lines`` (case 19).
+   * - 19
+     - No bench run fails without the fix of case 18. On the stream of the
+       full-miss window, which keeps cache sets apart, the RTL at freeze
+       also gives 10.03 cycles a read, and so do a lane pick without the
+       load rule, a rotation pick, and lanes that never start from a buffer
+       (10.06 to 10.11 on the earlier workload pattern).
+     - medium
+     - A contended window in ``test=early_lines``: reads that still miss
+       every level but meet in cache sets, measured like the full-miss
+       window, and the run fails above 10.2 cycles a read. The RTL at
+       freeze gives 10.48 to 10.89 there over seeds 1 to 8 and fails; the
+       present RTL gives 10.09 to 10.12.
+     - ``test=early_lines`` (``FIGURE contended_miss_read_cycles``), and
+       its bad input ``+nonce_credit_delay=40``, which gives 14.3 and fails.
+   * - 20
+     - The pipeline model still had one buffer a lane, freed on drain, and
+       the lowest-lane start, so the deadlock proof of cases 3 and 11 no
+       longer described the queues. A hold of a ready buffer is exactly the
+       kind of rule that stops ``ch_in`` when nonce credits stay away.
+     - medium
+     - The pipeline model now has two buffers a lane, the hold with its
+       release after one refused start, starts from a buffer, and the load
+       rules of the lane pick, and a third size of one lane with four
+       slots and one credit.
+     - ``make model`` (five runs), and the fault runs
+       ``fault_pipeline_hold`` and ``fault_pipeline_fill``, which stop
+       ``ch_in`` for good without the release, and three more buffer faults.
+   * - 21
+     - A write line counts as ready in the lane pick although its new
+       counter comes only after the update, so in 128 writes with early
+       lines 98 write lines went to the least loaded lane instead of the
+       most loaded one (28.80 against 28.65 cycles a write).
+     - low
+     - None in the RTL, which is frozen and whose writes meet no target.
+       The specification's lane pick now says that a write line is placed
+       like a node.
+     - None; the write figure is not bound.
