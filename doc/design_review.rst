@@ -221,11 +221,12 @@ except where the row says open; the figures are in the README and in
        ``make profile`` (``runs/throughput_profile.rst``), and the
        contended window of ``test=early_lines`` (case 19).
    * - 19
-     - No bench run fails without the fix of case 18. On the stream of the
-       full-miss window, which keeps cache sets apart, the RTL at freeze
-       also gives 10.03 cycles a read, and so do a lane pick without the
-       load rule, a rotation pick, and lanes that never start from a buffer
-       (10.06 to 10.11 on the earlier workload pattern).
+     - No bench run fails without the fix of case 18. On the workload
+       pattern of the time the fix gave 10.08 cycles a read, the RTL at
+       freeze 10.31, a rotation pick 10.25 and lanes that never start from
+       a buffer 10.11, and the bench printed 11 for every one. On the
+       stream of the full-miss window, which keeps cache sets apart, the
+       RTL at freeze also gives 10.01 to 10.06.
      - medium
      - A contended window in ``test=early_lines``: reads that still miss
        every level but meet in cache sets, measured like the full-miss
