@@ -56,8 +56,13 @@ $(FLOW_DIR)/3_2_detail_place.png: $(FLOW_DIR)/3_2_detail_place.odb flow/scripts/
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) flow/scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
-# floorplan and scan targets of a placed DEF
-FLOORPLAN_CHECK = $(FLOW_PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+# floorplan and scan targets of a placed DEF, and the cipher pins against
+# the table in the integration notes, which the pin script generates
+NOTCH_TABLE_DOC := doc/integration.rst
+FLOORPLAN_CHECK = $(FLOW_PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
+    --notch-table $(NOTCH_TABLE_DOC)
+NOTCH_TABLE = $(FLOW_PYTHON) scripts/notch_pin_table.py $(NOTCH_TABLE_DOC) --settings flow/settings.tcl \
+    --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl --tech-lef $(firstword $(FLOW_LEFS)) --rtl rtl/ite.sv
 
 floorplan: $(FLOW_DIR)/2_2_power.odb
 
@@ -68,10 +73,21 @@ place: $(FLOW_DIR)/3_2_detail_place.check $(FLOW_DIR)/ir_drop.rpt $(FLOW_DIR)/3_
 	@cat $(FLOW_DIR)/timing_place.rpt | head -n 4
 	@cat $(FLOW_DIR)/ir_drop.rpt
 
+# The swapped case must fail on the two cipher pins and nothing else.
+NOTCH_SWAP := cph_nonce[5] cph_nonce[6]
 floorplan-check: $(FLOW_DIR)/3_1_global_place.odb
+	$(NOTCH_TABLE) --check
 	$(FLOORPLAN_CHECK) --global-placement $(FLOW_DIR)/3_1_global_place.def
 	! $(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def > $(FLOW_DIR)/floorplan_bad.log 2>&1
 	@echo "floorplan check: tests/cases/floorplan_bad.def fails as it must"
+	$(FLOW_PYTHON) tests/cases/notch_pin_swap.py $(FLOW_DIR)/3_1_global_place.def $(FLOW_DIR)/notch_pins_swapped.def $(NOTCH_SWAP)
+	@$(FLOORPLAN_CHECK) --global-placement $(FLOW_DIR)/notch_pins_swapped.def > $(FLOW_DIR)/notch_pins_swapped.log 2>&1; \
+	    status=$$?; rm -f $(FLOW_DIR)/notch_pins_swapped.def; \
+	    faults=$$(grep '^FAIL' $(FLOW_DIR)/notch_pins_swapped.log); \
+	    if test $$status -eq 0 || grep -v 'cipher pins' <<< "$$faults" | grep -q . \
+	        || ! grep -F 'cipher pins as the table' <<< "$$faults" | grep -F '$(word 1,$(NOTCH_SWAP)) offset' | grep -q -F '$(word 2,$(NOTCH_SWAP)) offset'; then \
+	        echo "case notch_pin_swap was not caught on its two pins"; cat $(FLOW_DIR)/notch_pins_swapped.log; exit 1; fi; \
+	    echo "case notch_pin_swap caught: $$(grep -F 'cipher pins as the table' $(FLOW_DIR)/notch_pins_swapped.log)"
 
 # Each bad case must make the gate fail.
 FLOW_CASES := $(FLOW_DIR)/cases

@@ -93,8 +93,12 @@ class Def:
                 place = (float(x) / self.dbu, float(y) / self.dbu) if x is not None else None
                 self.components[name] = (master, status, place, orient)
         self.pins = {}
+        self.pin_directions = {}
         for item in statements(section(text, "PINS")):
             name = item.split()[0]
+            direction = re.search(r"\+ DIRECTION (\w+)", item)
+            if direction:
+                self.pin_directions[name] = direction.group(1).lower()
             layer = re.search(r"\+ LAYER (\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
             place = re.search(r"\+ (?:FIXED|PLACED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", item)
             net = re.search(r"\+ NET (\S+)", item)
@@ -150,6 +154,7 @@ def main():
     parser.add_argument("--stitched", action="store_true", help="require the scan chains to be stitched")
     parser.add_argument("--global-placement", action="store_true",
                         help="the cells are not legalized yet: skip the core edge and halo checks on them")
+    parser.add_argument("--notch-table", help="document whose notch pin table the cipher pins must match")
     args = parser.parse_args()
 
     names = ["target_utilization", "width_over_height", "notch_x_fraction", "notch_y_fraction", "core_margin_rows",
@@ -322,6 +327,9 @@ def main():
     report.check(len(positions) == len(order) and all(a < b for a, b in zip(positions, positions[1:])),
                  "cipher pins in the written order from the notch corner", "%d of %d" % (len(positions), len(order)))
 
+    if args.notch_table:
+        check_notch_table(report, args.notch_table, design, edge, (notch_x, notch_y), setback)
+
     # scan
     pin_net = {}
     for net, conns in design.nets.items():
@@ -421,6 +429,51 @@ def main():
         report.check(hits == 0, "supply wires and vias on %s keep off the reserved tracks" % layer, "%d shapes on them" % hits)
 
     return finish(report)
+
+
+def check_notch_table(report, path, design, edge, corner, setback):
+    """Every cipher pin on the edge, offset, layer and direction of the table, and set back from the notch edge."""
+    from notch_pin_table import expand, parse
+    what = "cipher pins as the table in %s" % path
+    try:
+        table = expand(parse(open(path).read()))
+    except (OSError, ValueError, AttributeError) as error:
+        report.check(False, what, str(error))
+        return
+    notch_x, notch_y = corner
+    wrong = []
+    for name in sorted(set(table) | {n for n in design.pins if n.startswith("cph_")}):
+        if name not in table:
+            wrong.append("%s is not in the table" % name)
+            continue
+        wanted_edge, wanted_offset, wanted_layer, wanted_direction = table[name]
+        layer, box, _ = design.pins.get(name, (None, None, None))
+        if box is None:
+            wrong.append("%s has no pin" % name)
+            continue
+        where = edge(box)
+        if where == "notch_south":
+            offset, gap = (box[0] + box[2]) / 2 - notch_x, notch_y - box[3]
+        elif where == "notch_west":
+            offset, gap = (box[1] + box[3]) / 2 - notch_y, notch_x - box[2]
+        else:
+            wrong.append("%s on the %s edge, table %s" % (name, where, wanted_edge))
+            continue
+        faults = []
+        if where != wanted_edge:
+            faults.append("edge %s, table %s" % (where, wanted_edge))
+        if abs(offset - wanted_offset) > 0.0005:
+            faults.append("offset %.3f, table %.3f" % (offset, wanted_offset))
+        if layer != wanted_layer:
+            faults.append("layer %s, table %s" % (layer, wanted_layer))
+        if design.pin_directions.get(name) != wanted_direction:
+            faults.append("direction %s, table %s" % (design.pin_directions.get(name), wanted_direction))
+        if abs(gap - setback) > 0.0005:
+            faults.append("set-back %.3f, not %.3f" % (gap, setback))
+        if faults:
+            wrong.append("%s %s" % (name, ", ".join(faults)))
+    report.check(not wrong, what, "; ".join(wrong[:4]) + (" and %d more" % (len(wrong) - 4) if len(wrong) > 4 else "")
+                 if wrong else "%d pins" % len(table))
 
 
 def supply_shapes(item, layer, design, lef_vias):
