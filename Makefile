@@ -40,6 +40,7 @@ include tools/tools.mk
 -include flow/cts.mk
 -include flow/final.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 MODEL_BUILD ?= $(BUILD)/model
 -include model/model.mk
 -include scripts/xprop.mk

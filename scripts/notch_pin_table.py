@@ -44,6 +44,10 @@ def port_directions(path):
     return directions
 
 
+def port_directions_of(name, directions):
+    return directions[split_bit(name)[0]]
+
+
 def snap(value, grid):
     """Nearest track, in whole nanometres, rounding halves away from zero as Tcl does."""
     offset, pitch = (round(v * 1000) for v in grid)
@@ -181,6 +185,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--rtl", required=True, help="the RTL top, for the port directions")
     parser.add_argument("--check", action="store_true", help="fail if the document's table is not the one generated")
+    parser.add_argument("--csv", help="write every pin with its box in um to this file instead of the document")
     args = parser.parse_args()
 
     names = ["frozen_outline", "pin_corner_avoidance", "notch_pin_pitch", "notch_pin_length", "notch_pin_setback",
@@ -188,8 +193,19 @@ def main():
     settings = tcl_settings(args.settings, names)
     widths = {layer: layer_width(args.tech_lef, layer) for layer in (settings["vertical_pin_layer"], settings["horizontal_pin_layer"])}
     pins = place(settings, track_grids(args.tracks), widths)
-    table = rows(pins, port_directions(args.rtl), round(float(settings["notch_pin_pitch"]) * 1000))
+    directions = port_directions(args.rtl)
+    table = rows(pins, directions, round(float(settings["notch_pin_pitch"]) * 1000))
     block = render(table, "``flow/pins/notch_pins.tcl`` and the outline in ``flow/settings.tcl``")
+
+    if args.csv:
+        with open(args.csv, "w") as handle:
+            handle.write("pin,edge,offset_um,layer,direction,x1_um,y1_um,x2_um,y2_um\n")
+            for name, edge, offset, layer, box in pins:
+                handle.write("%s,%s,%.3f,%s,%s,%s\n" % (name, EDGES[edge], offset / 1000, layer,
+                                                        port_directions_of(name, directions),
+                                                        ",".join("%.3f" % (v / 1000) for v in box)))
+        print("notch pins: %d written to %s" % (len(pins), args.csv))
+        return 0
 
     text = open(args.doc).read()
     match = re.search(r"^%s$.*?^%s$\n" % (re.escape(BEGIN), re.escape(END)), text, re.S | re.M)
