@@ -121,9 +121,9 @@ HANDOFF_CASES_DIR := $(BUILD)/handoff_cases
 define handoff_case
 	@$(2) > $(HANDOFF_CASES_DIR)/$(1).log 2>&1; status=$$?; \
 	    for pattern in $(3); do \
-	        if test $$status -eq 0 || ! grep -q -F "$$pattern" $(HANDOFF_CASES_DIR)/$(1).log; then \
+	        if test $$status -eq 0 || ! grep -q -F -e "$$pattern" $(HANDOFF_CASES_DIR)/$(1).log; then \
 	            echo "case $(1) was not caught on '$$pattern'"; cat $(HANDOFF_CASES_DIR)/$(1).log; exit 1; fi; \
-	        echo "case $(1) caught: $$(grep -m 1 -F "$$pattern" $(HANDOFF_CASES_DIR)/$(1).log | cut -c 1-150)"; \
+	        echo "case $(1) caught: $$(grep -m 1 -F -e "$$pattern" $(HANDOFF_CASES_DIR)/$(1).log | cut -c 1-150)"; \
 	    done
 endef
 HANDOFF_CASE_CHECK = $(FLOW_PYTHON) scripts/handoff_check.py tests/cases
