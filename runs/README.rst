@@ -141,5 +141,15 @@ commit reproduces exactly.
      - 0
      - 101,676 cells, 59.5%
      - ``pass_first.rst``
+   * - handoff-5f4286d
+     - 5f4286d (layout of 6b17b8c)
+     - hand-off folder
+     - +91.0 (func)
+     - 0
+     - +10.9 (SS), +2.6 (FF)
+     - 
+     - 
+     - 101,676 cells, 59.5%
+     - ``handoff_first.rst``
 
 The DRC column counts the router's markers after detailed routing.
