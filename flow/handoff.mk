@@ -12,8 +12,8 @@ SIGNOFF_LOG := $(BUILD)/signoff.log
 
 # The written SDC read back on the hand-off netlist and SPEF must give the
 # flow's worst slacks and TNS to within this, in ps. The two sessions
-# differ in the timer, in SPEF against parasitics held in memory, and in
-# the driving cell, which the SDC no longer ties to the slow library.
+# differ in the timer, in netlist against database, and in the driving
+# cell, which the SDC no longer ties to the slow library.
 SDC_READBACK_TOLERANCE_PS := 2.0
 
 HANDOFF_FILES := ite.gds ite.odb ite.def ite.lef ite.v ite_physical.v notch_pins.csv \
@@ -69,9 +69,10 @@ $(HANDOFF_DIR)/notch_pins.csv: flow/pins/notch_pins.tcl flow/settings.tcl script
 
 # SDC, timing summary and worst paths of each mode
 $(HANDOFF_DIR)/ite_%.sdc $(HANDOFF_DIR)/timing_%.rpt $(HANDOFF_DIR)/timing_%_slow_paths.rpt $(HANDOFF_DIR)/timing_%_fast_paths.rpt: \
-    $(FLOW_DIR)/8_2_final.odb flow/scripts/9_1_mode_timing.tcl $(FLOW_CORNERS_TCL) $(SDC_FILES)
+    $(FLOW_DIR)/8_2_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/ite_$(corner).spef) \
+    flow/scripts/9_1_mode_timing.tcl $(FLOW_CORNERS_TCL) $(SDC_FILES)
 	$(call FLOW_RUN,9_1_mode_timing_$*,FLOW_SDC=$(abspath flow/constraints/ite_$*.sdc) FLOW_THREADS=$(HANDOFF_THREADS) \
-	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)),flow/scripts/9_1_mode_timing.tcl)
+	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_SPEF_DIR=$(abspath $(VIEWS_DIR)),flow/scripts/9_1_mode_timing.tcl)
 
 # each written SDC read back at each corner on the hand-off files alone
 define readback_rule

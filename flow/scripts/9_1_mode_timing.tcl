@@ -1,5 +1,5 @@
 # Constraints and timing of the final block in one mode, at the slow and
-# fast corners, on extracted parasitics
+# fast corners
 
 source [file join [file dirname [info script]] 5_corners.tcl]
 if {[info exists ::env(FLOW_THREADS)]} {
@@ -10,8 +10,11 @@ set mode [string map {ite_ {}} [file rootname [file tail $::env(FLOW_SDC)]]]
 set out_dir $::env(HANDOFF_DIR)
 file mkdir $out_dir
 
+# parasitics of each corner from the views, as the chip will read them
 load_corners 8_2_final 1
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $::env(HANDOFF_SPEF_DIR)/ite_$corner.spef
+}
 
 # The timer writes the constraints with the port budgets resolved against
 # the reference register that the tree left nearest the mean arrival. The
@@ -39,7 +42,7 @@ close $stream
 # summary at both corners, in the format of the flow's other timing reports
 set summary $out_dir/timing_${mode}.rpt
 set stream [open $summary w]
-puts $stream "Timing of 8_2_final, mode $mode, extracted parasitics, propagated clocks"
+puts $stream "Timing of 8_2_final, mode $mode, parasitics of the views, propagated clocks"
 report_corners $stream
 with_output_to_variable text {check_setup -unconstrained_endpoints}
 if {![regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained]} {
