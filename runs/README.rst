@@ -141,8 +141,8 @@ commit reproduces exactly.
      - 0
      - 101,676 cells, 59.5%
      - ``pass_first.rst``
-   * - handoff-5f4286d
-     - 5f4286d (layout of 6b17b8c)
+   * - handoff-fb9c416
+     - fb9c416 (layout of 6b17b8c)
      - hand-off folder
      - +91.0 (func)
      - 0

@@ -1,13 +1,13 @@
 First hand-off folder
 =====================
 
-``make handoff`` at 5f4286d built ``build/ite/handoff`` from a copy of the
+``make handoff`` at fb9c416 built ``build/ite/handoff`` from a copy of the
 baseline build of 6b17b8c, which had been laid out through ``make final``.
 No flow script, setting or RTL file changed between 5c10817 (the ``make
 signoff`` run of ``pass_first.rst``) and 6b17b8c, so the final layout is the
 one that run signed off. ``make layout-checks`` was run here first, with
 three threads, to give the rule, clock and SLVT reports. The hand-off run
-took 225 s with three threads and ended FAILED: 41 of its 48 checks passed
+took 221 s with three threads and ended FAILED: 41 of its 48 checks passed
 and all four bad cases were caught.
 
 What failed
@@ -29,13 +29,15 @@ Three things failed, and each is a real gap, not a fault of the check.
 SDC read-back
 -------------
 
-Each mode's SDC is written by the timer from the final database, two
-corners loaded and the tree marked as built, with the port budgets resolved
-against the register nearest the mean clock arrival (``-reference_pin``) and
-the slow library taken off the driving cells. It is then read in a fresh
-OpenROAD session with the hand-off netlist (``ite.v``) and the corner's
-SPEF. The same four sessions were also run, by hand, in the flow's own
-timer on the same files.
+Each mode's SDC is written by the timer from the final database, with both
+corners loaded from the views' SPEF and the tree marked as built. The
+flow's figures below come from the same session. The port budgets are
+resolved against the register nearest the mean clock arrival
+(``-reference_pin``), and the slow library is taken off the driving cells.
+Each SDC is then read in a fresh OpenROAD session with the hand-off netlist
+(``ite.v``) and the corner's SPEF. The same four sessions were also run by
+hand in the flow's own timer on the same files, which gave the flow's
+figures exactly (20 of 20 within the tolerance).
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +172,7 @@ The folder
      - 459,323, 459,359
      - ``9_1_mode_timing``
    * - ``timing_MODE.rpt`` and ``timing_MODE_CORNER_paths.rpt``
-     - 277 to 278, 94,043 to 95,555
+     - 280 to 281, 94,043 to 95,555
      - ``9_1_mode_timing``
    * - ``readback_MODE_CORNER.rpt``
      - 199 to 276
