@@ -16,7 +16,7 @@ SIGNOFF_LOG := $(BUILD)/signoff.log
 # cell, which the SDC no longer ties to the slow library.
 SDC_READBACK_TOLERANCE_PS := 2.0
 
-HANDOFF_FILES := ite.gds ite.odb ite.def ite.lef ite.v ite_physical.v notch_pins.csv \
+HANDOFF_FILES := ite.gds ite.odb ite.def ite.lef ite.v ite_physical.v notch_pins.csv floorplan_check.rpt \
     $(foreach corner,$(HANDOFF_VIEW_CORNERS),ite_$(corner).lib ite_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),ite_$(mode).sdc timing_$(mode).rpt \
         $(foreach corner,$(HANDOFF_CORNERS),timing_$(mode)_$(corner)_paths.rpt clock_$(mode)_$(corner).rpt \
@@ -66,6 +66,14 @@ $(HANDOFF_DIR)/ite.lef: $(FLOW_DIR)/8_2_final.lef $(FLOW_DIR)/8_2_final.def scri
 $(HANDOFF_DIR)/notch_pins.csv: flow/pins/notch_pins.tcl flow/settings.tcl scripts/notch_pin_table.py
 	@mkdir -p $(@D)
 	$(NOTCH_TABLE) --csv $@
+
+# the final DEF against the floorplan targets and the notch pin table
+$(HANDOFF_DIR)/floorplan_check.rpt: $(FLOW_DIR)/8_2_final.def scripts/check_floorplan.py scripts/notch_pin_table.py \
+    $(NOTCH_TABLE_DOC) flow/settings.tcl
+	@mkdir -p $(@D)
+	$(FLOORPLAN_CHECK) $(FLOW_DIR)/8_2_final.def > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	@grep -E 'cipher pins|passed' $@
 
 # SDC, timing summary and worst paths of each mode
 $(HANDOFF_DIR)/ite_%.sdc $(HANDOFF_DIR)/timing_%.rpt $(HANDOFF_DIR)/timing_%_slow_paths.rpt $(HANDOFF_DIR)/timing_%_fast_paths.rpt: \
