@@ -141,8 +141,8 @@ commit reproduces exactly.
      - 0
      - 101,676 cells, 59.5%
      - ``pass_first.rst``
-   * - handoff-fb9c416
-     - fb9c416 (layout of 6b17b8c)
+   * - handoff-4da5d9f
+     - 4da5d9f (layout of 6b17b8c)
      - hand-off folder
      - +91.0 (func)
      - 0

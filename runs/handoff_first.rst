@@ -1,13 +1,13 @@
 First hand-off folder
 =====================
 
-``make handoff`` at fb9c416 built ``build/ite/handoff`` from a copy of the
+``make handoff`` at 4da5d9f built ``build/ite/handoff`` from a copy of the
 baseline build of 6b17b8c, which had been laid out through ``make final``.
 No flow script, setting or RTL file changed between 5c10817 (the ``make
 signoff`` run of ``pass_first.rst``) and 6b17b8c, so the final layout is the
 one that run signed off. ``make layout-checks`` was run here first, with
 three threads, to give the rule, clock and SLVT reports. The hand-off run
-took 221 s with three threads and ended FAILED: 41 of its 48 checks passed
+took 261 s with three threads and ended FAILED: 42 of its 49 checks passed
 and all four bad cases were caught.
 
 What failed
@@ -191,8 +191,12 @@ The folder
    * - ``notch_pins.csv``
      - 14,551
      - ``scripts/notch_pin_table.py``
+   * - ``floorplan_check.rpt``
+     - 2,088
+     - ``scripts/check_floorplan.py`` on the final DEF, the notch pin table
+       included (40 passed)
    * - ``manifest.txt``
-     - 3,180
+     - 3,272
      - ``scripts/handoff_manifest.py``
 
 The typical corner has no views in this build, so none are handed off.
