@@ -158,3 +158,12 @@ share, the four-state reset check of the final netlist, the bump sources)
 and the whole sign-off run. It runs outside CI and takes about an hour on
 15 cores, most of it in sign-off. `make final` stops after the GDS and the
 views.
+
+`make handoff` then gathers what chip integration receives into
+`build/ite/handoff/`: GDS, database, DEF, an abstract drawn over the L,
+netlists with and without filler and taps, Liberty and SPEF by corner, an SDC
+for each mode with its timing reports, the layout check, IR and scan reports,
+the notch pins and a manifest. It reads each SDC back in a clean timing
+session and checks the folder, and `make handoff-cases` shows that check
+failing on bad inputs. `runs/handoff_first.rst` records the first run and
+what it still misses.
