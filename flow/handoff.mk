@@ -57,11 +57,12 @@ $(HANDOFF_DIR)/scan_chains%: $(FLOW_DIR)/scan_chains%
 	$(HANDOFF_COPY)
 
 # The router's abstract covers the whole bounding box on every layer, so the
-# hand-off abstract redraws the obstructions over the L.
-$(HANDOFF_DIR)/ite.lef: $(FLOW_DIR)/8_2_final.lef $(FLOW_DIR)/8_2_final.def scripts/abstract_lef.py
+# hand-off abstract redraws the obstructions over the L, and fails if any
+# metal of the final DEF lies where it leaves room for the chip.
+$(HANDOFF_DIR)/ite.lef: $(FLOW_DIR)/8_2_final.lef $(FLOW_DIR)/8_2_final.def scripts/abstract_lef.py scripts/check_rules.py
 	@mkdir -p $(@D)
 	$(FLOW_PYTHON) scripts/abstract_lef.py --lef $(FLOW_DIR)/8_2_final.lef --def $(FLOW_DIR)/8_2_final.def \
-	    --tech-lef $(firstword $(FLOW_LEFS)) --out $@
+	    --tech-lef $(firstword $(FLOW_LEFS)) $(foreach lef,$(FLOW_LEFS),--cell-lef $(lef)) --out $@
 
 $(HANDOFF_DIR)/notch_pins.csv: flow/pins/notch_pins.tcl flow/settings.tcl scripts/notch_pin_table.py
 	@mkdir -p $(@D)
@@ -146,5 +147,9 @@ handoff-cases: $(HANDOFF_DIR)/ite.def $(HANDOFF_DIR)/timing_func.rpt
 	$(call handoff_case,handoff_full_obs,$(HANDOFF_CASE_CHECK) --file handoff_full_obs.lef --lef handoff_full_obs.lef \
 	    --def $(HANDOFF_DIR)/ite.def --settings flow/settings.tcl,\
 	    'FAIL  nothing of the abstract inside the notch' 'FAIL  reserved M6 tracks open' 'FAIL  cipher pins and their gaps')
+	$(call handoff_case,handoff_window_metal,$(FLOW_PYTHON) scripts/abstract_lef.py --lef tests/cases/handoff_full_obs.lef \
+	    --def tests/cases/handoff_window_metal.def --tech-lef $(firstword $(FLOW_LEFS)) \
+	    $(foreach lef,$(FLOW_LEFS),--cell-lef $(lef)) --out $(HANDOFF_CASES_DIR)/handoff_window_metal.lef,\
+	    'shapes of the block inside the opened windows' 'first: stray M6')
 	$(call handoff_case,handoff_readback_off,$(SDC_READBACK) --flow $(HANDOFF_DIR)/timing_func.rpt \
 	    --readback tests/cases/handoff_readback_off.rpt,'-11.0  FAIL')

@@ -4,6 +4,7 @@ redrawn over the L only, open over the reserved M6 and M7 tracks and in front
 of the cipher pins."""
 
 import argparse
+import bisect
 import re
 import sys
 
@@ -102,6 +103,43 @@ def access_windows(pins, outline, rules):
     return windows
 
 
+def metal_in_windows(def_path, lef_paths, windows):
+    """Routing and pin shapes of the block inside a window opened in the
+    obstructions; a pin's own net may lie in the window in front of it."""
+    from check_rules import Design, read_def, read_lefs as read_layout_lefs, route_shapes
+
+    layers, sites, masters, lef_vias = read_layout_lefs(lef_paths)
+    design = Design(masters, lef_vias, layers, sites)
+    index = {}
+    for layer, entries in windows.items():
+        across = 1 if layers[layer]["direction"] == "HORIZONTAL" else 0
+        ordered = sorted(entries, key=lambda entry: entry[1][across])
+        widest = max(entry[1][across + 2] - entry[1][across] for entry in ordered)
+        index[layer] = (across, [entry[1][across] for entry in ordered], ordered, widest)
+    found = []
+    counted = [0]
+
+    def test(net, layer, box):
+        if layer not in index:
+            return
+        counted[0] += 1
+        across, lows, ordered, widest = index[layer]
+        first = bisect.bisect_left(lows, box[across] - widest)
+        for owner, window in ordered[first:bisect.bisect_left(lows, box[across + 2])]:
+            if owner != net and box[0] < window[2] and window[0] < box[2] and box[1] < window[3] and window[1] < box[3]:
+                found.append("%s %s %s in the window %s" % (net, layer, box, window))
+
+    def on_net(name, text, widths, special):
+        for layer, box, kind, element in route_shapes(text, design, widths, special, set(index)):
+            test(name, layer, box)
+
+    read_def(def_path, design, on_net)
+    for pin, (net, shapes) in design.pins.items():
+        for layer, box in shapes:
+            test(net, layer, box)
+    return counted[0], found
+
+
 def microns(value):
     text = "%.3f" % (value / DBU)
     return text.rstrip("0").rstrip(".") if "." in text else text
@@ -113,6 +151,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the block")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--reserved-layers", default="M6 M7")
+    parser.add_argument("--cell-lef", action="append", default=[],
+                        help="technology, cell and macro LEFs, to read the DEF's metal against the windows")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -129,17 +169,24 @@ def main():
     # Each reserved track's blockage opens, widened across the track by the
     # layer's spacing: the block's own metal keeps that spacing from it.
     reserved = blockages(def_text, args.reserved_layers.split())
-    cuts = {layer: [] for layer in layers}
+    windows = access_windows(lef_pins(lef_text), outline, rules)
     for layer, boxes in reserved.items():
         if not boxes:
             raise SystemExit("%s: no reserved-track blockages on %s" % (args.def_file, layer))
         direction, spacing = rules[layer]
         for x1, y1, x2, y2 in boxes:
-            cuts.setdefault(layer, []).append((x1, y1 - spacing, x2, y2 + spacing) if direction == "HORIZONTAL"
-                                              else (x1 - spacing, y1, x2 + spacing, y2))
-    windows = access_windows(lef_pins(lef_text), outline, rules)
-    for layer, entries in windows.items():
-        cuts.setdefault(layer, []).extend(box for _, box in entries)
+            windows.setdefault(layer, []).append((None, (x1, y1 - spacing, x2, y2 + spacing) if direction == "HORIZONTAL"
+                                                  else (x1 - spacing, y1, x2 + spacing, y2)))
+    del def_text
+
+    # The windows must hold none of the block's own metal, or the chip's
+    # router would take them for free room.
+    if args.cell_lef:
+        shapes, inside = metal_in_windows(args.def_file, args.cell_lef, windows)
+        if inside:
+            raise SystemExit("%d shapes of the block inside the opened windows, first: %s" % (len(inside), inside[0]))
+        print("abstract: %d shapes of the DEF on %s read, none inside a window" % (shapes, "/".join(sorted(windows))))
+    cuts = {layer: [box for _, box in entries] for layer, entries in windows.items()}
 
     lines = ["  OBS"]
     counts = {}
@@ -158,7 +205,7 @@ def main():
         handle.write(text)
     print("abstract: obstructions over the L on %d layers, %s reserved tracks open, %d pin access windows"
           % (len(layers), " and ".join("%d on %s" % (len(reserved[layer]), layer) for layer in reserved),
-             sum(len(entries) for entries in windows.values())))
+             sum(1 for entries in windows.values() for owner, _ in entries if owner is not None)))
     return 0
 
 
