@@ -8,7 +8,7 @@ signoff`` run of ``pass_first.rst``) and 6b17b8c, so the final layout is the
 one that run signed off. ``make layout-checks`` was run here first, with
 three threads, to give the rule, clock and SLVT reports. The hand-off run
 took 261 s with three threads and ended FAILED: 42 of its 49 checks passed
-and all four bad cases were caught.
+and all five bad cases were caught.
 
 What failed
 -----------
@@ -95,9 +95,11 @@ obstructions as the two rectangles of the L on every layer. On M6 and M7 it
 then cuts out each reserved-track blockage of the final DEF, widened by the
 layer's spacing on both sides (808 tracks on M6, 970 on M7). On M5 it cuts
 out each cipher pin and its 0.096 um gap to the notch edge, widened by the
-M5 spacing (196 pins). The pins are kept as written. The check found nothing
-of the abstract inside the notch and no reserved track or cipher pin gap
-under an obstruction. OpenROAD's LEF reader took the file as one block with
+M5 spacing (196 pins). The pins are kept as written. Before writing, the
+script read the final DEF's 999,555 routing and pin shapes on M5 to M7 and
+found none inside a window it opens, apart from each cipher pin's own net in
+front of that pin. The check found nothing of the abstract inside the notch
+and no reserved track or cipher pin gap under an obstruction. OpenROAD's LEF reader took the file as one block with
 2,596 obstructions and 1,096 pins.
 
 Timing by port group
