@@ -158,6 +158,9 @@ def main():
 
     lef_text = open(args.lef).read()
     def_text = open(args.def_file).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)
+    if not units or int(units.group(1)) != DBU:
+        raise SystemExit("%s: database units are not %d a micron" % (args.def_file, DBU))
     rules = layer_rules(open(args.tech_lef).read())
     outline, l_shape = l_rects(die_outline(def_text))
 
@@ -189,18 +192,17 @@ def main():
     cuts = {layer: [box for _, box in entries] for layer, entries in windows.items()}
 
     lines = ["  OBS"]
-    counts = {}
     for layer in layers:
         rects = list(l_shape)
         for cut in cuts.get(layer, []):
             rects = subtract(rects, cut)
-        counts[layer] = len(rects)
         lines.append("    LAYER %s ;" % layer)
         for x1, y1, x2, y2 in sorted(rects, key=lambda r: (r[1], r[0])):
             lines.append("     RECT  %s %s %s %s ;" % tuple(microns(v) for v in (x1, y1, x2, y2)))
     lines.append("  END")
     text = lef_text[:obs.start()] + "\n".join(lines) + "\n" + lef_text[obs.end():]
     text = re.sub(r"^# generated-by:.*\n", "", text, flags=re.M)
+    text = "# Abstract of ite for chip integration, written by scripts/abstract_lef.py from the routed block\n" + text
     with open(args.out, "w") as handle:
         handle.write(text)
     print("abstract: obstructions over the L on %d layers, %s reserved tracks open, %d pin access windows"
