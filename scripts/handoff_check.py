@@ -110,8 +110,7 @@ def check_abstract(report, lef_path, def_path, reserved_layers, setback):
             else:
                 continue
             gaps += 1
-            if any(other == layer and overlaps(box, gap) or other == layer and overlaps(box, (x1, y1, x2, y2))
-                   for other, box in obs):
+            if any(other == layer and (overlaps(box, gap) or overlaps(box, (x1, y1, x2, y2))) for other, box in obs):
                 shut.append(name)
     report.check(gaps and not shut, "cipher pins and their gaps to the notch edge free of obstruction",
                  ", ".join(shut[:4]) if shut else "%d pins %.3f um from the edge" % (gaps, setback / DBU))
