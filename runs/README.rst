@@ -141,8 +141,8 @@ commit reproduces exactly.
      - 0
      - 101,676 cells, 59.5%
      - ``pass_first.rst``
-   * - handoff-9e2e6fa
-     - 9e2e6fa (layout of 6b17b8c)
+   * - handoff-d8a392d
+     - d8a392d (layout of 6b17b8c)
      - hand-off folder
      - +91.0 (func)
      - 0

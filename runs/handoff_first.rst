@@ -1,13 +1,13 @@
 First hand-off folder
 =====================
 
-``make handoff`` at 9e2e6fa built ``build/ite/handoff`` from a copy of the
+``make handoff`` at d8a392d built ``build/ite/handoff`` from a copy of the
 baseline build of 6b17b8c, which had been laid out through ``make final``.
 No flow script, setting or RTL file changed between 5c10817 (the ``make
 signoff`` run of ``pass_first.rst``) and 6b17b8c, so the final layout is the
 one that run signed off. ``make layout-checks`` was run here first, with
 three threads, to give the rule, clock and SLVT reports. The hand-off run
-took 326 s with three threads and ended FAILED: 42 of its 49 checks passed
+took 255 s with three threads and ended FAILED: 42 of its 49 checks passed
 and all five bad cases were caught.
 
 What failed
@@ -159,7 +159,7 @@ The folder
      - 231,405,284, 368,628,717, 220,159,661
      - the GDS merge and ``8_2_final``
    * - ``ite.lef``
-     - 272,262
+     - 272,359
      - ``scripts/abstract_lef.py``
    * - ``ite.v``, ``ite_physical.v``
      - 19,629,495, 57,420,249
