@@ -11,6 +11,11 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PNR ?= laypnr -exit -no_init
 LAYOUT_VIEW ?= openroad -exit -no_init
 
+# Read-back of the hand-off SDCs, a fresh session on the hand-off files.
+# OpenROAD drops the clock gates' rising arc under the modes' constants, so
+# it can't serve here (README.rst).
+HANDOFF_TIMER ?= laypnr -exit -no_init
+
 # The four-state simulator runs the scan shift check of flow/cts.mk and the
 # reset check of scripts/xprop.mk; those scripts fill in the braces.
 SIM ?= poppy sim
