@@ -6,14 +6,17 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_THREADS ?= 3
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
-HANDOFF_VIEW_CORNERS := $(VIEW_CORNERS) $(if $(wildcard $(VIEWS_DIR)/ite_typical.lib),typical)
-HANDOFF_TIMER ?= openroad -exit -no_init
-SIGNOFF_LOG := $(BUILD)/signoff.log
+HANDOFF_VIEW_CORNERS := $(VIEW_CORNERS) typical
+
+# A build without a whole sign-off run is handed off with a manifest that
+# says so. HANDOFF_REQUIRE_SIGNOFF=1 makes that a failure, for a release.
+HANDOFF_REQUIRE_SIGNOFF ?=
+HANDOFF_SIGNOFF_REPORT = $(SIGNOFF_OUT)/report.json
 
 # The written SDC read back on the hand-off netlist and SPEF must give the
 # flow's worst slacks and TNS to within this, in ps. The two sessions
-# differ in the timer, in netlist against database, and in the driving
-# cell, which the SDC no longer ties to the slow library.
+# differ in netlist against database, and in the driving cell, which the
+# SDC no longer ties to the slow library.
 SDC_READBACK_TOLERANCE_PS := 2.0
 
 HANDOFF_FILES := ite.gds ite.odb ite.def ite.lef ite.v ite_physical.v notch_pins.csv floorplan_check.rpt \
@@ -87,6 +90,7 @@ $(HANDOFF_DIR)/ite_%.sdc $(HANDOFF_DIR)/timing_%.rpt $(HANDOFF_DIR)/timing_%_slo
 define readback_rule
 $(HANDOFF_DIR)/readback_$(1)_$(2).rpt: $(HANDOFF_DIR)/ite_$(1).sdc $(HANDOFF_DIR)/ite.v $(HANDOFF_DIR)/ite_$(2).spef \
     flow/scripts/9_2_sdc_readback.tcl
+	@test -n "$(HANDOFF_TIMER)" || { echo "HANDOFF_TIMER is not set"; exit 1; }
 	@echo "layout: readback_$(1)_$(2)"
 	@FLOW_THREADS=$(HANDOFF_THREADS) FLOW_CORNER=$(2) HANDOFF_SDC=$$(abspath $(HANDOFF_DIR)/ite_$(1).sdc) \
 	    HANDOFF_NETLIST=$$(abspath $(HANDOFF_DIR)/ite.v) HANDOFF_SPEF=$$(abspath $(HANDOFF_DIR)/ite_$(2).spef) \
@@ -107,6 +111,8 @@ $(HANDOFF_DIR)/sdc_readback.rpt: $(READBACK_REPORTS) $(foreach mode,$(HANDOFF_MO
 
 handoff-files: $(HANDOFF_PATHS)
 
+HANDOFF_MANIFEST = $(FLOW_PYTHON) scripts/handoff_manifest.py --final-def $(FLOW_DIR)/8_2_final.def
+
 HANDOFF_CHECK = $(FLOW_PYTHON) scripts/handoff_check.py $(HANDOFF_DIR) $(foreach file,$(HANDOFF_FILES) manifest.txt,--file $(file)) \
     $(foreach mode,$(HANDOFF_MODES),--sdc ite_$(mode).sdc) --lef ite.lef --def $(HANDOFF_DIR)/ite.def \
     --settings flow/settings.tcl --manifest manifest.txt
@@ -117,8 +123,8 @@ HANDOFF_CHECK = $(FLOW_PYTHON) scripts/handoff_check.py $(HANDOFF_DIR) $(foreach
 handoff:
 	@start=$$(date +%s); failed=0; mkdir -p $(HANDOFF_DIR); \
 	$(MAKE) --no-print-directory -k handoff-files || failed=1; \
-	$(FLOW_PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_FILES) --out manifest.txt \
-	    --signoff-log $(SIGNOFF_LOG) || failed=1; \
+	$(HANDOFF_MANIFEST) $(HANDOFF_DIR) $(HANDOFF_FILES) --out manifest.txt --final-db $(FLOW_DIR)/8_2_final.odb \
+	    --signoff-report $(HANDOFF_SIGNOFF_REPORT) $(if $(filter 1,$(HANDOFF_REQUIRE_SIGNOFF)),--require-signoff) || failed=1; \
 	$(HANDOFF_CHECK) | tee $(HANDOFF_DIR)/check.log; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	$(MAKE) --no-print-directory handoff-cases || failed=1; \
 	echo "handoff: $(HANDOFF_DIR) in $$(( $$(date +%s) - start )) s"; \
@@ -151,5 +157,13 @@ handoff-cases: $(HANDOFF_DIR)/ite.def $(HANDOFF_DIR)/timing_func.rpt
 	    --def tests/cases/handoff_window_metal.def --tech-lef $(firstword $(FLOW_LEFS)) \
 	    $(foreach lef,$(FLOW_LEFS),--cell-lef $(lef)) --out $(HANDOFF_CASES_DIR)/handoff_window_metal.lef,\
 	    'shapes of the block inside the opened windows' 'first: stray M6')
+	$(call handoff_case,handoff_signoff_required,$(HANDOFF_MANIFEST) $(HANDOFF_CASES_DIR) ite.gds --out manifest_none.txt \
+	    --final-db $(FLOW_DIR)/8_2_final.odb --signoff-report tests/cases/handoff_signoff_absent.json --require-signoff,\
+	    'FAIL  no make signoff run in this build' 'HANDOFF_REQUIRE_SIGNOFF is set')
+	$(call handoff_case,handoff_signoff_other,$(HANDOFF_MANIFEST) $(HANDOFF_CASES_DIR) ite.gds --out manifest_other.txt \
+	    --final-db $(FLOW_DIR)/8_2_final.odb --signoff-report tests/cases/handoff_signoff_other.json --require-signoff,\
+	    'FAIL  the sign-off run judged another final DEF' 'HANDOFF_REQUIRE_SIGNOFF is set')
+	$(call handoff_case,handoff_no_final,$(HANDOFF_MANIFEST) $(HANDOFF_CASES_DIR) ite.gds --out manifest_no_final.txt \
+	    --final-db tests/cases/handoff_absent.odb --signoff-report $(HANDOFF_SIGNOFF_REPORT),'FAIL  no final database')
 	$(call handoff_case,handoff_readback_off,$(SDC_READBACK) --flow $(HANDOFF_DIR)/timing_func.rpt \
 	    --readback tests/cases/handoff_readback_off.rpt,'-11.0  FAIL')

@@ -144,9 +144,11 @@ def check_manifest(report, folder, manifest, files):
         elif os.path.isfile(file_path) and listed[name] != (sha256(file_path), os.path.getsize(file_path)):
             wrong.append("%s differs" % name)
     report.check(not wrong, "manifest lists every file with its sha256", ", ".join(wrong[:4]) or "%d files" % len(listed))
-    run = re.search(r"^sign-off run: (.*)$", open(path).read(), re.M)
-    report.check(run is not None and not run.group(1).startswith("none"), "manifest names the make signoff run",
-                 run.group(1) if run else "no sign-off run line")
+    text = open(path).read()
+    build = re.search(r"^build: (\S.*)$", text, re.M)
+    run = re.search(r"^sign-off run: (\S.*)$", text, re.M)
+    report.check(build is not None and run is not None, "manifest names the build and its sign-off run",
+                 run.group(1) if run else "no build or sign-off run line")
 
 
 def main():

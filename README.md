@@ -161,9 +161,12 @@ views.
 
 `make handoff` then gathers what chip integration receives into
 `build/ite/handoff/`: GDS, database, DEF, an abstract drawn over the L,
-netlists with and without filler and taps, Liberty and SPEF by corner, an SDC
-for each mode with its timing reports, the layout check, IR and scan reports,
-the notch pins and a manifest. It reads each SDC back in a clean timing
-session and checks the folder, and `make handoff-cases` shows that check
-failing on bad inputs. `runs/handoff_first.rst` records the first run and
-what it still misses.
+netlists with and without filler and taps, Liberty and SPEF at SS, TT and FF,
+an SDC for each mode with its timing reports, the layout check, IR and scan
+reports, the notch pins and a manifest. It reads each SDC back in a fresh
+session of the flow's timer and checks the folder, and `make handoff-cases`
+shows that check failing on bad inputs. The manifest names the build's
+`make signoff` run, or says that the build holds none.
+`HANDOFF_REQUIRE_SIGNOFF=1`, for a release, makes `make handoff` fail
+unless a whole sign-off run of the same final DEF passed. The run records are
+`runs/handoff_first.rst` and `runs/handoff_pass.rst`.
