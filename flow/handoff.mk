@@ -86,10 +86,13 @@ $(HANDOFF_DIR)/ite_%.sdc $(HANDOFF_DIR)/timing_%.rpt $(HANDOFF_DIR)/timing_%_slo
 	$(call FLOW_RUN,9_1_mode_timing_$*,FLOW_SDC=$(abspath flow/constraints/ite_$*.sdc) FLOW_THREADS=$(HANDOFF_THREADS) \
 	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_SPEF_DIR=$(abspath $(VIEWS_DIR)),flow/scripts/9_1_mode_timing.tcl)
 
-# each written SDC read back at each corner on the hand-off files alone
+# each written SDC read back at each corner on the hand-off files alone,
+# again whenever the timer's command changes
+$(eval $(call content_stamp,handoff_timer,flow/scripts/9_2_sdc_readback.tcl,$(HANDOFF_TIMER)))
+
 define readback_rule
 $(HANDOFF_DIR)/readback_$(1)_$(2).rpt: $(HANDOFF_DIR)/ite_$(1).sdc $(HANDOFF_DIR)/ite.v $(HANDOFF_DIR)/ite_$(2).spef \
-    flow/scripts/9_2_sdc_readback.tcl
+    $(STAMPS)/handoff_timer
 	@test -n "$(HANDOFF_TIMER)" || { echo "HANDOFF_TIMER is not set"; exit 1; }
 	@echo "layout: readback_$(1)_$(2)"
 	@FLOW_THREADS=$(HANDOFF_THREADS) FLOW_CORNER=$(2) HANDOFF_SDC=$$(abspath $(HANDOFF_DIR)/ite_$(1).sdc) \
