@@ -7,6 +7,7 @@ HANDOFF_THREADS ?= 3
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_VIEW_CORNERS := $(VIEW_CORNERS) typical
+.SECONDARY: $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(VIEWS_DIR)/ite_$(corner).lib $(VIEWS_DIR)/ite_$(corner).spef)
 
 # A build without a whole sign-off run is handed off with a manifest that
 # says so. HANDOFF_REQUIRE_SIGNOFF=1 makes that a failure, for a release.
@@ -50,12 +51,18 @@ $(HANDOFF_DIR)/ite_%.spef: $(VIEWS_DIR)/ite_%.spef
 	$(HANDOFF_COPY)
 $(HANDOFF_DIR)/ir_%: $(FLOW_DIR)/ir_%
 	$(HANDOFF_COPY)
-$(HANDOFF_DIR)/clock_%.rpt: $(LAYOUT_CHECK_DIR)/clock_%.rpt
-	$(HANDOFF_COPY)
-$(HANDOFF_DIR)/rules.rpt: $(LAYOUT_CHECK_DIR)/rules.rpt
-	$(HANDOFF_COPY)
-$(HANDOFF_DIR)/cell_counts.txt: $(LAYOUT_CHECK_DIR)/slvt.log
-	$(HANDOFF_COPY)
+
+# The layout checks are a target of their own, so a report older than the
+# final database is refused rather than handed off.
+HANDOFF_CHECK_COPY = @test $< -nt $(FLOW_DIR)/8_2_final.odb \
+    || { echo "$<: older than $(FLOW_DIR)/8_2_final.odb, run make layout-checks"; exit 1; }; mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/clock_%.rpt: $(LAYOUT_CHECK_DIR)/clock_%.rpt $(FLOW_DIR)/8_2_final.odb
+	$(HANDOFF_CHECK_COPY)
+$(HANDOFF_DIR)/rules.rpt: $(LAYOUT_CHECK_DIR)/rules.rpt $(FLOW_DIR)/8_2_final.odb
+	$(HANDOFF_CHECK_COPY)
+$(HANDOFF_DIR)/cell_counts.txt: $(LAYOUT_CHECK_DIR)/slvt.log $(FLOW_DIR)/8_2_final.odb
+	$(HANDOFF_CHECK_COPY)
 $(HANDOFF_DIR)/scan_chains%: $(FLOW_DIR)/scan_chains%
 	$(HANDOFF_COPY)
 
