@@ -1,6 +1,8 @@
 # Layout stages of ite, from the synthesized netlist to detailed placement.
 # tools/tools.mk gives PNR, the place-and-route command that runs a Tcl
 # script, and LAYOUT_VIEW, the open viewer that runs one headless.
+# FLOW_THREADS overrides the thread count of flow/settings.tcl; the layout
+# is repeatable only at one thread count.
 
 FLOW_DIR ?= $(if $(BUILD),$(BUILD)/layout,build/F2)
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
@@ -11,7 +13,8 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x28 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-FLOW_ENV = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC))
+FLOW_ENV = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+    $(if $(FLOW_THREADS),FLOW_THREADS=$(FLOW_THREADS))
 FLOW_RUN = @test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
     mkdir -p $(FLOW_DIR) && echo "layout: $(1)" && \
     start=$$(date +%s) && \

@@ -69,9 +69,9 @@ set rail_width 0.018
 set m5_strap_pitch 1.056
 set m6_strap_pitch 1.024
 set m7_strap_pitch 1.024
-set mesh_width 1.2
-set mesh_pitch 10.0
-set data_row_mesh_width 1.6
+set mesh_width 1.6
+set mesh_pitch 6.0
+set mesh_offset 1.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set m8_m9_resistance {M8 8.4e-3 M9 8.9e-3}

@@ -36,31 +36,15 @@ foreach layer {M5 M6 M7} pitch [list $m5_strap_pitch $m6_strap_pitch $m7_strap_p
     strap $layer $width [expr {$pitch / 2 - $width}] $pitch [track_offset $layer]
 }
 
-# M8 and M9 mesh, VDD and VSS evenly interleaved. Over the data macro row
-# and the west strip of tags and root, which draw the most current, wider
-# straps go midway between the regular ones, so the mesh there is twice as
-# dense and has more metal.
-set data_row [list 1e9 1e9 0 0]
-foreach inst [concat [macro_instances $data_macro] [macro_instances $root_macro] [macro_instances $tag_macro]] {
-    set bbox [$inst getBBox]
-    set data_row [list [expr {min([lindex $data_row 0], [$bbox xMin] / double($dbu))}] \
-        [expr {min([lindex $data_row 1], [$bbox yMin] / double($dbu))}] \
-        [expr {max([lindex $data_row 2], [$bbox xMax] / double($dbu))}] \
-        [expr {max([lindex $data_row 3], [$bbox yMax] / double($dbu))}]]
+# M8 and M9 mesh, VDD and VSS evenly interleaved over the whole L. The grid
+# builder keeps only the first strap pattern of a layer in a grid and drops
+# any further one without a message, so the mesh is a single pattern, tight
+# enough for the west strip and the data macro row. Signals stay below M8, so
+# the wide straps take no routing.
+foreach layer {M8 M9} {
+    strap $layer $mesh_width [expr {$mesh_pitch / 2 - $mesh_width}] $mesh_pitch $mesh_offset
 }
-set mesh_offset 1.0
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-set row_spacing [expr {$mesh_pitch / 2 - $data_row_mesh_width}]
-foreach layer {M8 M9} low [list [lindex $data_row 1] [lindex $data_row 0]] high [list [lindex $data_row 3] [lindex $data_row 2]] \
-        edge [list $core_ly $core_lx] {
-    strap $layer $mesh_width $mesh_spacing $mesh_pitch $mesh_offset
-    set center [expr {$edge + $mesh_offset + $mesh_pitch / 4}]
-    set first [expr {ceil(($low - $center) / $mesh_pitch)}]
-    set last [expr {floor(($high - $center) / $mesh_pitch)}]
-    set offset [expr {$center + $first * $mesh_pitch - $edge}]
-    strap $layer $data_row_mesh_width $row_spacing $mesh_pitch $offset -number_of_straps [expr {int($last - $first) + 1}]
-}
-puts [format "power: macro rows (%.2f, %.2f) (%.2f, %.2f) get M8 and M9 straps every %.1f um" {*}$data_row [expr {$mesh_pitch / 4}]]
+puts [format "power: M8 and M9 straps %.1f um wide, each net every %.1f um" $mesh_width $mesh_pitch]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -2,6 +2,9 @@
 
 source [file join [file dirname [info script]] .. settings.tcl]
 set build_dir $::env(FLOW_BUILD)
+if {[info exists ::env(FLOW_THREADS)]} {
+    set flow_threads $::env(FLOW_THREADS)
+}
 set_thread_count $flow_threads
 
 proc read_libraries {} {
