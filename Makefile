@@ -73,7 +73,7 @@ signoff-bench:
 	    ! tail -n 1 $(dir $(SIGNOFF_CI_OUT))so.log | grep -q '^SIGNOFF \(FAIL\|ERROR\)' && test $$status -eq 0
 
 # Each step runs in its own make, and one that can't run counts as failed.
-CI_STEPS := signoff-bench model-test xprop synth place-ci place-ci-cases $(PLACE_TARGET) equiv-place early $(FLOORPLAN_CHECK_TARGET)
+CI_STEPS := signoff-bench model-test xprop synth place-ci place-ci-cases $(PLACE_TARGET) ir-cases equiv-place early $(FLOORPLAN_CHECK_TARGET)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -90,8 +90,8 @@ ci:
 
 # The grid's bump sources for sign-off's IR analysis come from the placed
 # outline, and the committed copy must match.
-bumps: $(FLOW_DIR)/ir_drop.rpt
-	@cat $(FLOW_DIR)/ir_drop.rpt
+bumps: $(FLOW_DIR)/bump_sources.toml
+	@cat $(FLOW_DIR)/ir_typical.rpt
 	@cmp $(FLOW_DIR)/bump_sources.toml signoff/ite_bumps.toml \
 	    || { echo "bumps: signoff/ite_bumps.toml differs from $(FLOW_DIR)/bump_sources.toml"; exit 1; }
 	@echo "bumps: signoff/ite_bumps.toml matches the placed outline"

@@ -22,7 +22,7 @@ FLOW_RUN = @test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
     echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
 
 flow-force:
-.PHONY: flow-force floorplan place place-ci floorplan-check place-ci-cases
+.PHONY: flow-force floorplan place place-ci floorplan-check place-ci-cases ir-cases
 
 # A stage runs again when the content of its script, the shared settings
 # or its input changes: its .sum holds their hashes and changes date only
@@ -51,8 +51,18 @@ $(FLOW_DIR)/%.check: $(FLOW_DIR)/%.odb flow/scripts/check_stage.tcl
 	$(call FLOW_RUN,check_$*,FLOW_CHECK_DB=$(abspath $<) FLOW_CHECK_GRID=$(if $(filter 3_1_%,$*),floorplan,placed),flow/scripts/check_stage.tcl)
 	@touch $@
 
-$(FLOW_DIR)/ir_drop.rpt: $(FLOW_DIR)/3_2_detail_place.odb flow/scripts/ir_drop.tcl
-	$(call FLOW_RUN,ir_drop,,flow/scripts/ir_drop.tcl)
+# static IR drop of the placed grid at each corner's supply, and its map
+IR_CORNERS := slow typical fast
+IR_REPORTS := $(foreach corner,$(IR_CORNERS),$(FLOW_DIR)/ir_$(corner).rpt)
+IR_MAPS := $(IR_REPORTS:.rpt=.png)
+
+$(FLOW_DIR)/ir_%.rpt: $(FLOW_DIR)/3_2_detail_place.odb flow/scripts/ir_drop.tcl $(FLOW_SHARED)
+	$(call FLOW_RUN,ir_$*,FLOW_CORNER=$*,flow/scripts/ir_drop.tcl)
+
+$(FLOW_DIR)/ir_%.png: $(FLOW_DIR)/ir_%.rpt scripts/ir_map.py
+	$(FLOW_PYTHON) scripts/ir_map.py $(FLOW_DIR)/ir_$*_shapes.csv --out $@
+
+$(FLOW_DIR)/bump_sources.toml: $(FLOW_DIR)/ir_typical.rpt
 
 $(FLOW_DIR)/3_2_detail_place.png: $(FLOW_DIR)/3_2_detail_place.odb flow/scripts/picture.tcl
 	@test -n "$(LAYOUT_VIEW)" || { echo "LAYOUT_VIEW is not set"; exit 1; }
@@ -66,10 +76,10 @@ floorplan: $(FLOW_DIR)/2_2_power.odb
 
 place-ci: $(FLOW_DIR)/3_1_global_place.check
 
-place: $(FLOW_DIR)/3_2_detail_place.check $(FLOW_DIR)/ir_drop.rpt $(FLOW_DIR)/3_2_detail_place.png
+place: $(FLOW_DIR)/3_2_detail_place.check $(IR_REPORTS) $(IR_MAPS) $(FLOW_DIR)/3_2_detail_place.png
 	$(FLOORPLAN_CHECK) $(FLOW_DIR)/3_2_detail_place.def
 	@cat $(FLOW_DIR)/timing_place.rpt | head -n 4
-	@cat $(FLOW_DIR)/ir_drop.rpt
+	@cat $(IR_REPORTS)
 
 floorplan-check: $(FLOW_DIR)/3_1_global_place.odb
 	$(FLOORPLAN_CHECK) --global-placement $(FLOW_DIR)/3_1_global_place.def
@@ -94,6 +104,22 @@ place-ci-cases: $(FLOW_DIR)/3_1_global_place.check
 	        echo "case $$edit passed the gate"; exit 1; fi; \
 	    grep '^check:' $(FLOW_CASES)/$$edit.log | head -n 3; \
 	done
+
+# The grid check must fail at the slow corner on a grid whose VDD straps
+# lost their M7 to M8 vias over the west strip.
+ir-cases: $(FLOW_DIR)/3_2_detail_place.odb
+	@test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }
+	@mkdir -p $(FLOW_CASES)
+	@$(FLOW_ENV) FLOW_CASE_FROM=$(abspath $(FLOW_DIR)/3_2_detail_place.odb) FLOW_CHECK_DB=$(abspath $(FLOW_CASES))/ir_cut_vias.odb \
+	    $(PNR) tests/cases/ir_cut_vias.tcl > $(FLOW_CASES)/ir_cut_vias.edit.log 2>&1 \
+	    || { tail -n 5 $(FLOW_CASES)/ir_cut_vias.edit.log; exit 1; }
+	@grep '^case:' $(FLOW_CASES)/ir_cut_vias.edit.log
+	@if $(FLOW_ENV) FLOW_CORNER=slow FLOW_CHECK_DB=$(abspath $(FLOW_CASES))/ir_cut_vias.odb \
+	    $(PNR) flow/scripts/ir_drop.tcl > $(FLOW_CASES)/ir_cut_vias.log 2>&1; then \
+	    echo "case ir_cut_vias passed the grid check"; exit 1; fi
+	@grep -q 'IR drop over' $(FLOW_CASES)/ir_cut_vias.log && grep -q ': FAIL$$' $(FLOW_CASES)/ir_slow.rpt \
+	    || { tail -n 5 $(FLOW_CASES)/ir_cut_vias.log; echo "case ir_cut_vias failed for another reason"; exit 1; }
+	@grep -E '^VDD|^budget' $(FLOW_CASES)/ir_slow.rpt
 
 # results that the top Makefile reads
 PLACE_TARGET ?= place-ci

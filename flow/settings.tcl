@@ -74,7 +74,9 @@ set mesh_pitch 6.0
 set mesh_offset 1.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
-set m8_m9_resistance {M8 8.4e-3 M9 8.9e-3}
+# kohm/um at the 40 nm minimum width, which is 0.40 ohm a square, the value
+# that sign-off takes for M8 and M9
+set m8_m9_resistance {M8 1.0e-2 M9 1.0e-2}
 
 # Bumps: VDD and VSS alternate in a checkerboard on a square pitch, centred
 # over the block, each a square pad on M9. The analysis feeds every pad at
@@ -82,10 +84,13 @@ set m8_m9_resistance {M8 8.4e-3 M9 8.9e-3}
 set bump_pitch 25.0
 set bump_pad 16.0
 set bump_points_per_pad 3
-set supply_volts 0.7
 set ir_limit_pct 1.5
 set macro_power_mw {fakeram_256x128 6.0 fakeram7_128x64 3.0 fakeregfile_128x64 3.0 fakeram7_64x28 1.5}
-set logic_power_mw 23.0
+
+# The grid is checked at each corner's own supply, with the macros and the
+# logic at the same estimates at every corner.
+set supply_volts {slow 0.63 typical 0.70 fast 0.77}
+set logic_power_mw {slow 23.0 typical 23.0 fast 23.0}
 
 # manufacturability rules
 set reserved_track_layers {M6 M7}
