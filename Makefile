@@ -46,7 +46,7 @@ MODEL_BUILD ?= $(BUILD)/model
 
 FLOORPLAN_CHECK_TARGET ?= floorplan-check
 
-.PHONY: all synth synth-lanes equiv equiv-place early signoff-bench ci signoff signoff-run xprop-final bumps
+.PHONY: all synth synth-lanes equiv equiv-place early signoff-bench ci signoff signoff-run ir-corners xprop-final bumps
 
 all: synth synth-lanes equiv place equiv-place early xprop model final
 
@@ -111,10 +111,30 @@ signoff-run: $(FLOW_DIR)/8_2_final.def $(FLOW_DIR)/ite.gds $(SYNTH_NETLIST)
 	$(SIGNOFF) run signoff/ite.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 
+# Sign-off's power and IR drop at the slow and fast corners, each in its own
+# run beside the whole run at the typical corner. Both corners run, and the
+# target fails if either of them did.
+IR_SIGNOFF_CORNERS := SS FF
+IR_SIGNOFF_OUT ?= $(BUILD)/so_ir
+ir-corners: $(FLOW_DIR)/8_2_final.def $(SYNTH_NETLIST)
+	@failed=0; \
+	for corner in $(IR_SIGNOFF_CORNERS); do \
+	    log=$(BUILD)/signoff_ir_$$corner.log; \
+	    $(SIGNOFF) run signoff/ite.toml -v --only power,ir -D build=$(BUILD) -D ir_corner=$$corner \
+	        --out $(IR_SIGNOFF_OUT)_$$corner > $$log 2>&1; status=$$?; \
+	    grep -E '^ *(PASS|FAIL|ERROR) +(power|ir) |drop/|total|^figures' $$log; \
+	    if test $$status -ne 0 || ! tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL'; then \
+	        echo "ir-corners: $$corner FAILED, see $$log"; failed=1; \
+	    else \
+	        echo "ir-corners: $$corner passed"; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
 # From a clean checkout to GDS and the hand-off views, then the project's
 # own checks on the final layout and the whole sign-off run. Outside CI.
 # Every step runs, and the target fails if any of them did.
-SIGNOFF_STEPS := final scan-sim scan-sim-cases layout-checks layout-checks-cases xprop-final bumps signoff-run
+SIGNOFF_STEPS := final scan-sim scan-sim-cases layout-checks layout-checks-cases xprop-final bumps signoff-run ir-corners
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -2,12 +2,14 @@ include = ["signoff/ite.limits.toml", "signoff/ite_bumps.toml"]
 design = "design.json"
 
 # make signoff builds into build/ite; another build is judged with
-# -D build=FOLDER, or an earlier stage with -D stage=NAME. Sign-off reads
+# -D build=FOLDER, or an earlier stage with -D stage=NAME, and power and IR
+# drop at another corner with -D ir_corner=SS or FF. Sign-off reads
 # the DEF, since the layout database is of a newer schema than its own
 # OpenROAD reads.
 [vars]
 build = "build/ite"
 stage = "8_2_final"
+ir_corner = "TT"
 
 [files]
 synth = "$build/synth/ite.v"
@@ -161,3 +163,4 @@ reason = "scan flops and chains are added by the layout flow; functional mode ho
 
 [power]
 mode = "func"
+corner = "$ir_corner"
