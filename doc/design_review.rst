@@ -105,11 +105,13 @@ except where the row says open; the figures are in the README and in
    * - 8
      - At about 68 mW an M8 and M9 mesh fed at bump points drops about 4%.
      - high
-     - Bumps as points across each pad, array stated; M5 straps; M8 and M9
-       widened and tightened over the data-macro row; the grid shows 1.5%
-       or less at the estimated power before routing.
-     - The placement run's IR analysis in ``runs/``; sign-off ``ir`` on the
-       routed design at the bump sources (``runs/pass_first.rst``).
+     - Bumps as points across each pad, array stated; M5 straps; an M8 and
+       M9 mesh of 1.6 um straps, each net every 6 um, over the whole L; the
+       grid shows 1.5% or less of each corner's supply at the estimated
+       power before routing.
+     - The grid check at SS, TT and FF after placement (``make place``);
+       sign-off ``ir`` on the routed design at the bump sources at TT and,
+       by ``make ir-corners``, at SS and FF (``runs/ir_corners.rst``).
    * - 9
      - A trunk running east from the west ``clk`` pin spreads the port
        registers by about 124 ps at SS, and unbalanced gated trees take skew

@@ -357,16 +357,46 @@ Pins
   the east edge below the notch.
 
 Power grid
-  M1 and M2 rails, M5 straps, and an M8 and M9 mesh that is widened and
-  tightened over the data-macro row, with stacked vias to the rails and to
-  the macros' M4 pins. At the macro estimates (6 mW per 256x128, 3 mW per
-  128x64, 1.5 mW per 64x28, 45 mW in all) and about 23 mW of logic the
-  block draws about 68 mW, about 2.4 W/mm2 over the L, and about 2.9
-  W/mm2 over the data-macro row. The static drop limit is 2% on each rail. The
-  block's own grid is held to 1.5% at the estimated power before routing,
-  which leaves the rest of the 2% for the difference between estimate and
-  workload and for the chip's share above the bumps. The bump array
-  assumed for IR is given in the floorplan script and the integration notes.
+  M1 and M2 rails, minimum-width straps on M5, M6 and M7 on tracks of index
+  1 mod 4, and an M8 and M9 mesh over the whole L, with stacked vias down to
+  the rails and to the macros' M4 pins. The mesh straps are 1.6 um wide, and
+  each net has one every 6 um, so VDD and VSS alternate every 3 um with
+  1.4 um between them. The bumps sit on a 25 um checkerboard with 16 um pads
+  on M9, as ``flow/settings.tcl`` states.
+
+  At the macro estimates (6 mW per 256x128, 3 mW per 128x64 and per
+  register file, 1.5 mW per 64x28, 45 mW in all) and 23 mW of logic the
+  block draws 68 mW, about 1.7 W/mm2 over the 40,137 um2 core of the L. The
+  load is densest on the west strip, where the four tag macros draw 17
+  W/mm2 each (1.5 mW on 88 um2) and the root macro 8.3 W/mm2, against 4.3
+  W/mm2 in a data macro. The strip lies against the die's west edge, so it
+  is fed from one side only, and it is where the drop peaks at every corner.
+
+  The static drop limit is 2% of each corner's own supply on each rail:
+  12.6 mV at SS (0.63 V), 14.0 mV at TT (0.70 V) and 15.4 mV at FF (0.77 V).
+  For the same power the current grows as 1/V, so the drop as a share of the
+  supply grows as 1/V^2, and SS is the binding corner. A grid that drops 1%
+  of 0.70 V drops (0.70 / 0.63)^2 = 1.23 times as much, 1.23%, of 0.63 V.
+  The block's own grid is held to 1.5% at every corner before routing, at
+  the estimated power and the corner's supply, which leaves the rest of the
+  2% for the difference between estimate and workload and for the chip's
+  share above the bumps. The macros and the logic keep their estimates at
+  every corner. The 23 mW of logic are 1.4 to 1.8 times what sign-off's
+  workload draws outside the macros at the three corners (12.5 mW at TT,
+  16.6 mW at FF, the most).
+
+  The mesh carries the current sideways from the bumps, so its sheet
+  resistance sets most of the drop. ASAP7 allows M8 and M9 straps up to 2 um
+  wide and asks 1 um between long straps. With 0.40 ohm a square (the value
+  sign-off takes for both layers), one net's straps of width w
+  every p give 0.40 p / w ohm a square: 1.5 ohm for 1.6 um every 6 um,
+  against 3.3 ohm for the 1.2 um every 10 um of the first grid. Each pad
+  then meets two or three straps of its own net instead of one or two. The
+  mesh is the same over the whole L, because a second, denser pattern over
+  the macros would need two strap patterns on one layer, which the grid
+  builder does not make, and a uniform mesh costs no routing, since signals
+  stay on M1 to M7. The grid check's and sign-off's figures at each corner
+  are in ``runs/ir_corners.rst``.
 
 Routing rules
   Signals route on M1 to M7, and M8 and M9 carry power. Clock nets from the

@@ -141,5 +141,15 @@ commit reproduces exactly.
      - 0
      - 101,676 cells, 59.5%
      - ``pass_first.rst``
+   * - ir-grid
+     - 722b298
+     - ECO, GDS, sign-off power and IR at SS, TT and FF
+     - +90.8
+     - 0
+     - +20.1 (SS), +1.0 (FF)
+     - 0
+     - 0
+     - 101,746 cells, 59.5%
+     - ``ir_corners.rst``
 
 The DRC column counts the router's markers after detailed routing.

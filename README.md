@@ -32,8 +32,9 @@ at RTL freeze; `flow/settings.tcl` keeps it).
 ## Targets and results
 
 Layout figures come from `make signoff SIGNOFF_FLAGS=--record` on a fresh
-clone of commit 5c10817 (`runs/pass_first.rst`); later commits change only
-documents. Timing is after extraction with
+clone of commit 5c10817 (`runs/pass_first.rst`); later commits change
+documents, and the power grid with its IR checks, whose figures on a new
+layout are in `runs/ir_corners.rst`. Timing is after extraction with
 propagated clocks, 5% derates and the specification's uncertainty; paths
 through the macros rest on typical-only views and are estimates.
 
@@ -90,9 +91,14 @@ through the macros rest on typical-only views and are estimates.
   measured window gives 10.3 cycles, and what remains is structural: at
   full load only one lane's fill buffer is free when an object arrives, and
   requests live 162 to 164 cycles against the 160 that 16 IDs allow.
-- **Grid drop before routing.** The grid's own budget of 1.5% at the
-  estimated power is met at the typical supply (VDD 1.38%, VSS 1.12% of
-  0.70 V) but not at the slow corner's 0.63 V (1.53%).
+- **Grid and clock tree.** Sign-off's IR check at SS found the grid of
+  5c10817 over the limit (13.52 mV on VSS, 2.15% of 0.63 V, at the tag
+  macros). The M8 and M9 mesh is now 1.6 um straps every 6 um for each net,
+  and on a new layout sign-off's drop is 1.17% at SS and 0.95% at TT
+  (`runs/ir_corners.rst`). The grid change moved the detailed placement, and
+  on that layout the clock tree misses its limits at SS (skew 96.0 ps,
+  insertion 377.8 ps) and TT, so the tree needs margin before the next
+  `make signoff`.
 - **Lane placement.** The lanes are placed without guides, and the layout
   does not show the plan's row of lanes, each around its own PLQ file. The
   hash lanes gather in the east (centroids at x = 167 to 224 um), while the
@@ -142,7 +148,8 @@ The test command, which CI runs, is:
 
 It runs the sign-off's lock, design, bench and mutant checks, the reference
 model's tests, the four-state reset check, synthesis, the layout through
-detailed placement with the layout gate's bad-input cases, the equivalence
+detailed placement with the layout gate's bad-input cases, the grid's IR
+check at the slow, typical and fast corners with its bad case, the equivalence
 of the placed netlist, the early sign-off on the placed DEF and the
 floorplan and scan check, and ends with a line `N passed, N failed`. It takes
 about ten minutes. `tools/README.rst` says which tool runs each step.
@@ -154,7 +161,8 @@ hand-off views (GDS, abstract LEF, timing models and SPEF at both corners,
 netlist, SDC in `build/ite/layout/views/`), then runs the project's own
 checks on the final layout (scan shift through every chain, the three rule
 proofs, utilization, skew and insertion in every mode and corner, SLVT
-share, the four-state reset check of the final netlist, the bump sources)
-and the whole sign-off run. It runs outside CI and takes about an hour on
-15 cores, most of it in sign-off. `make final` stops after the GDS and the
-views.
+share, the four-state reset check of the final netlist, the bump sources),
+the whole sign-off run, and sign-off's power and IR drop again at SS and FF
+(`make ir-corners`, about 40 minutes). It runs outside CI and takes about
+an hour and a half on 15 cores, most of it in sign-off. `make final` stops
+after the GDS and the views.
