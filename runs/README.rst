@@ -141,6 +141,16 @@ commit reproduces exactly.
      - 0
      - 101,676 cells, 59.5%
      - ``pass_first.rst``
+   * - ir-grid
+     - 722b298
+     - ECO, GDS, sign-off power and IR at SS, TT and FF
+     - +90.8
+     - 0
+     - +20.1 (SS), +1.0 (FF)
+     - 0
+     - 0
+     - 101,746 cells, 59.5%
+     - ``ir_corners.rst``
    * - handoff-d8a392d
      - d8a392d (layout of 6b17b8c)
      - hand-off folder
