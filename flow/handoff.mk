@@ -125,7 +125,8 @@ HANDOFF_MANIFEST = $(FLOW_PYTHON) scripts/handoff_manifest.py --final-def $(FLOW
 
 HANDOFF_CHECK = $(FLOW_PYTHON) scripts/handoff_check.py $(HANDOFF_DIR) $(foreach file,$(HANDOFF_FILES) manifest.txt,--file $(file)) \
     $(foreach mode,$(HANDOFF_MODES),--sdc ite_$(mode).sdc) --lef ite.lef --def $(HANDOFF_DIR)/ite.def \
-    --settings flow/settings.tcl --manifest manifest.txt
+    --settings flow/settings.tcl --manifest manifest.txt --rules-report rules.rpt \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--clock-report clock_$(mode)_$(corner).rpt))
 
 # Every file is made that can be, then the manifest is written, the whole
 # folder checked and the check's bad cases run, so that one run lists all
@@ -154,7 +155,7 @@ define handoff_case
 endef
 HANDOFF_CASE_CHECK = $(FLOW_PYTHON) scripts/handoff_check.py tests/cases
 
-handoff-cases: $(HANDOFF_DIR)/ite.def $(HANDOFF_DIR)/timing_func.rpt
+handoff-cases: $(HANDOFF_DIR)/ite.def
 	@mkdir -p $(HANDOFF_CASES_DIR)
 	$(call handoff_case,handoff_files,$(HANDOFF_CASE_CHECK) --file handoff_empty.txt --file handoff_absent.txt,\
 	    'FAIL  handoff_empty.txt: empty' 'FAIL  handoff_absent.txt: missing')
@@ -167,6 +168,10 @@ handoff-cases: $(HANDOFF_DIR)/ite.def $(HANDOFF_DIR)/timing_func.rpt
 	    --def tests/cases/handoff_window_metal.def --tech-lef $(firstword $(FLOW_LEFS)) \
 	    $(foreach lef,$(FLOW_LEFS),--cell-lef $(lef)) --out $(HANDOFF_CASES_DIR)/handoff_window_metal.lef,\
 	    'shapes of the block inside the opened windows' 'first: stray M6')
+	$(call handoff_case,handoff_layout_failed,$(HANDOFF_CASE_CHECK) --file handoff_clock_failed.rpt \
+	    --clock-report handoff_clock_failed.rpt --file handoff_rules_failed.rpt --rules-report handoff_rules_failed.rpt,\
+	    'FAIL  handoff_clock_failed.rpt: clock check passed: clk: skew 96.0 ps over 80 ps' \
+	    'FAIL  handoff_rules_failed.rpt: tracks rule passed: 1 shapes on M6/M7')
 	$(call handoff_case,handoff_signoff_required,$(HANDOFF_MANIFEST) $(HANDOFF_CASES_DIR) ite.gds --out manifest_none.txt \
 	    --final-db $(FLOW_DIR)/8_2_final.odb --signoff-report tests/cases/handoff_signoff_absent.json --require-signoff,\
 	    'FAIL  no make signoff run in this build' 'HANDOFF_REQUIRE_SIGNOFF is set')
@@ -175,5 +180,5 @@ handoff-cases: $(HANDOFF_DIR)/ite.def $(HANDOFF_DIR)/timing_func.rpt
 	    'FAIL  the sign-off run judged another final DEF' 'HANDOFF_REQUIRE_SIGNOFF is set')
 	$(call handoff_case,handoff_no_final,$(HANDOFF_MANIFEST) $(HANDOFF_CASES_DIR) ite.gds --out manifest_no_final.txt \
 	    --final-db tests/cases/handoff_absent.odb --signoff-report $(HANDOFF_SIGNOFF_REPORT),'FAIL  no final database')
-	$(call handoff_case,handoff_readback_off,$(SDC_READBACK) --flow $(HANDOFF_DIR)/timing_func.rpt \
+	$(call handoff_case,handoff_readback_off,$(SDC_READBACK) --flow tests/cases/handoff_readback_flow.rpt \
 	    --readback tests/cases/handoff_readback_off.rpt,'-11.0  FAIL')

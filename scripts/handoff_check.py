@@ -151,6 +151,24 @@ def check_manifest(report, folder, manifest, files):
                  run.group(1) if run else "no build or sign-off run line")
 
 
+def check_layout_reports(report, folder, clock_reports, rules_report):
+    """The layout checks' own verdicts: each clock report ends with a passed
+    check, and the rules report has a PASS line and no FAIL for each rule."""
+    for name in clock_reports:
+        lines = open(os.path.join(folder, name)).read().strip().splitlines()
+        last = lines[-1] if lines else ""
+        faults = [line[len("check: "):] for line in lines if line.startswith("check: ")]
+        report.check(re.match(r"clock check \w+ \w+ passed:", last) is not None and not faults,
+                     "%s: clock check passed" % name, "; ".join(faults[:2]) or last[:100])
+    if rules_report:
+        text = open(os.path.join(folder, rules_report)).read()
+        for rule in ("trunk", "padding", "tracks", "utilization"):
+            verdicts = re.findall(r"^%s: (PASS|FAIL)\b(.*)$" % rule, text, re.M)
+            failed = [detail for verdict, detail in verdicts if verdict == "FAIL"]
+            report.check(verdicts and not failed, "%s: %s rule passed" % (rules_report, rule),
+                         failed[0].strip()[:100] if failed else ("" if verdicts else "no verdict line"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
@@ -160,6 +178,8 @@ def main():
     parser.add_argument("--def", dest="def_file", help="the DEF whose outline and reserved tracks the abstract must keep")
     parser.add_argument("--settings", help="layout settings, for the reserved track layers and the cipher pins' set-back")
     parser.add_argument("--manifest", help="the listed manifest")
+    parser.add_argument("--clock-report", action="append", default=[], help="a listed clock check report that must pass")
+    parser.add_argument("--rules-report", help="the listed report of the three rules and utilization, which must pass")
     args = parser.parse_args()
     report = Report()
 
@@ -186,6 +206,9 @@ def main():
             settings = tcl_settings(args.settings, ["reserved_track_layers", "notch_pin_setback"])
             check_abstract(report, os.path.join(args.folder, args.lef), args.def_file,
                            settings["reserved_track_layers"].split("\x1f"), round(float(settings["notch_pin_setback"]) * DBU))
+
+    check_layout_reports(report, args.folder, [name for name in args.clock_report if name in present],
+                         args.rules_report if args.rules_report in present else None)
 
     if args.manifest:
         check_manifest(report, args.folder, args.manifest, [name for name in args.file if name != args.manifest])
