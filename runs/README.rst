@@ -161,5 +161,25 @@ commit reproduces exactly.
      - 
      - 101,676 cells, 59.5%
      - ``handoff_first.rst``
+   * - handoff-afe8e4a
+     - afe8e4a (layout of 6b17b8c)
+     - hand-off folder
+     - +91.0 (func)
+     - 0
+     - +10.9 (SS), +2.6 (FF)
+     - 
+     - 
+     - 101,676 cells, 59.5%
+     - ``handoff_pass.rst``
+   * - handoff-5db7221
+     - 5db7221 (grid of b2acbc4)
+     - layout, hand-off folder
+     - +90.0 (func)
+     - 0
+     - +19.8 (SS), -0.6 (FF)
+     - 
+     - 
+     - 101,746 cells, 59.5%
+     - ``handoff_pass.rst``
 
 The DRC column counts the router's markers after detailed routing.
