@@ -141,6 +141,46 @@ commit reproduces exactly.
      - 0
      - 101,676 cells, 59.5%
      - ``pass_first.rst``
+   * - ir-grid
+     - 722b298
+     - ECO, GDS, sign-off power and IR at SS, TT and FF
+     - +90.8
+     - 0
+     - +20.1 (SS), +1.0 (FF)
+     - 0
+     - 0
+     - 101,746 cells, 59.5%
+     - ``ir_corners.rst``
+   * - handoff-d8a392d
+     - d8a392d (layout of 6b17b8c)
+     - hand-off folder
+     - +91.0 (func)
+     - 0
+     - +10.9 (SS), +2.6 (FF)
+     - 
+     - 
+     - 101,676 cells, 59.5%
+     - ``handoff_first.rst``
+   * - handoff-afe8e4a
+     - afe8e4a (layout of 6b17b8c)
+     - hand-off folder
+     - +91.0 (func)
+     - 0
+     - +10.9 (SS), +2.6 (FF)
+     - 
+     - 
+     - 101,676 cells, 59.5%
+     - ``handoff_pass.rst``
+   * - handoff-5db7221
+     - 5db7221 (grid of b2acbc4)
+     - layout, hand-off folder
+     - +90.0 (func)
+     - 0
+     - +19.8 (SS), -0.6 (FF)
+     - 
+     - 
+     - 101,746 cells, 59.5%
+     - ``handoff_pass.rst``
 
    * - profile-a9e85ea
      - a9e85ea
