@@ -73,6 +73,9 @@ set mesh_width 1.6
 set mesh_pitch 6.0
 set mesh_offset 1.0
 set cut_pitch_m6_m7 0.078
+# 20 cuts across a 1.6 um strap instead of 21, which leaves 24 nm of M7
+# beyond the array where an M7 strap ends under a mesh strap (11 nm needed)
+set cut_pitch_m7_m8 0.080
 set cut_pitch_m8_m9 0.114
 # kohm/um at the 40 nm minimum width, which is 0.40 ohm a square, the value
 # that sign-off takes for M8 and M9
