@@ -104,6 +104,8 @@ set clock_cell_flavour SL
 
 # placement
 set place_density 0.62
+set lane_pattern {^g_lane\\?\[(\d+)\\?\]\.}
+set lane_density 0.60
 set place_seed 1
 set report_path_count 20
 

@@ -142,8 +142,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# No placement guides: the placer holds the cells of any region inside its
-# boxes, which would make fences of them. The lanes and the finish unit are
-# drawn to their places by their macros and pins.
+# The lanes' regions, which global placement alone uses, stand over these
+# files (3_1_global_place.tcl).
 
 save_stage 1_3_macros
