@@ -554,9 +554,44 @@ set leaf_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12
 set register_slew 65.0
 set gate_slew 45.0
 set tolerance 3.0
-set late_limit 15.0
 set late_split 0
 set split_gates {}
+set split_nets [dict create]
+
+# Steps one gated group towards the aim, as above, while the registers'
+# edges stay within slew_limit.
+proc even_group {group target slew_limit} {
+    global tolerance gate_sizes leaf_sizes gate_slew
+    lassign $group gate leaves pins gate_pin inner
+    for {set round 0} {$round < 10} {incr round} {
+        set arrival [mean_arrival $pins]
+        if {$arrival > $target + $tolerance} {
+            set moves [list [list [list $gate] $gate_sizes 1] [list $inner $leaf_sizes 1] [list $leaves $leaf_sizes 1]]
+        } elseif {$arrival < $target - $tolerance} {
+            set moves [list [list $leaves $leaf_sizes -1] [list [list $gate] $gate_sizes -1]]
+        } else {
+            break
+        }
+        set improved 0
+        foreach move $moves {
+            lassign $move cells ladder direction
+            set old [step_cells $cells $ladder $direction]
+            if {![llength $old]} {
+                continue
+            }
+            set now [mean_arrival $pins]
+            if {abs($now - $target) < abs($arrival - $target) && [worst_slew $pins] <= $slew_limit \
+                    && [get_property $gate_pin slew_max_rise] <= 1.5 * $gate_slew} {
+                set improved 1
+                break
+            }
+            restore_cells $cells $old
+        }
+        if {!$improved} {
+            break
+        }
+    }
+}
 
 dict for {clock names} $clock_groups {
     set groups {}
@@ -579,45 +614,17 @@ dict for {clock names} $clock_groups {
     set sorted [lsort -real $before]
     set target [lindex $sorted [expr {int(0.75 * ([llength $sorted] - 1))}]]
     foreach group $groups {
-        lassign $group gate leaves pins gate_pin inner
-        for {set round 0} {$round < 10} {incr round} {
-            set arrival [mean_arrival $pins]
-            if {$arrival > $target + $tolerance} {
-                set moves [list [list [list $gate] $gate_sizes 1] [list $inner $leaf_sizes 1] [list $leaves $leaf_sizes 1]]
-            } elseif {$arrival < $target - $tolerance} {
-                set moves [list [list $leaves $leaf_sizes -1] [list [list $gate] $gate_sizes -1]]
-            } else {
-                break
-            }
-            set improved 0
-            foreach move $moves {
-                lassign $move cells ladder direction
-                set old [step_cells $cells $ladder $direction]
-                if {![llength $old]} {
-                    continue
-                }
-                set now [mean_arrival $pins]
-                if {abs($now - $target) < abs($arrival - $target) && [worst_slew $pins] <= $register_slew \
-                        && [get_property $gate_pin slew_max_rise] <= 1.5 * $gate_slew} {
-                    set improved 1
-                    break
-                }
-                restore_cells $cells $old
-            }
-            if {!$improved} {
-                break
-            }
-        }
+        even_group $group $target $register_slew
     }
-    # A group still far behind the aim, on the whole or at one register,
-    # has several leaf buffers whose wire from the gate between clusters of
-    # registers is slow where the leaf layers are crowded. Its gate is then
-    # copied once for each leaf buffer and placed beside it, so the trunk
-    # carries the distance.
+    # A group with several leaf buffers is late whatever its sizes: its
+    # gate drives their inputs and the wire between them, so it took 35 ps
+    # where a gate with one leaf buffer takes 18, and such groups held the
+    # latest 10 to 30 ps of the registers at SS. Its gate is therefore
+    # copied once for each leaf buffer and placed beside it, so every gate
+    # drives one buffer and the trunk carries the distance.
     foreach group $groups {
         lassign $group gate leaves pins gate_pin inner
-        if {[llength $leaves] < 2 || ([mean_arrival $pins] < $target + $late_limit
-                && [latest_arrival $pins] < $target + 2 * $late_limit)} {
+        if {[llength $leaves] < 2} {
             continue
         }
         set gated [[$gate findITerm GCLK] getNet]
@@ -647,6 +654,7 @@ dict for {clock names} $clock_groups {
                 [$copy findITerm GCLK] connect $net
                 $input connect $net
                 lappend split_gates $copy
+                dict lappend split_nets $clock [$net getName]
             }
             lassign [pin_xy $input] x y
             $copy setPlacementStatus PLACED
@@ -671,7 +679,7 @@ foreach name $gated_nets {
     dict incr gate_sizes_used [[[[[$block findNet $name] getFirstOutput] getInst] getMaster] getName]
 }
 lappend balance_lines "register gates by size: $gate_sizes_used"
-lappend balance_lines "$late_split late groups given a gate for each leaf buffer, [llength $split_gates] gates added"
+lappend balance_lines "$late_split groups with several leaf buffers given a gate for each, [llength $split_gates] gates added"
 puts "clock: [join $balance_lines "\nclock: "]"
 
 foreach gate $split_gates {
@@ -714,6 +722,143 @@ foreach tap $taps {
     }
 }
 lappend balance_lines "$tap_steps size steps on taps whose gates saw more than $tap_slew ps after the late groups were split"
+
+# Trunk balance, once every gate hangs on its tap. Equal wire lengths still
+# left the taps' inputs up to 15 ps apart at SS on the global route's wires
+# (detours, legal places, and wire near the root on one side but near the
+# taps on the other), so sibling subtrees are evened out from the taps up:
+# the later sibling's cell is made one size larger, or else the earlier one
+# one size smaller, while that narrows the gap between the mean arrivals at
+# their registers and the edges below stay within tap_slew.
+set merge_sizes {INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+set tap_ladder [lreverse $tap_sizes]
+set trunk_tolerance 2.0
+set trunk_names [dict create]
+foreach inst $all_trunk_buffers {
+    dict set trunk_names [$inst getName] $inst
+}
+proc trunk_children {inst} {
+    set children {}
+    foreach iterm [input_loads [[$inst findITerm Y] getNet]] {
+        if {[dict exists $::trunk_names [[$iterm getInst] getName]]} {
+            lappend children [$iterm getInst]
+        }
+    }
+    return $children
+}
+proc registers_below {inst} {
+    global below
+    if {[dict exists $below $inst]} {
+        return [dict get $below $inst]
+    }
+    set children [trunk_children $inst]
+    set pins {}
+    if {[llength $children]} {
+        foreach child $children {
+            lappend pins {*}[registers_below $child]
+        }
+    } else {
+        foreach iterm [input_loads [[$inst findITerm Y] getNet]] {
+            set gated [[[$iterm getInst] findITerm GCLK] getNet]
+            foreach pin [lindex [leaf_level $gated] 1] {
+                if {![get_property [$pin instance] is_macro]} {
+                    lappend pins $pin
+                }
+            }
+        }
+    }
+    dict set below $inst $pins
+    return $pins
+}
+proc post_order {inst} {
+    set order {}
+    foreach child [trunk_children $inst] {
+        lappend order {*}[post_order $child]
+    }
+    lappend order $inst
+    return $order
+}
+proc ladder_of {inst} {
+    return [expr {[string match *_tap_* [$inst getName]] ? $::tap_ladder : $::merge_sizes}]
+}
+proc edge_ok {inst} {
+    return [expr {[worst_slew [sink_pins [[$inst findITerm Y] getNet]]] <= $::tap_slew}]
+}
+
+set below [dict create]
+set trunk_steps 0
+set tap_means_before [lmap tap $taps {mean_arrival [registers_below $tap]}]
+foreach root [lmap inst $all_trunk_buffers {expr {[string match *_trunk_root0 [$inst getName]] ? $inst : [continue]}}] {
+    foreach node [post_order $root] {
+        set children [trunk_children $node]
+        if {[llength $children] != 2} {
+            continue
+        }
+        lassign $children first second
+        set first_pins [registers_below $first]
+        set second_pins [registers_below $second]
+        for {set step 0} {$step < 8} {incr step} {
+            set gap [expr {[mean_arrival $first_pins] - [mean_arrival $second_pins]}]
+            if {abs($gap) <= $trunk_tolerance} {
+                break
+            }
+            lassign [expr {$gap > 0 ? [list $first $second] : [list $second $first]}] late early
+            set improved 0
+            foreach move [list [list $late 1] [list $early -1]] {
+                lassign $move cell direction
+                set old [step_cells [list $cell] [ladder_of $cell] $direction]
+                if {![llength $old]} {
+                    continue
+                }
+                set now [expr {[mean_arrival $first_pins] - [mean_arrival $second_pins]}]
+                if {abs($now) < abs($gap) && [edge_ok $cell]} {
+                    set improved 1
+                    incr trunk_steps
+                    break
+                }
+                restore_cells [list $cell] $old
+            }
+            if {!$improved} {
+                break
+            }
+        }
+    }
+}
+set tap_means_after [lmap tap $taps {mean_arrival [registers_below $tap]}]
+lappend balance_lines [format "trunk balance: %d size steps, mean register arrival by tap %.1f to %.1f ps before, %.1f to %.1f ps after" \
+    $trunk_steps [tcl::mathfunc::min {*}$tap_means_before] [tcl::mathfunc::max {*}$tap_means_before] \
+    [tcl::mathfunc::min {*}$tap_means_after] [tcl::mathfunc::max {*}$tap_means_after]]
+puts "clock: [lindex $balance_lines end]"
+
+# Groups once more on the balanced trunk, towards the new upper quartile,
+# with the registers' edges held to leaf_slew.
+dict for {clock names} $clock_groups {
+    if {[dict exists $split_nets $clock]} {
+        lappend names {*}[dict get $split_nets $clock]
+    }
+    set groups {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set gate [[$net getFirstOutput] getInst]
+        lassign [leaf_level $net] leaves pins inner
+        if {[llength $pins]} {
+            lappend groups [list $gate $leaves $pins [get_pins [$gate getName]/GCLK] $inner]
+        }
+    }
+    set before [lmap group $groups {mean_arrival [lindex $group 2]}]
+    set target [lindex [lsort -real $before] [expr {int(0.75 * ([llength $before] - 1))}]]
+    foreach group $groups {
+        even_group $group $target $leaf_slew
+    }
+    set after [lmap group $groups {mean_arrival [lindex $group 2]}]
+    lappend balance_lines [format "%s gated groups again: %.1f to %.1f ps before, %.1f to %.1f ps after, aim %.1f ps" \
+        $clock [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] [tcl::mathfunc::min {*}$after] \
+        [tcl::mathfunc::max {*}$after] $target]
+    puts "clock: [lindex $balance_lines end]"
+}
 
 # The whole network is kept as built from here on.
 foreach inst $all_trunk_buffers {
