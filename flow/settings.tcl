@@ -93,6 +93,7 @@ set reserved_track_period 4
 set reserved_track_index 3
 set padding_signal_pins 5
 set padding_sites 1
+set gate_padding_sites 4
 # M1 is left to the cells' own pins.
 set signal_layers M2-M7
 set clock_trunk_layers M6-M7

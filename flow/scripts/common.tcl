@@ -90,12 +90,20 @@ proc macro_instances {spec} {
 }
 
 # Every master with five or more signal pins gets one free site on each side.
+# Clock gates get gate_padding_sites: where two gates of one trunk net
+# abutted, the router joined their CLK pins on M4 and M5 and landed one of
+# them just outside the trunk rule's window.
 proc apply_padding {} {
-    global padding_signal_pins padding_sites
+    global padding_signal_pins padding_sites gate_padding_sites
     set masters {}
+    set gates {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
             if {[$master getType] ne "CORE"} {
+                continue
+            }
+            if {[$master findMTerm GCLK] ne "NULL"} {
+                lappend gates [$master getName]
                 continue
             }
             set signals 0
@@ -110,6 +118,7 @@ proc apply_padding {} {
         }
     }
     set_placement_padding -masters $masters -left $padding_sites -right $padding_sites
+    set_placement_padding -masters $gates -left $gate_padding_sites -right $gate_padding_sites
     return [llength $masters]
 }
 
