@@ -444,13 +444,6 @@ proc mean_arrival {pins} {
     }
     return [expr {$sum / [llength $pins]}]
 }
-proc latest_arrival {pins} {
-    set latest 0.0
-    foreach pin $pins {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-    return $latest
-}
 proc worst_slew {pins} {
     set worst 0.0
     foreach pin $pins {
@@ -556,42 +549,6 @@ set gate_slew 45.0
 set tolerance 3.0
 set late_split 0
 set split_gates {}
-set split_nets [dict create]
-
-# Steps one gated group towards the aim, as above, while the registers'
-# edges stay within slew_limit.
-proc even_group {group target slew_limit} {
-    global tolerance gate_sizes leaf_sizes gate_slew
-    lassign $group gate leaves pins gate_pin inner
-    for {set round 0} {$round < 10} {incr round} {
-        set arrival [mean_arrival $pins]
-        if {$arrival > $target + $tolerance} {
-            set moves [list [list [list $gate] $gate_sizes 1] [list $inner $leaf_sizes 1] [list $leaves $leaf_sizes 1]]
-        } elseif {$arrival < $target - $tolerance} {
-            set moves [list [list $leaves $leaf_sizes -1] [list [list $gate] $gate_sizes -1]]
-        } else {
-            break
-        }
-        set improved 0
-        foreach move $moves {
-            lassign $move cells ladder direction
-            set old [step_cells $cells $ladder $direction]
-            if {![llength $old]} {
-                continue
-            }
-            set now [mean_arrival $pins]
-            if {abs($now - $target) < abs($arrival - $target) && [worst_slew $pins] <= $slew_limit \
-                    && [get_property $gate_pin slew_max_rise] <= 1.5 * $gate_slew} {
-                set improved 1
-                break
-            }
-            restore_cells $cells $old
-        }
-        if {!$improved} {
-            break
-        }
-    }
-}
 
 dict for {clock names} $clock_groups {
     set groups {}
@@ -614,7 +571,35 @@ dict for {clock names} $clock_groups {
     set sorted [lsort -real $before]
     set target [lindex $sorted [expr {int(0.75 * ([llength $sorted] - 1))}]]
     foreach group $groups {
-        even_group $group $target $register_slew
+        lassign $group gate leaves pins gate_pin inner
+        for {set round 0} {$round < 10} {incr round} {
+            set arrival [mean_arrival $pins]
+            if {$arrival > $target + $tolerance} {
+                set moves [list [list [list $gate] $gate_sizes 1] [list $inner $leaf_sizes 1] [list $leaves $leaf_sizes 1]]
+            } elseif {$arrival < $target - $tolerance} {
+                set moves [list [list $leaves $leaf_sizes -1] [list [list $gate] $gate_sizes -1]]
+            } else {
+                break
+            }
+            set improved 0
+            foreach move $moves {
+                lassign $move cells ladder direction
+                set old [step_cells $cells $ladder $direction]
+                if {![llength $old]} {
+                    continue
+                }
+                set now [mean_arrival $pins]
+                if {abs($now - $target) < abs($arrival - $target) && [worst_slew $pins] <= $register_slew \
+                        && [get_property $gate_pin slew_max_rise] <= 1.5 * $gate_slew} {
+                    set improved 1
+                    break
+                }
+                restore_cells $cells $old
+            }
+            if {!$improved} {
+                break
+            }
+        }
     }
     # A group with several leaf buffers is late whatever its sizes: its
     # gate drives their inputs and the wire between them, so it took 35 ps
@@ -654,7 +639,6 @@ dict for {clock names} $clock_groups {
                 [$copy findITerm GCLK] connect $net
                 $input connect $net
                 lappend split_gates $copy
-                dict lappend split_nets $clock [$net getName]
             }
             lassign [pin_xy $input] x y
             $copy setPlacementStatus PLACED
@@ -709,7 +693,7 @@ foreach name $gated_nets {
 }
 lappend balance_lines "$sharpened size steps to bring register clock edges to $leaf_slew ps"
 
-# Taps again: the gates of the late groups were hung on the taps after the
+# Taps again: the gates of the split groups were hung on the taps after the
 # taps were sized, so a tap whose gates now see a slow edge is made larger.
 set tap_steps 0
 foreach tap $taps {
@@ -721,7 +705,7 @@ foreach tap $taps {
         incr tap_steps
     }
 }
-lappend balance_lines "$tap_steps size steps on taps whose gates saw more than $tap_slew ps after the late groups were split"
+lappend balance_lines "$tap_steps size steps on taps whose gates saw more than $tap_slew ps after the groups were split"
 
 # Trunk balance, once every gate hangs on its tap. Equal wire lengths still
 # left the taps' inputs up to 15 ps apart at SS on the global route's wires
@@ -829,36 +813,6 @@ lappend balance_lines [format "trunk balance: %d size steps, mean register arriv
     $trunk_steps [tcl::mathfunc::min {*}$tap_means_before] [tcl::mathfunc::max {*}$tap_means_before] \
     [tcl::mathfunc::min {*}$tap_means_after] [tcl::mathfunc::max {*}$tap_means_after]]
 puts "clock: [lindex $balance_lines end]"
-
-# Groups once more on the balanced trunk, towards the new upper quartile,
-# with the registers' edges held to leaf_slew.
-dict for {clock names} $clock_groups {
-    if {[dict exists $split_nets $clock]} {
-        lappend names {*}[dict get $split_nets $clock]
-    }
-    set groups {}
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set gate [[$net getFirstOutput] getInst]
-        lassign [leaf_level $net] leaves pins inner
-        if {[llength $pins]} {
-            lappend groups [list $gate $leaves $pins [get_pins [$gate getName]/GCLK] $inner]
-        }
-    }
-    set before [lmap group $groups {mean_arrival [lindex $group 2]}]
-    set target [lindex [lsort -real $before] [expr {int(0.75 * ([llength $before] - 1))}]]
-    foreach group $groups {
-        even_group $group $target $leaf_slew
-    }
-    set after [lmap group $groups {mean_arrival [lindex $group 2]}]
-    lappend balance_lines [format "%s gated groups again: %.1f to %.1f ps before, %.1f to %.1f ps after, aim %.1f ps" \
-        $clock [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] [tcl::mathfunc::min {*}$after] \
-        [tcl::mathfunc::max {*}$after] $target]
-    puts "clock: [lindex $balance_lines end]"
-}
 
 # The whole network is kept as built from here on.
 foreach inst $all_trunk_buffers {
