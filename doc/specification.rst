@@ -348,6 +348,27 @@ Macros
   where lane results, pads and cache updates meet. Only R0, MX, MY and R180
   are used.
 
+Lane regions
+  Each lane is placed as one unit, so that its data flows one way: from the
+  ``ch_in`` pins into the fill buffer, through the PLQ file and the slot
+  table into the hash unit, and out to the finish unit and the cipher pins
+  at the notch's inner corner. For global placement the cells of each lane
+  (``g_lane[i].*``: PLQ file, fill buffer, slot table and hash unit) get a
+  region of their own. The regions form a row of equal columns from x = 45
+  um to the core's east edge, lane 0 in the west, each 50.26 um wide with
+  its PLQ file at its south-west corner. A region starts at the file's halo
+  (y = 15.12 um), so the band below it stays free for the fill unit along
+  the ``ch_in`` pins. Its height holds the lane's cells at 60% density,
+  counted with their legalization padding, plus the file and its halo. At
+  RTL freeze a lane has about 10,600 cells of 1,650 um2 with padding, so
+  the height is (1,650 / 0.60 + 10.52 x 35.76) / 50.26 = 62.2 um, and the
+  regions reach y = 77.3 um. The placer counts one site of padding on every
+  cell, so it reads the regions as 67% full and fills them at that
+  density. The regions are removed once global placement is done, which
+  lets the repair, clock and hold buffers of every unit use them. The
+  dispatch, finish, writeback and lookup units share the band between the
+  regions and the notch height, and the west strip.
+
 Pins
   ``fe_*`` on the west edge, ``clk`` at mid-height on the west edge,
   ``ch_in_*`` along the south edge from x = 80 um eastward, ``ch_mreq_*`` and
@@ -382,10 +403,46 @@ Clock tree
   and M7 reaches every clock gate at the same length and through the same
   number of buffers, because a plain trunk running east would spread the
   port registers by about 124 ps at SS, beyond the window around the mean
-  that sign-off allows at ports. The gated groups below the gates are small
-  and alike. The targets are 80 ps of skew and 350 ps of insertion delay at
-  every corner, and we aim at about 220 ps. The macros are clocked a little
-  early, within the skew target, to cut hold buffering at their inputs.
+  that sign-off allows at ports. Equal wire does not give equal delay, so
+  once every gate hangs on its tap, sibling subtrees of the trunk are
+  evened out by the sizes of their inverters and taps. The gated groups
+  below the gates are small and alike. A group is cut into parts of at
+  most 32 registers and 28 um a side, and each gate drives exactly one leaf
+  buffer or its registers directly, because a gate that drives several
+  leaf buffers is about 17 ps slower. Every register therefore stands
+  within about 30 um of its leaf buffer. Clock gates keep four free sites
+  on each side, so that the trunk reaches each gate's CLK pin by a via
+  stack of its own rather than by a jog between two abutting gates. The
+  macros are clocked a little early, within the skew target, to cut hold
+  buffering at their inputs.
+
+  The limits are 80 ps of skew and 350 ps of insertion delay at every
+  corner in every mode. We build the tree to lower design targets at SS
+  after detailed routing, in both the functional and the shift mode:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - limit
+       - margin
+       - design target
+     * - skew
+       - 80 ps
+       - 15 ps
+       - 65 ps
+     * - insertion delay
+       - 350 ps
+       - 20 ps
+       - 330 ps
+
+  The ECO stage on the routed block may still buffer a register whose
+  clock edge is too slow, and such a buffer makes that register's clock
+  about 15 ps later. Both margins hold one such buffer, so an ECO never
+  takes the block over a limit, and insertion, which the latest register
+  alone sets, keeps 5 ps more. Global route foretells the routed figures
+  only to within about 10 ps, so the targets are judged after detailed
+  routing.
 
 Timing budgets
 --------------

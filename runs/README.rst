@@ -141,5 +141,105 @@ commit reproduces exactly.
      - 0
      - 101,676 cells, 59.5%
      - ``pass_first.rst``
+   * - lane-1
+     - working tree
+     - global placement
+     - -60.1 (estimate)
+     - -402.2
+     - 
+     - 
+     - 
+     - HPWL 1.105 m
+     - ``lane_place.rst``
+   * - lane-2
+     - working tree, as 796c69f
+     - detailed route
+     - +77.4
+     - 0
+     - +1.1 (SS), -7.3 (FF)
+     - 0
+     - 
+     - 103,494 cells, 59.8%
+     - ``lane_place.rst``
+   * - tree-1
+     - working tree
+     - global route
+     - +74.3
+     - 0
+     - +30.7 (SS), +12.0 (FF)
+     - 0
+     - 
+     - 
+     - ``lane_place.rst``
+   * - tree-2
+     - working tree
+     - global route
+     - +65.1
+     - 0
+     - +30.7 (SS), +12.0 (FF)
+     - 0
+     - 
+     - 
+     - ``lane_place.rst``
+   * - tree-3
+     - c88b55b
+     - detailed route
+     - +83.5
+     - 0
+     - +17.0 (SS), +1.6 (FF)
+     - 0
+     - 
+     - 103,842 cells, 60.0%
+     - ``lane_place.rst``
+   * - gate-pad
+     - 87b0d22
+     - GDS, own checks
+     - +97.6
+     - 0
+     - +23.2 (SS), +1.6 (FF)
+     - 0
+     - 0
+     - 103,948 cells, 60.1%
+     - ``lane_place.rst``
+   * - ir-merge
+     - 87b0d22 and ir
+     - GDS, own checks
+     - +73.8
+     - 0
+     - +21.8 (SS), -2.7 (FF)
+     - 0
+     - 
+     - 104,386 cells, 60.1%
+     - ``lane_place.rst``
+   * - ecoland
+     - working tree
+     - GDS, own checks
+     - +57.1
+     - 0
+     - +3.5 (SS), -7.5 (FF)
+     - 0
+     - 0
+     - 104,163 cells, 60.1%
+     - ``lane_place.rst``
+   * - holdmargin
+     - working tree
+     - GDS, own checks
+     - +55.9
+     - 0
+     - +5.6 (SS), -5.6 (FF)
+     - 0
+     - 
+     - 120,750 cells, 63.4%
+     - ``lane_place.rst``
+   * - final
+     - 9a6d4d2
+     - ECO, GDS, own checks
+     - +57.1
+     - 0
+     - +24.1 (SS), +2.8 (FF)
+     - 0
+     - 0
+     - 104,164 cells, 60.1%
+     - ``lane_place.rst``
 
 The DRC column counts the router's markers after detailed routing.
