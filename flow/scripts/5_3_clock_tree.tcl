@@ -550,6 +550,35 @@ set tolerance 3.0
 set late_split 0
 set split_gates {}
 
+# gates on each clk tap, for the copies of split gates
+set tap_gate_limit 28
+set tap_of_net [dict create]
+set tap_gates [dict create]
+foreach tap $taps {
+    dict set tap_of_net [[[$tap findITerm Y] getNet] getName] $tap
+    dict set tap_gates $tap [llength [input_loads [[$tap findITerm Y] getNet]]]
+}
+proc nearest_tap {x y} {
+    global tap_gates tap_gate_limit
+    set best ""
+    set best_distance 0
+    dict for {tap count} $tap_gates {
+        if {$count >= $tap_gate_limit} {
+            continue
+        }
+        lassign [pin_xy [$tap findITerm Y]] tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $tap
+            set best_distance $distance
+        }
+    }
+    if {$best ne ""} {
+        dict incr tap_gates $best
+    }
+    return $best
+}
+
 dict for {clock names} $clock_groups {
     set groups {}
     foreach name $names {
@@ -606,7 +635,10 @@ dict for {clock names} $clock_groups {
     # where a gate with one leaf buffer takes 18, and such groups held the
     # latest 10 to 30 ps of the registers at SS. Its gate is therefore
     # copied once for each leaf buffer and placed beside it, so every gate
-    # drives one buffer and the trunk carries the distance.
+    # drives one buffer and the trunk carries the distance. A copy of a gate
+    # on a clk tap hangs on the nearest tap that drives fewer than
+    # tap_gate_limit gates, since a tap that took every copy of its groups
+    # drove up to 47 gates with edges of 106 ps at SS.
     foreach group $groups {
         lassign $group gate leaves pins gate_pin inner
         if {[llength $leaves] < 2} {
@@ -621,12 +653,17 @@ dict for {clock names} $clock_groups {
         foreach leaf $leaves {
             set input [$leaf findITerm A]
             $input disconnect
+            lassign [pin_xy $input] x y
             if {$index == 0} {
                 set copy $gate
                 $input connect $gated
             } else {
                 set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_leaf$index"]
-                dict for {pin net} $inputs {
+                set clock_net [dict get $inputs CLK]
+                if {[dict exists $tap_of_net [$clock_net getName]] && [set tap [nearest_tap $x $y]] ne ""} {
+                    set clock_net [[$tap findITerm Y] getNet]
+                }
+                dict for {pin net} [dict replace $inputs CLK $clock_net] {
                     # the scan enable tree is kept as built, so its net is
                     # opened for the new load alone
                     set held [$net isDoNotTouch]
@@ -640,7 +677,6 @@ dict for {clock names} $clock_groups {
                 $input connect $net
                 lappend split_gates $copy
             }
-            lassign [pin_xy $input] x y
             $copy setPlacementStatus PLACED
             $copy setLocation [expr {$x - [[$copy getMaster] getWidth]}] $y
             incr index
