@@ -72,49 +72,43 @@ proc make_region {name insts lx ly ux uy} {
     return $region
 }
 
-proc lane_regions {} {
-    global lane_pattern lane_density plq_row_west plq_row_south plq_macro macro_halo
-    set box [outline]
-    dict with box {}
-    set block [ord::get_db_block]
+set box [outline]
+dict with box {}
+set block [ord::get_db_block]
 
-    set members [dict create]
-    foreach inst [$block getInsts] {
-        if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        if {[regexp $lane_pattern [$inst getName] -> lane]} {
-            dict lappend members $lane $inst
-        }
+set members [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
     }
-    set plqs [macro_instances $plq_macro]
-    set lanes [lsort -integer [dict keys $members]]
-    if {[llength $lanes] != [llength $plqs]} {
-        error "lanes: [llength $lanes] found by name, [llength $plqs] PLQ files"
+    if {[regexp $lane_pattern [$inst getName] -> lane]} {
+        dict lappend members $lane $inst
     }
-
-    set regions {}
-    set south [expr {$plq_row_south - $macro_halo}]
-    set lane_width [expr {($core_ux - $plq_row_west) / [llength $lanes]}]
-    foreach lane $lanes plq $plqs {
-        set insts [dict get $members $lane]
-        set master [$plq getMaster]
-        set dbu [$block getDbUnitsPerMicron]
-        set macro [expr {([$master getWidth] / double($dbu) + 2 * $macro_halo) * ([$master getHeight] / double($dbu) + 2 * $macro_halo)}]
-        set cells [padded_area $insts]
-        set height [expr {($cells / $lane_density + $macro) / $lane_width}]
-        set lx [expr {$plq_row_west + $lane * $lane_width}]
-        set ux [expr {$lx + $lane_width}]
-        set uy [expr {$south + $height}]
-        lappend regions [make_region lane_$lane $insts $lx $south $ux $uy]
-        puts [format "place: lane %d, %d cells of %.0f um2 with padding, region (%.1f, %.1f) (%.1f, %.1f)" \
-            $lane [llength $insts] $cells $lx $south $ux $uy]
-    }
-
-    return $regions
+}
+set plqs [macro_instances $plq_macro]
+set lanes [lsort -integer [dict keys $members]]
+if {[llength $lanes] != [llength $plqs]} {
+    error "lanes: [llength $lanes] found by name, [llength $plqs] PLQ files"
 }
 
-set regions [lane_regions]
+set regions {}
+set south [expr {$plq_row_south - $macro_halo}]
+set lane_width [expr {($core_ux - $plq_row_west) / [llength $lanes]}]
+foreach lane $lanes plq $plqs {
+    set insts [dict get $members $lane]
+    set master [$plq getMaster]
+    set dbu [$block getDbUnitsPerMicron]
+    set macro [expr {([$master getWidth] / double($dbu) + 2 * $macro_halo) * ([$master getHeight] / double($dbu) + 2 * $macro_halo)}]
+    set cells [padded_area $insts]
+    set height [expr {($cells / $lane_density + $macro) / $lane_width}]
+    set lx [expr {$plq_row_west + $lane * $lane_width}]
+    set ux [expr {$lx + $lane_width}]
+    set uy [expr {$south + $height}]
+    lappend regions [make_region lane_$lane $insts $lx $south $ux $uy]
+    puts [format "place: lane %d, %d cells of %.0f um2 with padding, region (%.1f, %.1f) (%.1f, %.1f)" \
+        $lane [llength $insts] $cells $lx $south $ux $uy]
+}
+
 apply_padding
 global_placement -timing_driven -virtual_cts -density $place_density -random_seed $place_seed \
     -pad_left $padding_sites -pad_right $padding_sites
