@@ -409,7 +409,9 @@ Clock tree
   below the gates are small and alike. A group is cut into parts of at
   most 32 registers and 28 um a side, and each gate drives exactly one leaf
   buffer or its registers directly, because a gate that drives several
-  leaf buffers is about 17 ps slower. Every register therefore stands
+  leaf buffers is about 17 ps slower. The copies of a gate split this way
+  hang on the nearest tap that drives fewer than 28 gates, so that no tap
+  carries the copies of all its groups. Every register therefore stands
   within about 30 um of its leaf buffer. Clock gates keep four free sites
   on each side, so that the trunk reaches each gate's CLK pin by a via
   stack of its own rather than by a jog between two abutting gates. The

@@ -231,7 +231,7 @@ commit reproduces exactly.
      - 
      - 120,750 cells, 63.4%
      - ``lane_place.rst``
-   * - final
+   * - holdeco
      - 9a6d4d2
      - ECO, GDS, own checks
      - +57.1
@@ -240,6 +240,36 @@ commit reproduces exactly.
      - 0
      - 0
      - 104,164 cells, 60.1%
+     - ``lane_place.rst``
+   * - ir-merge-2
+     - 9a6d4d2 and ir
+     - ECO, GDS, own checks
+     - +69.0
+     - 0
+     - +25.5 (SS), +1.8 (FF)
+     - 0
+     - 
+     - 
+     - ``lane_place.rst``
+   * - final
+     - 6b32ac3
+     - ECO, GDS, own checks
+     - +77.9
+     - 0
+     - +21.8 (SS), +5.3 (FF)
+     - 0
+     - 0
+     - 104,412 cells, 60.1%
+     - ``lane_place.rst``
+   * - ir-merge-3
+     - 6b32ac3 and ir
+     - ECO, GDS, own checks
+     - +74.5
+     - 0
+     - +22.7 (SS), +4.7 (FF)
+     - 0
+     - 0
+     - 104,610 cells, 60.2%
      - ``lane_place.rst``
 
 The DRC column counts the router's markers after detailed routing.

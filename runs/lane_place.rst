@@ -46,13 +46,13 @@ on the band above the lanes.
      - +166.2 ps
    * - setup WNS after global route and repair
      - +72.2 ps
-     - +74.3 ps
+     - +68.9 ps
    * - global route wire length, overflow
      - 1.230 m, 0
-     - 1.245 m, 0
+     - 1.244 m, 0
    * - gcells at or over their tracks
      - 1
-     - 9
+     - 8
    * - span of the lanes' gated groups before splitting (median, 90%, largest)
      - 37.0, 112.3, 146.9 um
      - 29.4, 43.7, 50.9 um
@@ -97,6 +97,13 @@ from the taps upward, by stepping their inverters and taps a size at a time
 between taps fell from 25 to 17 ps. A second pass over the gated groups after
 the trunk balance changed nothing (run tree-2) and was dropped.
 
+The copies of split gates first hung on the tap of their original gate, and
+some taps came to drive up to 47 gates with 106 ps edges at SS, beyond the
+largest tap's reach. Each copy now hangs on the nearest tap that drives
+fewer than 28 gates (run final). The spread of mean register arrival between
+taps then fell to 9.3 ps (293.8 to 303.1 ps), and skew after global route
+from 43.4 to 32.8 ps.
+
 Two abutting clock gates of one trunk net then had their CLK pins joined by
 the router on M4 and M5, 0.02 to 0.09 um outside the trunk rule's window, and
 ``make layout-checks`` failed the trunk rule (runs lane-2 and tree-3). Clock
@@ -106,7 +113,7 @@ window. Its CLK pin lay 0.09 um from an M5 strap, and the router dropped from
 M6 0.21 um away and jogged on M4. The ECO stage on the routed block now
 finds such gates and moves each up to three sites along its row to where its
 pin stands farthest from the straps, and routes its nets again
-(``flow/scripts/7_2_eco.tcl``). Two gates moved in the final run.
+(``flow/scripts/7_2_eco.tcl``). Four gates moved in the final run.
 
 Hold at FF
 ----------
@@ -122,15 +129,17 @@ margin at global route to 25 ps (run holdmargin) added 16,587 cells (63.4%
 of the L) and still left -5.6 ps on the same pin, 31 ps below the estimate,
 so it was dropped. The ECO stage now puts a buffer in front of every data pin
 still short of 3 ps of hold at FF on the extracted wires, where setup leaves
-room. The final run needed one, and its hold at FF is +2.8 ps.
+room. The run holdeco needed one buffer (hold +2.8 ps at FF after the ECO),
+and the final run four (+5.3 ps).
 
 Final run
 ---------
 
-The final run is ``final`` below, at commit 9a6d4d2. Detailed route ended
-with 0 router violations and 1.021 m of wire. Every own check of ``make
-layout-checks`` passed (trunk, padding, tracks, utilization at 60.12% of the
-L, clock checks in three modes at three corners, SLVT share 4.8%). ``make
+The final run is ``final`` below, at commit 6b32ac3. Detailed route ended
+with 0 router violations and 1.020 m of wire, and the ECO added four hold
+buffers and moved four gates. Every own check of ``make layout-checks``
+passed (trunk, padding, tracks, utilization at 60.14% of the L, clock checks
+in three modes at three corners, SLVT share 4.8%). ``make
 floorplan-check`` passed (36 checks). Its figures against the design targets
 of 65 ps and 330 ps, with base for comparison:
 
@@ -142,47 +151,52 @@ of 65 ps and 330 ps, with base for comparison:
      - final
    * - setup WNS at SS after the ECO
      - +91.0 ps
-     - +57.1 ps
+     - +77.9 ps
    * - hold WNS at SS and FF after the ECO
      - +10.9, +2.6 ps
-     - +24.1, +2.8 ps
+     - +21.8, +5.3 ps
    * - clk skew and insertion after global route, SS
      - 72.1, 333.4 ps
-     - 43.4, 325.5 ps
+     - 32.8, 317.4 ps
    * - the same, TT
      - 70.0, 281.7 ps
-     - 38.0, 265.8 ps
+     - 29.9, 257.9 ps
    * - the same, FF
      - 84.4, 270.2 ps (skew over 80)
-     - 39.9, 237.6 ps
+     - 36.6, 235.9 ps
    * - clk skew and insertion after detailed route and the ECO, SS
      - 79.9, 341.4 ps
-     - 37.9, 328.3 ps
+     - 33.2, 325.7 ps
    * - the same, TT
      - 68.1, 278.1 ps
-     - 32.9, 266.9 ps
+     - 24.5, 261.4 ps
    * - the same, FF
      - 62.7, 246.8 ps
-     - 35.3, 238.5 ps
+     - 25.6, 232.8 ps
+   * - routed signal wire
+     - 1.011 m
+     - 1.020 m
    * - standard cells, utilization of the L
      - 101,676, 59.46%
-     - 104,164, 60.12%
+     - 104,412, 60.14%
 
-The setup WNS of the final run, +57.1 ps, is on the ``scan_en`` paths into
-the register port's scan enables, against a maximum delay of one core
-period. The worst path of the ``clk`` group, into a clock gate's enable,
-has +81.4 ps.
+The worst setup path of the final run, +77.9 ps, runs into
+``u_writeback.out_address[4]``; the worst hold path at FF, +5.3 ps, into
+the root macro's write data.
 
 With the ``ir`` branch merged
 -----------------------------
 
-Commit 87b0d22 merged with the ``ir`` branch (722b298), which widens and
-tightens the M8 and M9 mesh, kept the lane regions and passed every own
-check once the trunk landing ECO was in. Its insertion delay at SS came out at 334.7 ps
-after detailed route (skew 45.9 ps), 4.7 ps over the design target and 15.3
-ps under the limit, and its hold at FF after detailed route was -2.7 ps
-before the hold ECO existed. The merge with the final commit is recorded in
-the table below.
+The ``ir`` branch (722b298) widens and tightens the M8 and M9 mesh. Merged
+with 87b0d22 (run ir-merge), it kept the lane regions, but one gate landed
+off its trunk net, and the insertion delay at SS came out at 334.7 ps after
+detailed route, 4.7 ps over the design target. That run led to the trunk
+landing ECO. Merged with the final commit (run ir-merge-3), every own check
+passed, with skew and insertion after detailed route and the ECO of 36.5
+and 328.4 ps at SS, 29.8 and 265.2 ps at TT and 28.8 and 236.0 ps at FF,
+setup +74.5 ps at SS and hold +4.7 ps at FF after one hold buffer. Both
+merges were made in a scratch copy of the repository; this branch does not
+contain the ``ir`` commits.
 
 Runs
 ----
@@ -256,15 +270,34 @@ Runs
      - +55.9 / -5.6
      - 43.0 / 326.9
      - 37.6 / 328.8
-   * - final
+   * - holdeco
      - 9a6d4d2
      - hold ECO
      - +57.1 / +2.8 (after the ECO)
      - 43.4 / 325.5
      - 37.9 / 328.3
+   * - ir-merge-2
+     - 9a6d4d2 and ir
+     - the ``ir`` branch's grid
+     - +69.0 / +1.8
+     - 48.1 / 328.7
+     - 45.7 / 333.9
+   * - final
+     - 6b32ac3
+     - copies of split gates on the nearest tap with room
+     - +77.9 / +5.3 (after the ECO)
+     - 32.8 / 317.4
+     - 33.2 / 325.7
+   * - ir-merge-3
+     - 6b32ac3 and ir
+     - the ``ir`` branch's grid
+     - +74.5 / +4.7 (after the ECO)
+     - 35.7 / 320.9
+     - 36.5 / 328.4
 
 Overflow after global route was 0 in every run that reached it. Setup and
-hold after route are before the ECO, except in the final run.
+hold after route are before the ECO, except where a row says otherwise. The
+final run's layout does not change at 55ec05c, which moves code only.
 
 Not checked
 -----------
