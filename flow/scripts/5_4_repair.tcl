@@ -14,6 +14,11 @@ puts $stream "Timing on the clock tree, estimated wires, propagated clocks"
 puts $stream "before repair"
 report_corners $stream
 
+# Slews and loads first: the enable of a gate that the tree stage split now
+# reaches every copy, and such nets read up to 0.49 ns of slew at SS
+# against 0.32 after routing. The tree itself is kept as built.
+repair_design
+
 # Hold is padded to 10 ps over the limit, since the placed estimate reads
 # hold a little better than the routed design does.
 repair_timing -setup
