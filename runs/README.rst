@@ -251,7 +251,7 @@ commit reproduces exactly.
      - 
      - 
      - ``lane_place.rst``
-   * - final
+   * - taps
      - 6b32ac3
      - ECO, GDS, own checks
      - +77.9
@@ -270,6 +270,16 @@ commit reproduces exactly.
      - 0
      - 0
      - 104,610 cells, 60.2%
+     - ``lane_place.rst``
+   * - final
+     - 6cee2ac
+     - ECO, GDS, own checks
+     - +121.3
+     - 0
+     - +24.5 (SS), +3.8 (FF)
+     - 0
+     - 0
+     - 104,461 cells, 60.2%
      - ``lane_place.rst``
 
 The DRC column counts the router's markers after detailed routing.

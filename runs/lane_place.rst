@@ -46,10 +46,10 @@ on the band above the lanes.
      - +166.2 ps
    * - setup WNS after global route and repair
      - +72.2 ps
-     - +68.9 ps
+     - +115.4 ps
    * - global route wire length, overflow
      - 1.230 m, 0
-     - 1.244 m, 0
+     - 1.245 m, 0
    * - gcells at or over their tracks
      - 1
      - 8
@@ -100,9 +100,9 @@ the trunk balance changed nothing (run tree-2) and was dropped.
 The copies of split gates first hung on the tap of their original gate, and
 some taps came to drive up to 47 gates with 106 ps edges at SS, beyond the
 largest tap's reach. Each copy now hangs on the nearest tap that drives
-fewer than 28 gates (run final). The spread of mean register arrival between
+fewer than 28 gates (run taps). The spread of mean register arrival between
 taps then fell to 9.3 ps (293.8 to 303.1 ps), and skew after global route
-from 43.4 to 32.8 ps.
+from 43.4 to 32.8 ps (run taps).
 
 Two abutting clock gates of one trunk net then had their CLK pins joined by
 the router on M4 and M5, 0.02 to 0.09 um outside the trunk rule's window, and
@@ -113,7 +113,7 @@ window. Its CLK pin lay 0.09 um from an M5 strap, and the router dropped from
 M6 0.21 um away and jogged on M4. The ECO stage on the routed block now
 finds such gates and moves each up to three sites along its row to where its
 pin stands farthest from the straps, and routes its nets again
-(``flow/scripts/7_2_eco.tcl``). Four gates moved in the final run.
+(``flow/scripts/7_2_eco.tcl``). Three gates moved in the final run.
 
 Hold at FF
 ----------
@@ -130,16 +130,32 @@ of the L) and still left -5.6 ps on the same pin, 31 ps below the estimate,
 so it was dropped. The ECO stage now puts a buffer in front of every data pin
 still short of 3 ps of hold at FF on the extracted wires, where setup leaves
 room. The run holdeco needed one buffer (hold +2.8 ps at FF after the ECO),
-and the final run four (+5.3 ps).
+taps four (+5.3 ps) and the final run two (+3.8 ps).
+
+Sign-off's timing, clocks and slews
+-----------------------------------
+
+``signoff run signoff/ite.toml --only slack,clocks,electrical`` on the layout
+of run taps (6b32ac3) passed slack (36 of 36 items, setup +79.1 ps and hold
++4.2 ps in its own timing) and clocks (16 of 16), and failed electrical::
+
+    fail slew/func/SS: 26 pins over; worst g_lane[0].u_hash.u_gate_operand.u_icg_part1/ENA 0.4948 ns (at most 0.32)
+
+The enable of a gate that the tree stage splits reaches every copy, and
+nothing repaired such nets after the split. Repair after the tree now fixes
+slews and loads before setup and hold (``flow/scripts/5_4_repair.tcl``). It
+found 7 slew faults on the placement estimate and added 14 buffers, and the
+routed block's worst slew at SS is 284.6 ps against 320 in the flow's own
+timing, where the layout of run taps read 537.6 ps on the same pin.
 
 Final run
 ---------
 
-The final run is ``final`` below, at commit 6b32ac3. Detailed route ended
-with 0 router violations and 1.020 m of wire, and the ECO added four hold
-buffers and moved four gates. Every own check of ``make layout-checks``
-passed (trunk, padding, tracks, utilization at 60.14% of the L, clock checks
-in three modes at three corners, SLVT share 4.8%). ``make
+The final run is ``final`` below, at commit 6cee2ac. Detailed route ended
+with 0 router violations and 1.021 m of wire, and the ECO added two hold
+buffers and moved three gates. Every own check of ``make layout-checks``
+passed (trunk, padding, tracks, utilization at 60.22% of the L, clock checks
+in three modes at three corners, SLVT share 5.4%). ``make
 floorplan-check`` passed (36 checks). Its figures against the design targets
 of 65 ps and 330 ps, with base for comparison:
 
@@ -151,38 +167,36 @@ of 65 ps and 330 ps, with base for comparison:
      - final
    * - setup WNS at SS after the ECO
      - +91.0 ps
-     - +77.9 ps
+     - +121.3 ps
    * - hold WNS at SS and FF after the ECO
      - +10.9, +2.6 ps
-     - +21.8, +5.3 ps
+     - +24.5, +3.8 ps
    * - clk skew and insertion after global route, SS
      - 72.1, 333.4 ps
-     - 32.8, 317.4 ps
+     - 33.2, 316.0 ps
    * - the same, TT
      - 70.0, 281.7 ps
-     - 29.9, 257.9 ps
+     - 27.3, 256.0 ps
    * - the same, FF
      - 84.4, 270.2 ps (skew over 80)
-     - 36.6, 235.9 ps
+     - 33.4, 232.6 ps
    * - clk skew and insertion after detailed route and the ECO, SS
      - 79.9, 341.4 ps
-     - 33.2, 325.7 ps
+     - 34.6, 323.8 ps
    * - the same, TT
      - 68.1, 278.1 ps
-     - 24.5, 261.4 ps
+     - 27.2, 261.3 ps
    * - the same, FF
      - 62.7, 246.8 ps
-     - 25.6, 232.8 ps
+     - 26.5, 231.8 ps
    * - routed signal wire
      - 1.011 m
-     - 1.020 m
+     - 1.021 m
    * - standard cells, utilization of the L
      - 101,676, 59.46%
-     - 104,412, 60.14%
+     - 104,461, 60.22%
 
-The worst setup path of the final run, +77.9 ps, runs into
-``u_writeback.out_address[4]``; the worst hold path at FF, +5.3 ps, into
-the root macro's write data.
+The worst hold path at FF, +3.8 ps, runs into the root macro's write data.
 
 With the ``ir`` branch merged
 -----------------------------
@@ -191,12 +205,13 @@ The ``ir`` branch (722b298) widens and tightens the M8 and M9 mesh. Merged
 with 87b0d22 (run ir-merge), it kept the lane regions, but one gate landed
 off its trunk net, and the insertion delay at SS came out at 334.7 ps after
 detailed route, 4.7 ps over the design target. That run led to the trunk
-landing ECO. Merged with the final commit (run ir-merge-3), every own check
+landing ECO. Merged with 6b32ac3 (run ir-merge-3), every own check
 passed, with skew and insertion after detailed route and the ECO of 36.5
 and 328.4 ps at SS, 29.8 and 265.2 ps at TT and 28.8 and 236.0 ps at FF,
-setup +74.5 ps at SS and hold +4.7 ps at FF after one hold buffer. Both
-merges were made in a scratch copy of the repository; this branch does not
-contain the ``ir`` commits.
+setup +74.5 ps at SS and hold +4.7 ps at FF after one hold buffer; that
+merge predates the slew repair of 6cee2ac. The merges were made in a scratch
+copy of the repository, and this branch does not contain the ``ir``
+commits.
 
 Runs
 ----
@@ -282,7 +297,7 @@ Runs
      - +69.0 / +1.8
      - 48.1 / 328.7
      - 45.7 / 333.9
-   * - final
+   * - taps
      - 6b32ac3
      - copies of split gates on the nearest tap with room
      - +77.9 / +5.3 (after the ECO)
@@ -294,16 +309,23 @@ Runs
      - +74.5 / +4.7 (after the ECO)
      - 35.7 / 320.9
      - 36.5 / 328.4
+   * - final
+     - 6cee2ac
+     - slews repaired after the tree
+     - +121.3 / +3.8 (after the ECO)
+     - 33.2 / 316.0
+     - 34.6 / 323.8
 
 Overflow after global route was 0 in every run that reached it. Setup and
-hold after route are before the ECO, except where a row says otherwise. The
-final run's layout does not change at 55ec05c, which moves code only.
+hold after route are before the ECO, except where a row says otherwise.
+Commit 55ec05c moves code only and leaves the layout as it was.
 
 Not checked
 -----------
 
-The whole sign-off command was not run on this layout, so its own timing,
-clock and slew checks are still to be read. Lane regions were judged at one
+The whole sign-off command was not run. Its slack, clocks and electrical
+checks ran on the layout of run taps only, as above; on the final layout
+the slews were checked by the flow's own timing alone. Lane regions were judged at one
 density (60%) and one seed. The PLQ files were not moved, since they already
 stand at the south-west corners of their regions. The branches that change
 the lanes' RTL (``thru``) and the finish and writeback units (``rtlfix``)
