@@ -171,6 +171,15 @@ of 65 ps and 330 ps, with base for comparison:
    * - hold WNS at SS and FF after the ECO
      - +10.9, +2.6 ps
      - +24.5, +3.8 ps
+   * - clk skew and insertion after the tree's repair, placement estimate, SS
+     - 59.3, 310.5 ps
+     - 36.4, 302.1 ps
+   * - the same, TT
+     - 47.3, 249.4 ps
+     - 28.0, 243.7 ps
+   * - the same, FF
+     - 42.5, 220.0 ps
+     - 25.7, 215.3 ps
    * - clk skew and insertion after global route, SS
      - 72.1, 333.4 ps
      - 33.2, 316.0 ps
