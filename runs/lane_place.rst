@@ -146,7 +146,9 @@ nothing repaired such nets after the split. Repair after the tree now fixes
 slews and loads before setup and hold (``flow/scripts/5_4_repair.tcl``). It
 found 7 slew faults on the placement estimate and added 14 buffers, and the
 routed block's worst slew at SS is 284.6 ps against 320 in the flow's own
-timing, where the layout of run taps read 537.6 ps on the same pin.
+timing, where the layout of run taps read 537.6 ps on the same pin. On the
+final layout sign-off then passed electrical (13 of 13 items) and slack (36
+of 36).
 
 Final run
 ---------
@@ -333,8 +335,8 @@ Not checked
 -----------
 
 The whole sign-off command was not run. Its slack, clocks and electrical
-checks ran on the layout of run taps only, as above; on the final layout
-the slews were checked by the flow's own timing alone. Lane regions were judged at one
+checks ran on the layout of run taps, and slack and electrical on the final
+layout, whose clocks check was still running when this record was written. Lane regions were judged at one
 density (60%) and one seed. The PLQ files were not moved, since they already
 stand at the south-west corners of their regions. The branches that change
 the lanes' RTL (``thru``) and the finish and writeback units (``rtlfix``)
