@@ -101,6 +101,7 @@ set reserved_track_period 4
 set reserved_track_index 3
 set padding_signal_pins 5
 set padding_sites 1
+set gate_padding_sites 4
 # M1 is left to the cells' own pins.
 set signal_layers M2-M7
 set clock_trunk_layers M6-M7
@@ -112,6 +113,8 @@ set clock_cell_flavour SL
 
 # placement
 set place_density 0.62
+set lane_pattern {^g_lane\\?\[(\d+)\\?\]\.}
+set lane_density 0.60
 set place_seed 1
 set report_path_count 20
 

@@ -444,13 +444,6 @@ proc mean_arrival {pins} {
     }
     return [expr {$sum / [llength $pins]}]
 }
-proc latest_arrival {pins} {
-    set latest 0.0
-    foreach pin $pins {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-    return $latest
-}
 proc worst_slew {pins} {
     set worst 0.0
     foreach pin $pins {
@@ -554,9 +547,37 @@ set leaf_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12
 set register_slew 65.0
 set gate_slew 45.0
 set tolerance 3.0
-set late_limit 15.0
 set late_split 0
 set split_gates {}
+
+# gates on each clk tap, for the copies of split gates
+set tap_gate_limit 28
+set tap_of_net [dict create]
+set tap_gates [dict create]
+foreach tap $taps {
+    dict set tap_of_net [[[$tap findITerm Y] getNet] getName] $tap
+    dict set tap_gates $tap [llength [input_loads [[$tap findITerm Y] getNet]]]
+}
+proc nearest_tap {x y} {
+    global tap_gates tap_gate_limit
+    set best ""
+    set best_distance 0
+    dict for {tap count} $tap_gates {
+        if {$count >= $tap_gate_limit} {
+            continue
+        }
+        lassign [pin_xy [$tap findITerm Y]] tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $tap
+            set best_distance $distance
+        }
+    }
+    if {$best ne ""} {
+        dict incr tap_gates $best
+    }
+    return $best
+}
 
 dict for {clock names} $clock_groups {
     set groups {}
@@ -609,15 +630,18 @@ dict for {clock names} $clock_groups {
             }
         }
     }
-    # A group still far behind the aim, on the whole or at one register,
-    # has several leaf buffers whose wire from the gate between clusters of
-    # registers is slow where the leaf layers are crowded. Its gate is then
-    # copied once for each leaf buffer and placed beside it, so the trunk
-    # carries the distance.
+    # A group with several leaf buffers is late whatever its sizes: its
+    # gate drives their inputs and the wire between them, so it took 35 ps
+    # where a gate with one leaf buffer takes 18, and such groups held the
+    # latest 10 to 30 ps of the registers at SS. Its gate is therefore
+    # copied once for each leaf buffer and placed beside it, so every gate
+    # drives one buffer and the trunk carries the distance. A copy of a gate
+    # on a clk tap hangs on the nearest tap that drives fewer than
+    # tap_gate_limit gates, since a tap that took every copy of its groups
+    # drove up to 47 gates with edges of 106 ps at SS.
     foreach group $groups {
         lassign $group gate leaves pins gate_pin inner
-        if {[llength $leaves] < 2 || ([mean_arrival $pins] < $target + $late_limit
-                && [latest_arrival $pins] < $target + 2 * $late_limit)} {
+        if {[llength $leaves] < 2} {
             continue
         }
         set gated [[$gate findITerm GCLK] getNet]
@@ -629,12 +653,17 @@ dict for {clock names} $clock_groups {
         foreach leaf $leaves {
             set input [$leaf findITerm A]
             $input disconnect
+            lassign [pin_xy $input] x y
             if {$index == 0} {
                 set copy $gate
                 $input connect $gated
             } else {
                 set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_leaf$index"]
-                dict for {pin net} $inputs {
+                set clock_net [dict get $inputs CLK]
+                if {[dict exists $tap_of_net [$clock_net getName]] && [set tap [nearest_tap $x $y]] ne ""} {
+                    set clock_net [[$tap findITerm Y] getNet]
+                }
+                dict for {pin net} [dict replace $inputs CLK $clock_net] {
                     # the scan enable tree is kept as built, so its net is
                     # opened for the new load alone
                     set held [$net isDoNotTouch]
@@ -648,7 +677,6 @@ dict for {clock names} $clock_groups {
                 $input connect $net
                 lappend split_gates $copy
             }
-            lassign [pin_xy $input] x y
             $copy setPlacementStatus PLACED
             $copy setLocation [expr {$x - [[$copy getMaster] getWidth]}] $y
             incr index
@@ -671,7 +699,7 @@ foreach name $gated_nets {
     dict incr gate_sizes_used [[[[[$block findNet $name] getFirstOutput] getInst] getMaster] getName]
 }
 lappend balance_lines "register gates by size: $gate_sizes_used"
-lappend balance_lines "$late_split late groups given a gate for each leaf buffer, [llength $split_gates] gates added"
+lappend balance_lines "$late_split groups with several leaf buffers given a gate for each, [llength $split_gates] gates added"
 puts "clock: [join $balance_lines "\nclock: "]"
 
 foreach gate $split_gates {
@@ -701,7 +729,7 @@ foreach name $gated_nets {
 }
 lappend balance_lines "$sharpened size steps to bring register clock edges to $leaf_slew ps"
 
-# Taps again: the gates of the late groups were hung on the taps after the
+# Taps again: the gates of the split groups were hung on the taps after the
 # taps were sized, so a tap whose gates now see a slow edge is made larger.
 set tap_steps 0
 foreach tap $taps {
@@ -713,7 +741,114 @@ foreach tap $taps {
         incr tap_steps
     }
 }
-lappend balance_lines "$tap_steps size steps on taps whose gates saw more than $tap_slew ps after the late groups were split"
+lappend balance_lines "$tap_steps size steps on taps whose gates saw more than $tap_slew ps after the groups were split"
+
+# Trunk balance, once every gate hangs on its tap. Equal wire lengths still
+# left the taps' inputs up to 15 ps apart at SS on the global route's wires
+# (detours, legal places, and wire near the root on one side but near the
+# taps on the other), so sibling subtrees are evened out from the taps up:
+# the later sibling's cell is made one size larger, or else the earlier one
+# one size smaller, while that narrows the gap between the mean arrivals at
+# their registers and the edges below stay within tap_slew.
+set merge_sizes {INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+set tap_ladder [lreverse $tap_sizes]
+set trunk_tolerance 2.0
+set trunk_names [dict create]
+foreach inst $all_trunk_buffers {
+    dict set trunk_names [$inst getName] $inst
+}
+proc trunk_children {inst} {
+    set children {}
+    foreach iterm [input_loads [[$inst findITerm Y] getNet]] {
+        if {[dict exists $::trunk_names [[$iterm getInst] getName]]} {
+            lappend children [$iterm getInst]
+        }
+    }
+    return $children
+}
+proc registers_below {inst} {
+    global below
+    if {[dict exists $below $inst]} {
+        return [dict get $below $inst]
+    }
+    set children [trunk_children $inst]
+    set pins {}
+    if {[llength $children]} {
+        foreach child $children {
+            lappend pins {*}[registers_below $child]
+        }
+    } else {
+        foreach iterm [input_loads [[$inst findITerm Y] getNet]] {
+            set gated [[[$iterm getInst] findITerm GCLK] getNet]
+            foreach pin [lindex [leaf_level $gated] 1] {
+                if {![get_property [$pin instance] is_macro]} {
+                    lappend pins $pin
+                }
+            }
+        }
+    }
+    dict set below $inst $pins
+    return $pins
+}
+proc post_order {inst} {
+    set order {}
+    foreach child [trunk_children $inst] {
+        lappend order {*}[post_order $child]
+    }
+    lappend order $inst
+    return $order
+}
+proc ladder_of {inst} {
+    return [expr {[string match *_tap_* [$inst getName]] ? $::tap_ladder : $::merge_sizes}]
+}
+proc edge_ok {inst} {
+    return [expr {[worst_slew [sink_pins [[$inst findITerm Y] getNet]]] <= $::tap_slew}]
+}
+
+set below [dict create]
+set trunk_steps 0
+set tap_means_before [lmap tap $taps {mean_arrival [registers_below $tap]}]
+foreach root [lmap inst $all_trunk_buffers {expr {[string match *_trunk_root0 [$inst getName]] ? $inst : [continue]}}] {
+    foreach node [post_order $root] {
+        set children [trunk_children $node]
+        if {[llength $children] != 2} {
+            continue
+        }
+        lassign $children first second
+        set first_pins [registers_below $first]
+        set second_pins [registers_below $second]
+        for {set step 0} {$step < 8} {incr step} {
+            set gap [expr {[mean_arrival $first_pins] - [mean_arrival $second_pins]}]
+            if {abs($gap) <= $trunk_tolerance} {
+                break
+            }
+            lassign [expr {$gap > 0 ? [list $first $second] : [list $second $first]}] late early
+            set improved 0
+            foreach move [list [list $late 1] [list $early -1]] {
+                lassign $move cell direction
+                set old [step_cells [list $cell] [ladder_of $cell] $direction]
+                if {![llength $old]} {
+                    continue
+                }
+                set now [expr {[mean_arrival $first_pins] - [mean_arrival $second_pins]}]
+                if {abs($now) < abs($gap) && [edge_ok $cell]} {
+                    set improved 1
+                    incr trunk_steps
+                    break
+                }
+                restore_cells [list $cell] $old
+            }
+            if {!$improved} {
+                break
+            }
+        }
+    }
+}
+set tap_means_after [lmap tap $taps {mean_arrival [registers_below $tap]}]
+lappend balance_lines [format "trunk balance: %d size steps, mean register arrival by tap %.1f to %.1f ps before, %.1f to %.1f ps after" \
+    $trunk_steps [tcl::mathfunc::min {*}$tap_means_before] [tcl::mathfunc::max {*}$tap_means_before] \
+    [tcl::mathfunc::min {*}$tap_means_after] [tcl::mathfunc::max {*}$tap_means_after]]
+puts "clock: [lindex $balance_lines end]"
 
 # The whole network is kept as built from here on.
 foreach inst $all_trunk_buffers {
