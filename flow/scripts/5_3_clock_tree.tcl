@@ -867,8 +867,16 @@ foreach name [concat $gated_nets $macro_nets] {
     }
 }
 
+# A size step can widen a fixed trunk cell into its neighbour, so the trunk
+# is legalized once more with the rest and then fixed again.
+foreach inst $all_trunk_buffers {
+    $inst setPlacementStatus PLACED
+}
 apply_padding
 detailed_placement
+foreach inst $all_trunk_buffers {
+    $inst setPlacementStatus FIRM
+}
 check_placement -verbose -report_file_name $build_dir/placement_faults.rpt
 
 # Gates and leaf buffers keep their places, so later repairs cannot pull a
