@@ -382,8 +382,8 @@ Power grid
   2% for the difference between estimate and workload and for the chip's
   share above the bumps. The macros and the logic keep their estimates at
   every corner. The 23 mW of logic are 1.4 to 1.8 times what sign-off's
-  workload draws outside the macros at the three corners (12.5 mW at TT,
-  16.6 mW at FF, the most).
+  workload draws outside the macros at the three corners (12.6 mW at TT,
+  16.7 mW at FF, the most).
 
   The mesh carries the current sideways from the bumps, so its sheet
   resistance sets most of the drop. ASAP7 allows M8 and M9 straps up to 2 um

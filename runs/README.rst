@@ -142,14 +142,14 @@ commit reproduces exactly.
      - 101,676 cells, 59.5%
      - ``pass_first.rst``
    * - ir-grid
-     - 722b298
+     - cc4251e
      - ECO, GDS, sign-off power and IR at SS, TT and FF
-     - +90.8
+     - +85.2
      - 0
-     - +20.1 (SS), +1.0 (FF)
+     - +26.3 (SS), +5.8 (FF)
      - 0
      - 0
-     - 101,746 cells, 59.5%
+     - 102,021 cells, 59.6%
      - ``ir_corners.rst``
 
 The DRC column counts the router's markers after detailed routing.

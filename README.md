@@ -94,11 +94,11 @@ through the macros rest on typical-only views and are estimates.
 - **Grid and clock tree.** Sign-off's IR check at SS found the grid of
   5c10817 over the limit (13.52 mV on VSS, 2.15% of 0.63 V, at the tag
   macros). The M8 and M9 mesh is now 1.6 um straps every 6 um for each net,
-  and on a new layout sign-off's drop is 1.17% at SS and 0.95% at TT
-  (`runs/ir_corners.rst`). The grid change moved the detailed placement, and
-  on that layout the clock tree misses its limits at SS (skew 96.0 ps,
-  insertion 377.8 ps) and TT, so the tree needs margin before the next
-  `make signoff`.
+  and on a new layout sign-off's drop is 1.20% at SS (`runs/ir_corners.rst`).
+  The grid change moved the detailed placement, and on that layout the
+  clock tree misses its limits at SS (skew 100.4 ps, insertion 376.6 ps)
+  and TT, and one router patch breaks the trunk rule, so the tree needs
+  margin before the next `make signoff`.
 - **Lane placement.** The lanes are placed without guides, and the layout
   does not show the plan's row of lanes, each around its own PLQ file. The
   hash lanes gather in the east (centroids at x = 167 to 224 um), while the
