@@ -147,8 +147,10 @@ slews and loads before setup and hold (``flow/scripts/5_4_repair.tcl``). It
 found 7 slew faults on the placement estimate and added 14 buffers, and the
 routed block's worst slew at SS is 284.6 ps against 320 in the flow's own
 timing, where the layout of run taps read 537.6 ps on the same pin. On the
-final layout sign-off then passed electrical (13 of 13 items) and slack (36
-of 36).
+final layout sign-off then passed electrical (13 of 13 items), slack (36
+of 36, setup +130.3 ps and hold +2.8 ps in its own timing) and clocks (16
+of 16), and ended in SIGNOFF PARTIAL, since the other checks were left
+out.
 
 Final run
 ---------
@@ -334,9 +336,8 @@ Commit 55ec05c moves code only and leaves the layout as it was.
 Not checked
 -----------
 
-The whole sign-off command was not run. Its slack, clocks and electrical
-checks ran on the layout of run taps, and slack and electrical on the final
-layout, whose clocks check was still running when this record was written. Lane regions were judged at one
+The whole sign-off command was not run. Only its slack, clocks and
+electrical checks ran, on the layouts of runs taps and final. Lane regions were judged at one
 density (60%) and one seed. The PLQ files were not moved, since they already
 stand at the south-west corners of their regions. The branches that change
 the lanes' RTL (``thru``) and the finish and writeback units (``rtlfix``)
