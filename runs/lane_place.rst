@@ -108,9 +108,9 @@ Two abutting clock gates of one trunk net then had their CLK pins joined by
 the router on M4 and M5, 0.02 to 0.09 um outside the trunk rule's window, and
 ``make layout-checks`` failed the trunk rule (runs lane-2 and tree-3). Clock
 gates now keep four free sites on each side, which passed (gate-pad). With
-the ``ir`` branch's grid merged, one gate still landed 0.013 um outside the
+the ``ir`` branch's grid merged, one gate still landed just outside the
 window. Its CLK pin lay 0.09 um from an M5 strap, and the router dropped from
-M6 0.21 um away and jogged on M4. The ECO stage on the routed block now
+M6 0.21 um away and jogged on M4 to the pin. The ECO stage on the routed block now
 finds such gates and moves each up to three sites along its row to where its
 pin stands farthest from the straps, and routes its nets again
 (``flow/scripts/7_2_eco.tcl``). Three gates moved in the final run.
