@@ -550,8 +550,11 @@ set tolerance 3.0
 set late_split 0
 set split_gates {}
 
-# gates on each clk tap, for the copies of split gates
-set tap_gate_limit 28
+# Gates on each clk tap, for the copies of split gates. The netlist puts
+# about 1,930 gates on the 64 taps (30 a tap), so a limit of 36 leaves a
+# fifth of headroom. At 28 the near taps filled up and the last copies hung
+# on taps up to 400 um away.
+set tap_gate_limit 36
 set tap_of_net [dict create]
 set tap_gates [dict create]
 foreach tap $taps {
