@@ -67,10 +67,10 @@ proc report_corners {stream} {
 
 # Clock nets by role: from a clock port through buffers and inverters up to
 # the gates' CLK pins is the trunk, on M6 and M7 with the trunk rule; behind
-# a gate are the leaf trees, on M2 to M5. For each gate the trunk's cell
+# a gate are the leaf trees, on M2 to M7. For each gate the trunk's cell
 # count, its wire (driver to load, Manhattan, summed along the path) and its
 # clock are kept in ::trunk_paths.
-set leaf_layers M2-M5
+set leaf_layers M2-M7
 proc clock_net_layers {} {
     global clock_trunk_layers clock_trunk_rule leaf_layers
     set block [ord::get_db_block]
