@@ -22,7 +22,10 @@ report_corners $stream
 # Repair on the routed estimate. Moved and new cells are routed again
 # incrementally, so the guides match the placement that is saved.
 global_route -start_incremental
-repair_timing -setup -skip_cell_moves
+# Setup keeps 30 ps over the limit, since paths from the data macros into
+# the fill stage read about 31 ps worse after detailed routing than on these
+# estimates.
+repair_timing -setup -skip_cell_moves -setup_margin 30
 # Hold keeps 12 ps over the limit, since the fast corner read about 14 ps
 # worse after extraction than on these estimates.
 repair_timing -hold -hold_margin 12 -skip_cell_moves
