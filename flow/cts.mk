@@ -15,6 +15,7 @@ $(eval $(call flow_stage,5_4_repair,$(FLOW_DIR)/5_3_clock_tree.odb $(FLOW_CORNER
 $(eval $(call flow_stage,6_1_global_route,$(FLOW_DIR)/5_4_repair.odb $(FLOW_CORNERS_TCL)))
 $(eval $(call flow_stage,7_1_detail_route,$(FLOW_DIR)/6_1_global_route.odb $(FLOW_CORNERS_TCL)))
 $(eval $(call flow_stage,7_2_eco,$(FLOW_DIR)/7_1_detail_route.odb $(FLOW_CORNERS_TCL)))
+$(eval $(call flow_stage,7_3_setup_eco,$(FLOW_DIR)/7_2_eco.odb $(FLOW_CORNERS_TCL)))
 
 $(FLOW_DIR)/5_2_scan_order.v: $(FLOW_DIR)/5_2_scan_order.odb
 

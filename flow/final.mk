@@ -2,7 +2,7 @@
 # the GDS and the hand-off views. Included after flow/flow.mk and
 # flow/cts.mk, whose stamp scheme, FLOW_RUN and corner script it uses.
 
-$(eval $(call flow_stage,8_1_fill,$(FLOW_DIR)/7_2_eco.odb))
+$(eval $(call flow_stage,8_1_fill,$(FLOW_DIR)/7_3_setup_eco.odb))
 $(eval $(call flow_stage,8_2_final,$(FLOW_DIR)/8_1_fill.odb $(FLOW_CORNERS_TCL)))
 
 FINAL_OUTPUTS := $(foreach suffix,.def .v _pg.v .sdc .lef,$(FLOW_DIR)/8_2_final$(suffix))

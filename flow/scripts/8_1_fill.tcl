@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/7_2_eco.odb
+read_db $build_dir/7_3_setup_eco.odb
 
 # Plain fillers only, in both flavours, since the filler beside a cell must
 # match its implant. A decap cell placed after routing carries M1 shapes
