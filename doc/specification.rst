@@ -6,7 +6,9 @@ memory encryption controller. It keeps a counter tree over 32 MiB of
 protected memory, verifies every node that it fetches against its parent's
 counter, and updates the path on every write. The chip carries 24 copies.
 The block is closed flat in ASAP7 at 900 MHz as one level, ``ite``, with
-about 50,000 placed instances and 13 SRAM macros.
+13 SRAM macros. The plan estimated about 50,000 placed instances. The
+design has 96,130 standard cells after synthesis and PLACED_CELLS placed,
+about twice that estimate, for the reasons given under Sizes.
 
 The ports, formats, register map, ordering and resets are in
 :doc:`interface`, which is written to be verified from. This page explains
@@ -534,9 +536,16 @@ Clock tree
   most 32 registers and 28 um a side, and each gate drives exactly one leaf
   buffer or its registers directly, because a gate that drives several
   leaf buffers is about 17 ps slower. The copies of a gate split this way
-  hang on the nearest tap that drives fewer than 28 gates, so that no tap
-  carries the copies of all its groups. Every register therefore stands
-  within about 30 um of its leaf buffer. Clock gates keep four free sites
+  hang on the nearest tap that drives fewer than 36 gates, so that no tap
+  carries the copies of all its groups. The netlist puts about 1,930 gates
+  on the 64 taps, 30 a tap, so the limit leaves a fifth of headroom. With a
+  limit of 28 the near taps filled up and the last copies hung on taps up to
+  400 um away (skew 122 ps at SS after global route). Every register
+  therefore stands within about 30 um of its leaf buffer. Leaf nets route
+  on M2 to M7. The parent counters of the request table sit under the most
+  crowded part of the die, where leaf nets held to M2 to M5 detoured, and
+  the latest register arrived at 375.6 ps at SS after global route,
+  against 332.1 ps with M6 and M7 open to them. Clock gates keep four free sites
   on each side, so that the trunk reaches each gate's CLK pin by a via
   stack of its own rather than by a jog between two abutting gates. The
   macros are clocked a little early, within the skew target, to cut hold
@@ -585,22 +594,71 @@ on ``reg_clk``.
 Sizes
 -----
 
-The plan estimates about 8,500 instances a lane and 16,000 for the rest,
+The plan estimated about 8,500 instances a lane and 16,000 for the rest,
 50,000 in all. The lane figure fits a schoolbook multiplier (4,096 AND and
-about 4,000 XOR cells). The request table, fill buffers and hold buffers at
-macro inputs come out of the rest. The number of lanes is the sizing
-parameter, 3 to 5; cells are counted at the first synthesis for each, and
-LANES is set to come nearest 50,000 placed instances and 13 macros. The
-counts and the choice are in ``runs/``.
+about 4,000 XOR cells). The number of lanes is the sizing parameter, 3 to
+5. The first synthesis gave 76,261, 86,611 and 97,181 cells for three, four
+and five lanes (``runs/synth_lanes.rst``), and LANES stays at four, since
+only four lanes give 13 macros and a 10-cycle lane budget for a read that
+misses every level.
 
-The first synthesis gave 76,261, 86,611 and 97,181 cells for three, four and
-five lanes. A lane with its fill buffer and slot table takes about 10,400
-cells, close to the review's 10,100, but the rest of the engine takes about
-45,000 instead of 16,000: the request table keeps five 56-bit counters and a
-56-bit MAC for each of its 16 entries and reads them through wide
-multiplexers, and the finish unit keeps three 16-deep FIFOs. LANES stays at
-four, since only four lanes give 13 macros and a 10-cycle lane budget for a
-read that misses every level. The excess over 50,000 is open.
+The estimate was wrong outside the multiplier. The table gives the cells
+of the synthesized netlist by unit, counted from the instance names by
+``scripts/cell_count.py --units``, against the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned
+     - after synthesis
+   * - four lanes (``g_lane``), each with its fill buffers, slot table,
+       hash unit and PLQ file
+     - 34,000
+     - 49,930 (about 12,480 a lane)
+   * - dispatch (``u_dispatch``)
+     - 16,000 for all of the rest
+     - 16,443
+   * - finish (``u_finish``)
+     -
+     - 8,592
+   * - node cache (``u_node_cache``)
+     -
+     - 6,657
+   * - writeback (``u_writeback``)
+     -
+     - 3,847
+   * - lookup (``u_lookup``)
+     -
+     - 3,552
+   * - fill (``u_fill``)
+     -
+     - 1,873
+   * - register port and control (``u_regs``), root (``u_root``) and reset
+       synchronizers
+     -
+     - 1,414
+   * - glue between units, without a unit name
+     -
+     - 3,835
+   * - all, with the 13 macros
+     - 50,000
+     - 96,143
+
+The lanes took about 10,400 cells each at the RTL freeze, close to the
+review's 10,100, and now take about 12,480, because the second object
+buffer and the lane pick of the throughput fix (design review case 18)
+added about 2,000 a lane. The rest of the engine takes about 46,200 cells
+against 16,000. The dispatch unit keeps, for each of its 16 request IDs,
+five 56-bit parent counters and a 56-bit MAC (80 counters in all; 7,420
+registers at the first synthesis) and reads them through wide multiplexers, and the finish unit
+keeps three 16-deep FIFOs. Neither can shrink without changing the
+function, so the size stands as a deviation from the plan.
+
+Layout adds about ADDED_CELLS cells to the netlist: the clock tree (gate
+copies, leaf buffers and the trunk), hold buffers at the macro and port
+inputs, the scan enable tree, port buffers and tie cells, so the final
+netlist has PLACED_CELLS standard cells, without the tap and filler cells.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
