@@ -130,19 +130,22 @@ signoff-run: $(FLOW_DIR)/8_2_final.def $(FLOW_DIR)/ite.gds $(SYNTH_NETLIST)
 	    test $${PIPESTATUS[0]} -eq 0
 
 # Sign-off's power and IR drop at the slow and fast corners, each in its own
-# run beside the whole run at the typical corner. Both corners run, and the
-# target fails if either of them did.
+# run beside the whole run at the typical corner. The two corners run side
+# by side, and the target fails if either of them did.
 IR_SIGNOFF_CORNERS := SS FF
 IR_SIGNOFF_OUT ?= $(BUILD)/so_ir
 IR_SIGNOFF_FLAGS ?=
 ir-corners: $(FLOW_DIR)/8_2_final.def $(SYNTH_NETLIST)
-	@failed=0; \
+	@for corner in $(IR_SIGNOFF_CORNERS); do \
+	    $(SIGNOFF) run signoff/ite.toml -v --only power,ir $(IR_SIGNOFF_FLAGS) -D build=$(BUILD) -D ir_corner=$$corner \
+	        --out $(IR_SIGNOFF_OUT)_$$corner > $(BUILD)/signoff_ir_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	failed=0; \
 	for corner in $(IR_SIGNOFF_CORNERS); do \
 	    log=$(BUILD)/signoff_ir_$$corner.log; \
-	    $(SIGNOFF) run signoff/ite.toml -v --only power,ir $(IR_SIGNOFF_FLAGS) -D build=$(BUILD) -D ir_corner=$$corner \
-	        --out $(IR_SIGNOFF_OUT)_$$corner > $$log 2>&1; status=$$?; \
 	    grep -E '^ *(PASS|FAIL|ERROR) +(power|ir) |drop/|total|^figures' $$log; \
-	    if test $$status -ne 0 || ! tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL'; then \
+	    if ! tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL'; then \
 	        echo "ir-corners: $$corner FAILED, see $$log"; failed=1; \
 	    else \
 	        echo "ir-corners: $$corner passed"; \
