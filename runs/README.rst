@@ -332,5 +332,35 @@ commit reproduces exactly.
      - 0
      - 104,461 cells, 60.2%
      - ``lane_place.rst``
+   * - int-3
+     - 4ba6214 and later, working tree
+     - ECO, GDS, own checks
+     - +2.5
+     - 0
+     - +22.4 (SS), -2.8 (FF)
+     - 0
+     - 0
+     - 113,520 cells, 64.2%
+     - ``closure_integration.rst``
+   * - int-5
+     - 9d8b80f, working tree
+     - ECO, GDS, own checks
+     - -9.0
+     - -21.5
+     - +29.3 (SS), +5.4 (FF)
+     - 0
+     - 0
+     - 113,520 cells, 64.2%
+     - ``closure_integration.rst``
+   * - int-7
+     - 4c0aa7b
+     - setup ECO, GDS, own checks
+     - +22.6
+     - 0
+     - +31.0 (SS), +8.4 (FF)
+     - 0
+     - 0
+     - 113,615 cells, 64.2%
+     - ``closure_integration.rst``
 
 The DRC column counts the router's markers after detailed routing.
