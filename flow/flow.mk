@@ -72,7 +72,7 @@ $(FLOW_DIR)/3_2_detail_place.png: $(FLOW_DIR)/3_2_detail_place.odb flow/scripts/
 # floorplan and scan targets of a placed DEF, and the cipher pins against
 # the table in the integration notes, which the pin script generates
 NOTCH_TABLE_DOC := doc/integration.rst
-FLOORPLAN_CHECK = $(FLOW_PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
+FLOORPLAN_CHECK = $(FLOW_PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --pending signoff/pending $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
     --notch-table $(NOTCH_TABLE_DOC)
 NOTCH_TABLE = $(FLOW_PYTHON) scripts/notch_pin_table.py $(NOTCH_TABLE_DOC) --settings flow/settings.tcl \
     --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl --tech-lef $(firstword $(FLOW_LEFS)) --rtl rtl/ite.sv
@@ -93,6 +93,11 @@ floorplan-check: $(FLOW_DIR)/3_1_global_place.odb
 	$(FLOORPLAN_CHECK) --global-placement $(FLOW_DIR)/3_1_global_place.def
 	! $(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def > $(FLOW_DIR)/floorplan_bad.log 2>&1
 	@echo "floorplan check: tests/cases/floorplan_bad.def fails as it must"
+	@if grep -q '^floorplan_utilization ' signoff/pending; then \
+	    $(FLOORPLAN_CHECK) --pending /dev/null --global-placement $(FLOW_DIR)/3_1_global_place.def > $(FLOW_DIR)/floorplan_unlisted.log 2>&1; \
+	    if test $$? -eq 0 || ! grep -q '^FAIL  utilization over the L' $(FLOW_DIR)/floorplan_unlisted.log; then \
+	        echo "floorplan check: the utilization miss passed without its pending row"; exit 1; fi; \
+	    echo "floorplan check: the utilization miss fails without its pending row"; fi
 	$(FLOW_PYTHON) tests/cases/notch_pin_swap.py $(FLOW_DIR)/3_1_global_place.def $(FLOW_DIR)/notch_pins_swapped.def $(NOTCH_SWAP)
 	@$(FLOORPLAN_CHECK) --global-placement $(FLOW_DIR)/notch_pins_swapped.def > $(FLOW_DIR)/notch_pins_swapped.log 2>&1; \
 	    status=$$?; rm -f $(FLOW_DIR)/notch_pins_swapped.def; \

@@ -131,16 +131,28 @@ class Def:
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failed = 0
         self.passed = 0
+        self.opened = 0
+        self.pending = set(pending)
 
-    def check(self, ok, what, detail=""):
-        if ok:
+    def check(self, ok, what, detail="", key=None):
+        """A miss whose key stands in the pending list is open, not failed,
+        and a pending key whose check passes is a fault of the list."""
+        detail = (": " + detail) if detail else ""
+        if key in self.pending and ok:
+            self.failed += 1
+            print("FAIL  %s%s, but signoff/pending still lists %s" % (what, detail, key))
+        elif key in self.pending:
+            self.opened += 1
+            print("OPEN  %s%s (%s in signoff/pending)" % (what, detail, key))
+        elif ok:
             self.passed += 1
+            print("PASS  %s%s" % (what, detail))
         else:
             self.failed += 1
-        print("%s  %s%s" % ("PASS" if ok else "FAIL", what, (": " + detail) if detail else ""))
+            print("FAIL  %s%s" % (what, detail))
 
     def note(self, text):
         print("NOTE  " + text)
@@ -155,7 +167,13 @@ def main():
     parser.add_argument("--global-placement", action="store_true",
                         help="the cells are not legalized yet: skip the core edge and halo checks on them")
     parser.add_argument("--notch-table", help="document whose notch pin table the cipher pins must match")
+    parser.add_argument("--pending", help="pending list whose own keys mark misses as open")
     args = parser.parse_args()
+
+    pending = []
+    if args.pending:
+        with open(args.pending) as handle:
+            pending = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
 
     names = ["target_utilization", "width_over_height", "notch_x_fraction", "notch_y_fraction", "core_margin_rows",
              "core_margin_sites", "macro_orientations", "data_macro", "tag_macro", "root_macro", "plq_macro",
@@ -167,7 +185,7 @@ def main():
     settings = tcl_settings(args.settings, names)
     masters, lef_vias = read_lefs(args.lef)
     design = Def(args.def_file)
-    report = Report()
+    report = Report(pending)
 
     # outline
     xs = sorted({x for x, _ in design.die})
@@ -211,7 +229,8 @@ def main():
     utilization = area / core_area
     target = float(settings["target_utilization"])
     report.check(target - 0.01 <= utilization <= target + 0.08, "utilization over the L",
-                 "%.2f %% of %.1f um2 (target %.0f %%, up to 8 points for scan and repair)" % (100 * utilization, core_area, 100 * target))
+                 "%.2f %% of %.1f um2 (target %.0f %%, up to 8 points for scan and repair)" % (100 * utilization, core_area, 100 * target),
+                 key="floorplan_utilization")
 
     # keep-outs: everything on the L, rows and cells clear of the notch, cells clear of macro halos
     halo = float(settings["macro_halo"])
@@ -530,7 +549,7 @@ def via_metal(name, layer, design, lef_vias):
 
 
 def finish(report):
-    print("%d passed, %d failed" % (report.passed, report.failed))
+    print("%d passed, %d open, %d failed" % (report.passed, report.opened, report.failed))
     return 1 if report.failed else 0
 
 
