@@ -362,5 +362,15 @@ commit reproduces exactly.
      - 0
      - 113,615 cells, 64.2%
      - ``closure_integration.rst``
+   * - pass-second
+     - 8811e13
+     - make signoff: SIGNOFF FAIL (electrical, gatesim)
+     - +41.4
+     - 0
+     - +30.4 (SS), +7.3 (FF)
+     - 0
+     - 0
+     - 113,615 cells, 18,145 um2
+     - ``pass_second.rst``
 
 The DRC column counts the router's markers after detailed routing.
