@@ -7,7 +7,7 @@ protected memory, verifies every node that it fetches against its parent's
 counter, and updates the path on every write. The chip carries 24 copies.
 The block is closed flat in ASAP7 at 900 MHz as one level, ``ite``, with
 13 SRAM macros. The plan estimated about 50,000 placed instances. The
-design has 96,130 standard cells after synthesis and 113,615 placed,
+design has 96,130 standard cells after synthesis and 113,622 placed,
 about twice that estimate, for the reasons given under Sizes.
 
 The ports, formats, register map, ordering and resets are in
@@ -658,7 +658,7 @@ function, so the size stands as a deviation from the plan.
 Layout adds about 17,500 cells to the netlist: the clock tree (gate
 copies, leaf buffers and the trunk), hold buffers at the macro and port
 inputs, the scan enable tree, port buffers and tie cells, so the final
-netlist has 113,615 standard cells, without the tap and filler cells (the layout of commit 4c0aa7b).
+netlist has 113,622 standard cells, without the tap and filler cells (the layout of commit 9d468e0).
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
