@@ -587,8 +587,10 @@ derate on cells and nets about another 50 ps of a full-cycle path, so a
 register-to-register path has about 1,030 ps of logic and wire. The port
 budgets are counted from the mean clock arrival at the registers: an input
 with 445 ps outside leaves about 580 ps inside, so the front-end, channel
-and cipher inputs go straight into a register, and outputs come straight
-from one. The register port has 4.5 ns of a 10 ns cycle outside and is timed
+and cipher inputs go straight into a register. Every wide data output comes
+straight from a register, while ``ch_mreq_valid``, ``ch_wb_valid`` and
+``ch_in_ready`` pass through two or three gates after theirs, which their
+budgets allow (:doc:`integration` lists each output). The register port has 4.5 ns of a 10 ns cycle outside and is timed
 on ``reg_clk``.
 
 Sizes
