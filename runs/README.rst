@@ -372,5 +372,15 @@ commit reproduces exactly.
      - 0
      - 113,615 cells, 18,145 um2
      - ``pass_second.rst``
+   * - pass-third
+     - 3db6d92
+     - make signoff: SIGNOFF OPEN (gatesim, listed)
+     - +41.4
+     - 0
+     - +30.4 (SS), +8.1 (FF)
+     - 0
+     - 0
+     - 113,622 cells, 18,146 um2
+     - ``pass_third.rst``
 
 The DRC column counts the router's markers after detailed routing.
