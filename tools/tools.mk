@@ -25,6 +25,13 @@ XPROP_RUN ?= $(SIM) --threads $(SIM_THREADS) -f {files} --top {top} --seed {seed
 XPROP_RANDOM_START ?= --two-state=random:{seed} --two-state-module ite
 XPROP_NETLIST_RUN ?= $(XPROP_RUN) -nospecify
 
+# The same-start comparison of the RTL and the netlists (scripts/gate.mk):
+# the bench with the port trace bound in, one seed for every run.
+GATE_RTL_RUN ?= $(SIM) --threads 2 -f {files} --top {top} --seed 1
+GATE_NETLIST_RUN ?= $(GATE_RTL_RUN) -nospecify
+# the control run of the simulator fault's smallest case (scripts/gate.mk)
+SIM_CASE_RUN ?= $(SIM) --threads 1 --seed 2 -f
+
 # the bench with the profiling monitor bound in (scripts/profile.mk)
 PROFILE_SIM ?= $(SIM) --threads 1
 
