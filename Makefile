@@ -45,6 +45,7 @@ MODEL_BUILD ?= $(BUILD)/model
 -include model/model.mk
 -include scripts/xprop.mk
 -include scripts/profile.mk
+-include scripts/gate.mk
 
 FLOORPLAN_CHECK_TARGET ?= floorplan-check
 
@@ -91,7 +92,8 @@ signoff-bench:
 	    ! tail -n 1 $(dir $(SIGNOFF_CI_OUT))so.log | grep -q '^SIGNOFF \(FAIL\|ERROR\)' && test $$status -eq 0
 
 # Each step runs in its own make, and one that can't run counts as failed.
-CI_STEPS := signoff-bench model-test xprop synth output-registers place-ci place-ci-cases $(PLACE_TARGET) ir-cases equiv-place early $(FLOORPLAN_CHECK_TARGET)
+CI_STEPS := signoff-bench model-test xprop synth output-registers gate-same-start gate-same-start-case place-ci place-ci-cases \
+    $(PLACE_TARGET) ir-cases equiv-place early $(FLOORPLAN_CHECK_TARGET)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -156,7 +158,8 @@ ir-corners: $(FLOW_DIR)/8_2_final.def $(SYNTH_NETLIST)
 # From a clean checkout to GDS and the hand-off views, then the project's
 # own checks on the final layout and the whole sign-off run. Outside CI.
 # Every step runs, and the target fails if any of them did.
-SIGNOFF_STEPS := final scan-sim scan-sim-cases layout-checks layout-checks-cases xprop-final bumps signoff-run ir-corners
+SIGNOFF_STEPS := final scan-sim scan-sim-cases layout-checks layout-checks-cases xprop-final gate-same-start-final bumps signoff-run \
+    ir-corners
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+"""Runs the bench on the RTL and on gate netlists from the same start and compares their ports.
+
+Every run writes a port trace (tb/ite_port_trace.sv): one line at each rising edge of
+clk with each handshake's valid and ready and the words that go with them, and one at
+each falling edge of reg_clk for the register port. Lines pair up by their time. From
+the first sample with the reset high, a netlist's trace has to equal the RTL's of the
+same test sample for sample: every valid, ready and credit, and each word while its
+valid (for rp_rdata, rp_ack) is high. An unknown bit in a compared field counts as a
+difference. The runs use the four-state simulator, with the
+cell models that the scan shift check writes; a start is 'x' (every register unknown) or
+'random:N' (every register of the engine two-state, from seed N).
+
+A run fails when the simulator fails or times out, the bench does not print BENCH PASS,
+a trace is missing, short or has a line that does not parse, or a netlist differs from
+the RTL. The report lists the first difference with both trace lines, and the bench's
+throughput windows of each run beside the RTL's.
+"""
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_shift_sim import cell_models  # noqa: E402
+
+RUN_TIMEOUT_S = 900
+
+# name, then the fields of each group in the trace line
+GROUPS = [
+    ("fe_req", ["valid", "ready", "desc"]),
+    ("fe_rsp", ["valid", "ready", "data"]),
+    ("ch_mreq", ["valid", "ready", "desc"]),
+    ("ch_in", ["valid", "ready", "side"]),
+    ("ch_wb", ["valid", "ready", "data"]),
+    ("cph_nonce", ["valid", "nonce", "credit"]),
+    ("cph_pad", ["valid", "credit"]),
+]
+# the register port, written apart at the falling edge of reg_clk
+REG_GROUPS = [
+    ("rp", ["req", "ack", "rdata"]),
+]
+# words compared only while the named bit of their group is high
+QUALIFIED = {"desc": "valid", "data": "valid", "side": "valid", "nonce": "valid", "rdata": "ack"}
+WIDTH = {"fe_req.desc": 16, "fe_rsp.data": 16, "ch_mreq.desc": 16, "ch_in.side": 16,
+         "ch_wb.data": 64, "cph_nonce.nonce": 32, "rp.rdata": 8}
+
+WINDOW = re.compile(r"window with (?P<name>[\w ,]+?): cycles (?P<first>\d+) to (?P<last>\d+), (?P<cycles>\d+) cycles, "
+                    r"(?P<reads>\d+) line responses, (?P<per_read>[\d.]+) cycles a read")
+
+
+class TraceError(Exception):
+    pass
+
+
+def parse_line(line, number, path, groups):
+    words = line.split()
+    expected = 2 + sum(1 + len(fields) for _, fields in groups)
+    if len(words) != expected:
+        raise TraceError("%s:%d: %d fields where %d belong: %s" % (path, number, len(words), expected, line.strip()))
+    record = {"time": words[0], "rst_n": words[1]}
+    if not re.fullmatch(r"\d+", words[0]):
+        raise TraceError("%s:%d: time is not a number: %s" % (path, number, line.strip()))
+    position = 2
+    for group, fields in groups:
+        if words[position] != group:
+            raise TraceError("%s:%d: expected group %s, found %s" % (path, number, group, words[position]))
+        position += 1
+        for field in fields:
+            value = words[position]
+            position += 1
+            width = WIDTH.get("%s.%s" % (group, field), 1)
+            pattern = r"[01xXzZ]" if width == 1 else r"[0-9a-fA-FxXzZ]{%d}" % width
+            if not re.fullmatch(pattern, value):
+                raise TraceError("%s:%d: %s.%s is not a value of its width: %s" % (path, number, group, field, value))
+            record["%s.%s" % (group, field)] = value.lower()
+    return record
+
+
+def read_trace(path, groups):
+    if not os.path.isfile(path):
+        raise TraceError("%s: no trace was written" % path)
+    records = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            records.append(parse_line(line, number, path, groups))
+    if not records:
+        raise TraceError("%s: the trace is empty" % path)
+    return records
+
+
+def compared_fields(record, groups):
+    """The fields of one sample that are judged, with their values."""
+    fields = {}
+    for group, names in groups:
+        for name in names:
+            key = "%s.%s" % (group, name)
+            qualifier = QUALIFIED.get(name)
+            if qualifier is None:
+                fields[key] = record[key]
+            elif record["%s.%s" % (group, qualifier)] == "1":
+                fields[key] = record[key]
+    return fields
+
+
+def compare(reference, candidate, groups):
+    """Returns (samples compared, differing samples, first difference or None).
+
+    Samples pair up by their time. From the first sample of the RTL with its reset
+    high, each time has to appear in both traces, except the last of either, which
+    falls on the instant the bench ends its run.
+    """
+    start = next((int(r["time"]) for r in reference if r["rst_n"] == "1"), None)
+    if start is None:
+        raise TraceError("the RTL trace never shows its reset high")
+    ref_at = {int(r["time"]): r for r in reference}
+    ref_index = {int(r["time"]): i for i, r in enumerate(reference)}
+    cand_at = {int(r["time"]): r for r in candidate}
+    ends = {int(reference[-1]["time"]), int(candidate[-1]["time"])}
+    times = sorted(t for t in set(ref_at) | set(cand_at) if t >= start)
+    compared = 0
+    differing = 0
+    first = None
+    for time in times:
+        ref, cand = ref_at.get(time), cand_at.get(time)
+        if ref is None or cand is None:
+            if time in ends:
+                continue
+            why = ["no sample of the %s at this time" % ("netlist" if cand is None else "RTL")]
+        else:
+            compared += 1
+            why = []
+            if ref["rst_n"] != cand["rst_n"]:
+                why.append("reset %s against %s" % (cand["rst_n"], ref["rst_n"]))
+            ref_fields, cand_fields = compared_fields(ref, groups), compared_fields(cand, groups)
+            for key in sorted(set(ref_fields) | set(cand_fields)):
+                a, b = ref_fields.get(key, "-"), cand_fields.get(key, "-")
+                if a != b or "x" in a or "z" in a:
+                    why.append("%s %s against %s" % (key, b, a))
+        if why:
+            differing += 1
+            if first is None:
+                first = {"time": time, "index": ref_index.get(time, -1), "why": "; ".join(why[:6])}
+    return compared, differing, first
+
+
+def simulate(run_dir, files, command_template, top, plusargs):
+    os.makedirs(run_dir, exist_ok=True)
+    file_list = os.path.abspath(os.path.join(run_dir, "files.f"))
+    with open(file_list, "w") as stream:
+        for path in files:
+            stream.write(os.path.abspath(path) + "\n")
+    words = {"files": file_list, "top": top}
+    command = [part.format(**words) for part in shlex.split(command_template)] + plusargs
+    log_path = os.path.join(run_dir, "sim.log")
+    started = time.monotonic()
+    with open(log_path, "w") as log:
+        log.write("# %s\n" % " ".join(command))
+        log.flush()
+        try:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=run_dir,
+                                    timeout=RUN_TIMEOUT_S).returncode
+        except subprocess.TimeoutExpired:
+            status = "timeout after %d s" % RUN_TIMEOUT_S
+        except OSError as error:
+            status = "could not start: %s" % error
+    text = open(log_path, errors="replace").read()
+    return status, text, time.monotonic() - started, log_path
+
+
+def start_flags(start, template):
+    if start == "x":
+        return ""
+    match = re.fullmatch(r"random:(\d+)", start)
+    if not match:
+        raise SystemExit("a start is 'x' or 'random:N', not %r" % start)
+    return template.format(seed=match.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--design", required=True, help="design.json, for the RTL files and the bench")
+    parser.add_argument("--models", nargs="+", required=True, help="own models of the macros and the clock gate")
+    parser.add_argument("--trace", required=True, help="the port trace module")
+    parser.add_argument("--netlist", action="append", default=[], metavar="NAME=PATH", help="a netlist to compare")
+    parser.add_argument("--tests", required=True, help="comma-separated bench tests")
+    parser.add_argument("--starts", default="x", help="comma-separated starts of the netlists: x or random:N")
+    parser.add_argument("--rtl-start", default="x", help="the start of the RTL runs")
+    parser.add_argument("--simulator", required=True, help="command with {files} and {top} for the RTL")
+    parser.add_argument("--netlist-simulator", required=True, help="command with {files} and {top} for a netlist")
+    parser.add_argument("--random-start", required=True, help="flags of a random start, with {seed}")
+    parser.add_argument("--period-ns", default="1.111")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    if not args.netlist:
+        raise SystemExit("no netlist to compare")
+    design = json.load(open(args.design))
+    bench = design["bench"]
+    os.makedirs(args.out, exist_ok=True)
+    cells = cell_models(args.out, args.models)
+    rtl_files = list(args.models) + design["files"] + bench["files"] + [args.trace]
+    netlists = []
+    for item in args.netlist:
+        name, _, path = item.partition("=")
+        if not name or not path or not os.path.isfile(path):
+            raise SystemExit("netlist %r: give NAME=PATH of an existing file" % item)
+        netlists.append((name, path))
+    tests = [t for t in args.tests.split(",") if t]
+    starts = [s for s in args.starts.split(",") if s]
+
+    jobs = []
+    for test in tests:
+        jobs.append((test, "rtl", args.rtl_start, rtl_files, args.simulator))
+        for name, path in netlists:
+            for start in starts:
+                files = [cells] + list(args.models) + [path] + bench["files"] + [args.trace]
+                jobs.append((test, name, start, files, args.netlist_simulator))
+
+    def run(job):
+        test, name, start, files, template = job
+        run_dir = os.path.abspath(os.path.join(args.out, test, "%s.%s" % (name, start.replace(":", ""))))
+        trace = os.path.join(run_dir, "ports.txt")
+        for path in (trace, trace + ".reg"):
+            if os.path.exists(path):
+                os.remove(path)
+        command = template + " " + start_flags(start, args.random_start)
+        plusargs = ["+test=%s" % test, "+period_ns=%s" % args.period_ns, "+port_trace=%s" % trace]
+        status, text, seconds, log_path = simulate(run_dir, files, command, bench["top"], plusargs)
+        return job, status, text, seconds, log_path, trace
+
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        results = list(pool.map(run, jobs))
+
+    failures = []
+    rows = []
+    references = {}
+    for job, status, text, seconds, log_path, trace in results:
+        test, name, start = job[0], job[1], job[2]
+        problems = []
+        if status != 0:
+            problems.append("the simulator ended with %s (%s)" % (status, log_path))
+        if not re.search(r"^BENCH PASS$", text, re.M):
+            problems.append("no BENCH PASS in %s" % log_path)
+        windows = ["%s %s-%s %s" % (m.group("name"), m.group("first"), m.group("last"), m.group("per_read"))
+                   for m in WINDOW.finditer(text)]
+        records = None
+        try:
+            records = {"clk": read_trace(trace, GROUPS), "reg_clk": read_trace(trace + ".reg", REG_GROUPS)}
+        except TraceError as error:
+            problems.append(str(error))
+        if name == "rtl":
+            references[test] = records
+        rows.append({"test": test, "design": name, "start": start, "seconds": seconds, "problems": problems,
+                     "windows": windows, "records": records, "log": log_path})
+
+    for row in rows:
+        if row["design"] == "rtl":
+            row["verdict"] = "reference" if not row["problems"] else "FAIL"
+            continue
+        reference = references.get(row["test"])
+        if reference is None:
+            row["problems"].append("no RTL trace of test %s to compare with" % row["test"])
+        elif row["records"] is not None:
+            for clock, groups in (("clk", GROUPS), ("reg_clk", REG_GROUPS)):
+                ref_records, records = reference[clock], row["records"][clock]
+                try:
+                    compared, differing, first = compare(ref_records, records, groups)
+                except TraceError as error:
+                    row["problems"].append("%s: %s" % (clock, error))
+                    continue
+                if first is not None:
+                    time = first["time"]
+                    lines = []
+                    for label, trace_records in (("rtl:    ", ref_records), ("netlist:", records)):
+                        match = [r for r in trace_records if int(r["time"]) == time]
+                        if match:
+                            lines.append("    %s %s" % (label, " ".join(str(v) for v in match[0].values())))
+                    row["problems"].append("differs from the RTL at %s in %d of %d samples, first at %d ps (edge %d of the RTL's trace): %s\n%s"
+                                           % (clock, differing, compared, time, first["index"], first["why"], "\n".join(lines)))
+        row["verdict"] = "same" if not row["problems"] else "FAIL"
+
+    print("same-start comparison: RTL start %s; netlists %s; starts %s"
+          % (args.rtl_start, ", ".join("%s=%s" % n for n in netlists), ", ".join(starts)))
+    print("%-14s %-8s %-9s %-9s %-8s %s" % ("test", "design", "start", "verdict", "seconds", "windows (name first-last cycles a read)"))
+    for row in rows:
+        print("%-14s %-8s %-9s %-9s %-8.1f %s" % (row["test"], row["design"], row["start"], row["verdict"], row["seconds"],
+                                                  "; ".join(row["windows"]) or "-"))
+        for problem in row["problems"]:
+            print("  %s" % problem)
+            failures.append(problem)
+    print("gate-same-start: %d runs, %d failed" % (len(rows), sum(1 for r in rows if r["verdict"] == "FAIL")))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
