@@ -105,6 +105,28 @@ $(EQ_SYNTH_PASS): $(SYNTH_NETLIST) $(STAMPS)/eq_synth
 	$(call run_eqcheck,$(EQ_SYNTH_DIR))
 	touch $@
 
+# Synthesized netlist against an independent reading of the RTL (the
+# Makefile's RTL_GOLDEN, by Yosys), guided by the synthesis stages, which
+# guide the search and are not believed. Only exit 0 passes: no answer (2)
+# fails, as a point that the proof leaves open would.
+EQ_RTL_DIR := $(BUILD)/eq/rtl
+EQ_RTL_PASS := $(EQ_RTL_DIR)/pass
+EQ_RTL_NETLIST ?= $(SYNTH_NETLIST)
+$(eval $(call content_stamp,eq_rtl,$(EQ_RTL_NETLIST) $(RTL_GOLDEN) $(TOOLS_DIR)/eqcheck.yaml.in,$(EQCHECK_VERSION) $(EQ_THREADS) $(EQ_WALL_S)))
+
+$(STAMPS)/eq_rtl: $(EQ_RTL_NETLIST) $(RTL_GOLDEN)
+
+$(EQ_RTL_PASS): $(EQ_RTL_NETLIST) $(RTL_GOLDEN) $(STAMPS)/eq_rtl
+	rm -rf $(EQ_RTL_DIR)
+	mkdir -p $(EQ_RTL_DIR)/in
+	cp $(RTL_GOLDEN) $(EQ_RTL_DIR)/in/ref.v
+	: > $(EQ_RTL_DIR)/in/ref.v.boxes
+	cp $(EQ_RTL_NETLIST) $(EQ_RTL_DIR)/in/ite.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_RTL_DIR)/in/stages
+	{ $(EQ_JOB); echo "hints: ['in/stages']"; } > $(EQ_RTL_DIR)/job.yaml
+	$(call run_eqcheck,$(EQ_RTL_DIR))
+	touch $@
+
 # Placed netlist, with scan held off and the scan outputs taken off both
 # sides. The reference is the one that synthesis wrote from the same RTL,
 # so its names fit the synthesis stages that guide the search. A reference
