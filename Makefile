@@ -34,6 +34,10 @@ PLACE_TARGET := place
 PLACED_DEF := $(FLOW_DIR)/3_2_detail_place.def
 PLACED_NETLIST := $(FLOW_DIR)/3_2_detail_place.v
 
+# Yosys's reading of the RTL, the golden of equiv-rtl (made below)
+RTL_GOLDEN_DIR := $(BUILD)/eq/golden
+RTL_GOLDEN := $(RTL_GOLDEN_DIR)/ite.v
+
 # tools, the layout stages, the reference model and the reset check
 include tools/tools.mk
 -include flow/flow.mk
@@ -49,16 +53,32 @@ MODEL_BUILD ?= $(BUILD)/model
 
 FLOORPLAN_CHECK_TARGET ?= floorplan-check
 
-.PHONY: all synth synth-lanes equiv equiv-place early signoff-bench ci signoff signoff-run ir-corners xprop-final bumps \
+.PHONY: all synth synth-lanes equiv equiv-place equiv-rtl early signoff-bench ci signoff signoff-run ir-corners xprop-final bumps \
     output-registers
 
-all: synth synth-lanes equiv place equiv-place early xprop model final
+all: synth synth-lanes equiv equiv-rtl place equiv-place early xprop model final
 
 synth: $(SYNTH_NETLIST)
 
 equiv: $(EQ_SYNTH_PASS)
 
 equiv-place: $(EQ_PLACE_PASS)
+
+equiv-rtl: $(EQ_RTL_PASS)
+
+# An independent reading of the RTL by Yosys, for equiv-rtl: the other two
+# checks compare with the reference that synthesis writes of its own reading.
+RTL_GOLDEN_LIBS := $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_2*.lib) $(SRAM_LIBS)
+$(eval $(call content_stamp,rtl_golden,$(RTL_FILES) scripts/rtl_golden.ys.in,$(shell yosys -V 2>/dev/null)))
+
+$(RTL_GOLDEN): $(STAMPS)/rtl_golden
+	rm -rf $(RTL_GOLDEN_DIR)
+	mkdir -p $(RTL_GOLDEN_DIR)
+	sed -e "s|@LIBS@|$(RTL_GOLDEN_LIBS)|" -e "s|@FILES@|$(RTL_FILES)|" -e "s|@OUT@|$@|" scripts/rtl_golden.ys.in \
+	    > $(RTL_GOLDEN_DIR)/golden.ys
+	yosys -q -l $(RTL_GOLDEN_DIR)/yosys.log -s $(RTL_GOLDEN_DIR)/golden.ys > /dev/null 2>&1 \
+	    || { tail -n 20 $(RTL_GOLDEN_DIR)/yosys.log; exit 1; }
+	grep -A3 'Number of cells' $(RTL_GOLDEN_DIR)/yosys.log | head -n 4
 
 # The wide data outputs leave the synthesized netlist straight from flops,
 # through buffers and inverters only. Bits 56:48 of ch_mreq_desc are tied 0.
@@ -92,8 +112,8 @@ signoff-bench:
 	    ! tail -n 1 $(dir $(SIGNOFF_CI_OUT))so.log | grep -q '^SIGNOFF \(FAIL\|ERROR\)' && test $$status -eq 0
 
 # Each step runs in its own make, and one that can't run counts as failed.
-CI_STEPS := signoff-bench model-test xprop synth output-registers gate-same-start gate-same-start-case place-ci place-ci-cases \
-    $(PLACE_TARGET) ir-cases equiv-place early $(FLOORPLAN_CHECK_TARGET)
+CI_STEPS := signoff-bench model-test xprop synth output-registers equiv-rtl gate-same-start gate-same-start-case sim-stale-case \
+    place-ci place-ci-cases $(PLACE_TARGET) ir-cases equiv-place early $(FLOORPLAN_CHECK_TARGET)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
