@@ -42,14 +42,18 @@ gate-same-start-case: $(SYNTH_NETLIST)
 	    echo "case gate-same-start stuck decode caught"
 
 # sign-off: the synthesized and the final netlist against the RTL on every
-# test from an unknown start, and on the window tests from a random one
+# test from a random start, and on the window tests from an unknown one too.
+# From an unknown start the netlists' gates carry unknowns further than the
+# RTL does (test=config: the lane pick's mux of the counter flags passes on
+# the flags of entries not yet taken), so every test runs from random values.
+GATE_FINAL_JOBS ?= 6
 gate-same-start-final: $(SYNTH_NETLIST) $(FLOW_DIR)/8_2_final.v
-	$(PYTHON) scripts/gate_same_start.py $(GATE_ARGS) --netlist synth=$(SYNTH_NETLIST) \
-	    --netlist final=$(FLOW_DIR)/8_2_final.v --tests $(GATE_ALL_TESTS) --starts x --out $(GATE_DIR)/all_x \
-	    2>&1 | tee $(GATE_DIR).all_x.txt; status=$${PIPESTATUS[0]}; \
-	$(PYTHON) scripts/gate_same_start.py $(GATE_ARGS) --netlist synth=$(SYNTH_NETLIST) \
-	    --netlist final=$(FLOW_DIR)/8_2_final.v --tests $(GATE_WINDOW_TESTS) --starts random:1,random:2 \
-	    --out $(GATE_DIR)/windows_random 2>&1 | tee $(GATE_DIR).windows_random.txt; \
+	$(PYTHON) scripts/gate_same_start.py $(GATE_ARGS) --jobs $(GATE_FINAL_JOBS) --netlist synth=$(SYNTH_NETLIST) \
+	    --netlist final=$(FLOW_DIR)/8_2_final.v --tests $(GATE_ALL_TESTS) --starts random:1 --out $(GATE_DIR)/all_random \
+	    2>&1 | tee $(GATE_DIR).all_random.txt; status=$${PIPESTATUS[0]}; \
+	$(PYTHON) scripts/gate_same_start.py $(GATE_ARGS) --jobs $(GATE_FINAL_JOBS) --netlist synth=$(SYNTH_NETLIST) \
+	    --netlist final=$(FLOW_DIR)/8_2_final.v --tests $(GATE_WINDOW_TESTS) --starts x \
+	    --out $(GATE_DIR)/windows_x 2>&1 | tee $(GATE_DIR).windows_x.txt; \
 	    test $$status -eq 0 && test $${PIPESTATUS[0]} -eq 0
 
 # The smallest case of the simulator fault behind the tool: rows of

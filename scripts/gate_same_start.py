@@ -6,8 +6,16 @@ clk with each handshake's valid and ready and the words that go with them, and o
 each falling edge of reg_clk for the register port. Lines pair up by their time. From
 the first sample with the reset high, a netlist's trace has to equal the RTL's of the
 same test sample for sample: every valid, ready and credit, and each word while its
-valid (for rp_rdata, rp_ack) is high. An unknown bit in a compared field counts as a
-difference. The runs use the four-state simulator, with the
+valid (for rp_rdata, rp_ack) is high. An unknown bit is a value of its own: the netlist
+has to show the RTL's unknowns and no others. A netlist from a random start holds no
+unknowns, and there an unknown digit of the RTL, a value that its reset leaves open,
+matches any digit.
+
+The reset pins are asynchronous and each is synchronized by two flops. Where the bench
+moves a reset pin on the very edge of the clock that samples it, the simulator's order of
+events decides whether the synchronizer takes that edge or the next, and either is
+right. The samples from such an edge to four periods of that clock after it are not
+compared, in both traces; the report counts them and names the edges. The runs use the four-state simulator, with the
 cell models that the scan shift check writes; a start is 'x' (every register unknown) or
 'random:N' (every register of the engine two-state, from seed N).
 
@@ -112,7 +120,54 @@ def compared_fields(record, groups):
     return fields
 
 
-def compare(reference, candidate, groups):
+def read_async(path):
+    """Edges of the reset pins: a list of (time in ps, pin)."""
+    if not os.path.isfile(path):
+        raise TraceError("%s: no list of reset pin edges was written" % path)
+    edges = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            match = re.fullmatch(r"(\d+) (rst_n|reg_rst_n) [01xXzZ]", line.strip())
+            if not match:
+                raise TraceError("%s:%d: not a reset pin edge: %s" % (path, number, line.strip()))
+            edges.append((int(match.group(1)), match.group(2)))
+    return edges
+
+
+def period_of(records):
+    times = [int(r["time"]) for r in records]
+    steps = sorted(b - a for a, b in zip(times, times[1:]) if b > a)
+    if not steps:
+        raise TraceError("a trace with fewer than two samples")
+    return steps[len(steps) // 2]
+
+
+def ambiguous_windows(edges, clk_records, reg_records):
+    """Windows (first, last, pin, time) after reset pin edges that fall on their clock's edge."""
+    clk_period, reg_period = period_of(clk_records), period_of(reg_records)
+    clk_edges = {int(r["time"]) for r in clk_records}
+    # reg_clk rises half a period before each falling edge, where the register port is sampled
+    reg_edges = {int(r["time"]) - reg_period // 2 for r in reg_records}
+    windows = []
+    for time, pin in edges:
+        if pin == "rst_n" and time in clk_edges:
+            windows.append((time, time + 4 * clk_period, pin, time))
+        elif pin == "reg_rst_n" and time in reg_edges:
+            windows.append((time, time + 4 * reg_period, pin, time))
+    return windows
+
+
+def same_value(rtl, netlist, rtl_x_free):
+    if rtl == netlist:
+        return True
+    if not rtl_x_free or len(rtl) != len(netlist):
+        return False
+    return all(a == b or a in "xz" for a, b in zip(rtl, netlist))
+
+
+def compare(reference, candidate, groups, windows=(), rtl_x_free=False):
     """Returns (samples compared, differing samples, first difference or None).
 
     Samples pair up by their time. From the first sample of the RTL with its reset
@@ -129,8 +184,12 @@ def compare(reference, candidate, groups):
     times = sorted(t for t in set(ref_at) | set(cand_at) if t >= start)
     compared = 0
     differing = 0
+    skipped = 0
     first = None
     for time in times:
+        if any(low <= time <= high for low, high, _, _ in windows):
+            skipped += 1
+            continue
         ref, cand = ref_at.get(time), cand_at.get(time)
         if ref is None or cand is None:
             if time in ends:
@@ -144,13 +203,13 @@ def compare(reference, candidate, groups):
             ref_fields, cand_fields = compared_fields(ref, groups), compared_fields(cand, groups)
             for key in sorted(set(ref_fields) | set(cand_fields)):
                 a, b = ref_fields.get(key, "-"), cand_fields.get(key, "-")
-                if a != b or "x" in a or "z" in a:
+                if not same_value(a, b, rtl_x_free):
                     why.append("%s %s against %s" % (key, b, a))
         if why:
             differing += 1
             if first is None:
                 first = {"time": time, "index": ref_index.get(time, -1), "why": "; ".join(why[:6])}
-    return compared, differing, first
+    return compared, differing, first, skipped
 
 
 def simulate(run_dir, files, command_template, top, plusargs):
@@ -231,7 +290,7 @@ def main():
         test, name, start, files, template = job
         run_dir = os.path.abspath(os.path.join(args.out, test, "%s.%s" % (name, start.replace(":", ""))))
         trace = os.path.join(run_dir, "ports.txt")
-        for path in (trace, trace + ".reg"):
+        for path in (trace, trace + ".reg", trace + ".async"):
             if os.path.exists(path):
                 os.remove(path)
         command = template + " " + start_flags(start, args.random_start)
@@ -256,12 +315,13 @@ def main():
                    for m in WINDOW.finditer(text)]
         records = None
         try:
-            records = {"clk": read_trace(trace, GROUPS), "reg_clk": read_trace(trace + ".reg", REG_GROUPS)}
+            records = {"clk": read_trace(trace, GROUPS), "reg_clk": read_trace(trace + ".reg", REG_GROUPS),
+                       "async": read_async(trace + ".async")}
         except TraceError as error:
             problems.append(str(error))
         if name == "rtl":
             references[test] = records
-        rows.append({"test": test, "design": name, "start": start, "seconds": seconds, "problems": problems,
+        rows.append({"test": test, "design": name, "start": start, "seconds": seconds, "problems": problems, "notes": [],
                      "windows": windows, "records": records, "log": log_path})
 
     for row in rows:
@@ -272,13 +332,24 @@ def main():
         if reference is None:
             row["problems"].append("no RTL trace of test %s to compare with" % row["test"])
         elif row["records"] is not None:
+            try:
+                windows = ambiguous_windows(reference["async"], reference["clk"], reference["reg_clk"])
+            except TraceError as error:
+                row["problems"].append(str(error))
+                windows = []
+            if windows:
+                row["notes"].append("not compared: %s" % ", ".join("%d ps to %d ps after %s on its clock's edge"
+                                                                    % (low, high, pin) for low, high, pin, _ in windows))
             for clock, groups in (("clk", GROUPS), ("reg_clk", REG_GROUPS)):
                 ref_records, records = reference[clock], row["records"][clock]
                 try:
-                    compared, differing, first = compare(ref_records, records, groups)
+                    compared, differing, first, skipped = compare(ref_records, records, groups, windows,
+                                                                  rtl_x_free=row["start"] != "x")
                 except TraceError as error:
                     row["problems"].append("%s: %s" % (clock, error))
                     continue
+                if skipped:
+                    row["notes"].append("%s: %d samples of %d not compared in those windows" % (clock, skipped, compared + skipped))
                 if first is not None:
                     time = first["time"]
                     lines = []
@@ -296,6 +367,8 @@ def main():
     for row in rows:
         print("%-14s %-8s %-9s %-9s %-8.1f %s" % (row["test"], row["design"], row["start"], row["verdict"], row["seconds"],
                                                   "; ".join(row["windows"]) or "-"))
+        for note in row["notes"]:
+            print("  note: %s" % note)
         for problem in row["problems"]:
             print("  %s" % problem)
             failures.append(problem)

@@ -3,7 +3,8 @@
 // line at every rising edge of clk: the time in ps, the reset, each handshake's valid and
 // ready, and the words that go with them. The register port runs on reg_clk, whose
 // edges can fall on an edge of clk, so it is written to FILE.reg at every falling edge
-// of reg_clk, where its outputs stand still. Lines carry the time rather than a count of
+// of reg_clk, where its outputs stand still, and every edge of the two reset pins to
+// FILE.async. Lines carry the time rather than a count of
 // edges, so that runs that start from other values line up. Without the plusarg it
 // writes nothing.
 `timescale 1ns / 1ps
@@ -40,6 +41,7 @@ module ite_port_trace (
 
     integer  trace_file = 0;
     integer  reg_file = 0;
+    integer  async_file = 0;
     string   path;
 
     initial begin
@@ -50,6 +52,9 @@ module ite_port_trace (
             reg_file = $fopen({path, ".reg"}, "w");
             if (reg_file == 0) $fatal(1, "port trace: cannot open %s.reg", path);
             $fdisplay(reg_file, "# port trace at reg_clk: time_ps reg_rst_n rp req ack rdata");
+            async_file = $fopen({path, ".async"}, "w");
+            if (async_file == 0) $fatal(1, "port trace: cannot open %s.async", path);
+            $fdisplay(async_file, "# reset pin edges: time_ps pin value");
         end
     end
 
@@ -73,9 +78,18 @@ module ite_port_trace (
         end
     end
 
+    always @(rst_n) begin
+        if (async_file != 0) $fdisplay(async_file, "%0d rst_n %b", longint'($realtime * 1000.0 + 0.5), rst_n);
+    end
+
+    always @(reg_rst_n) begin
+        if (async_file != 0) $fdisplay(async_file, "%0d reg_rst_n %b", longint'($realtime * 1000.0 + 0.5), reg_rst_n);
+    end
+
     final begin
         if (trace_file != 0) $fclose(trace_file);
         if (reg_file != 0) $fclose(reg_file);
+        if (async_file != 0) $fclose(async_file);
     end
 
 endmodule
