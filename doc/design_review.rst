@@ -8,7 +8,8 @@ against the requirements added cases 11 to 16, the reset tests of the
 first full pass found case 17, and the lane profile at the RTL freeze
 found case 18. The change of case 18 was reviewed in the same way, by
 reviewers who had no part in it and saw the specification and the change,
-which found cases 19 to 21. The table keeps each fault's
+which found cases 19 to 21. The gate-level runs of release 1.0 found
+case 22. The table keeps each fault's
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Testbench runs are named by their plusargs (see
 ``tb/README.rst``). Every named run exists and passes on the current design,
@@ -260,3 +261,21 @@ except where the row says open; the figures are in the README and in
        The specification's lane pick now says that a write line is placed
        like a node.
      - None; the write figure is not bound.
+   * - 22
+     - In sign-off's gate-level runs the netlists took some reads on other
+       cycles than the RTL from the same start (first at cycle 21086 of
+       ``test=mixed_lines`` from all ones), and the late-line window failed
+       or slowed to 10.92 cycles a read. The fill's lane pick read entry
+       10's counter as missing: the simulator of those runs computes the
+       pick's decode of ``ch_in_side[59:58]`` at time zero only, so it keeps
+       its start value (``runs/gatesim_same_start.rst``).
+     - low: no fault of the design
+     - None in the RTL, the netlists or the flow. In the four-state
+       simulator both netlists move every port on the RTL's cycle, from an
+       unknown and from random starts, and the late-line window gives
+       10.44 cycles a read as on the RTL. The two gate-level rows of
+       ``signoff/pending`` give the simulator's fault as their reason.
+     - ``make gate-same-start`` (CI) and ``gate-same-start-final`` (make
+       signoff), with the bad input ``gate-same-start-case``, a netlist
+       with that decode held, which differs from cycle 21093 on; ``make
+       sim-stale-case``, the fault on nine gates.

@@ -639,3 +639,22 @@ A register access in flight when ``rst_n`` arrives is dropped. After
 ``rst_n`` the core acknowledges a request that it finds already high
 without executing it and sets ``aborted``. It executes a request only after
 it has seen the request low.
+
+Reset leaves unset the words and the per-entry state behind a flag that it
+clears: payloads and descriptors held beside a valid flag, the request
+table's fields of each entry (set when the entry takes a descriptor, while
+reset clears only the entry's valid flag), stored MACs and counters read
+from memory, the hash lanes' operands, products and results, the buffered
+objects and their gathers, the entries of the finish unit's FIFOs, the
+nonce words, and the contents of the
+SRAMs and register files. Each is written before a flag that reset clears
+says it holds something, and none of them decides the cycle on which a
+port's valid, ready or credit changes. Two checks of the project support
+this: from an unknown start every control output is known after reset
+(``make xprop``, on the RTL and the netlists), and from random values of
+every register of the engine the synthesized and final netlists move every
+port on the RTL's cycle in every test of the bench (``make
+gate-same-start-final``, ``runs/gatesim_same_start.rst``). The read data of the
+register port on the acknowledge of a write is such unset data: from an
+unknown start the RTL leaves it unknown there (``test=reset_access``, the
+write that measures the access span).

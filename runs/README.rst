@@ -382,5 +382,15 @@ commit reproduces exactly.
      - 0
      - 113,622 cells, 18,146 um2
      - ``pass_third.rst``
+   * - gatesim-same-start
+     - 3db6d92 (netlists), eac4878 (checks)
+     - gate-level runs traced: the simulator keeps the lane pick's decode at its start value; both netlists equal the RTL in the four-state simulator
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``gatesim_same_start.rst``
 
 The DRC column counts the router's markers after detailed routing.
