@@ -142,6 +142,36 @@ The late-line window from 20738 to 27201 at 10.92 cycles a read is what Verilato
 of the synthesized netlist gave from all ones, to the cycle, and the first difference
 falls on the same port and edge, 21093: the stuck decode accounts for the whole of it.
 
+The equivalence checks
+----------------------
+
+``make equiv-place`` had passed in CI on the placed netlist of the same RTL.
+Its proof, like that of ``make equiv``, claims that every power-up of the
+netlist acts, after the reset, as some power-up of the golden, with the
+registers free; it does not compare runs from the same start, which is the
+comparison above. Its golden is ``ref.v``, the reference that synthesis
+writes of its own reading of the RTL, so a misreading of the RTL by
+synthesis would stand on both sides. ``make equiv-rtl`` now takes as golden
+the RTL as Yosys's ``read_slang`` reads it, independent of synthesis, and the
+synthesized netlist passed it in 77 s (``EQUIVALENT (exit 0)``, mode replace,
+registers free). The placed netlist against that golden had no answer after
+600 s and was stopped, so ``equiv-place`` keeps ``ref.v``.
+
+The netlist with the decode held, against the same golden and job
+(``budget_wall_s`` 1,500), ended without a proof::
+
+    diagnosis: points that differ, with registers paired by name or behaviour (15):
+      g_lane_reg[0].u_plq.lane_free[0]:data, g_lane_reg[1].u_plq.lane_free[0]:data, ... and 11 more
+    diagnosis: suspect: _18745_ (AND4x1_ASAP7_75t_L) net _14935_, should be the complement
+      of the golden's u_fill.arrive_ready; a change here can mend all
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its wall budget
+
+Exit 2 fails the make target like a difference, and the diagnosis names the
+lane pick's ``arrive_ready``, the net behind the held decode. Modes that pair
+registers one to one (``registers: paired``, ``mode: strict``) refused both
+this netlist and the good one for registers without a partner, so the job
+stays in mode replace.
+
 What stays open
 ---------------
 
