@@ -392,5 +392,15 @@ commit reproduces exactly.
      - 
      - 
      - ``gatesim_same_start.rst``
+   * - pass-fourth
+     - 4beeaa0
+     - make signoff: SIGNOFF OPEN (gatesim, tool: rows); same-start comparison 42 of 42
+     - +41.4
+     - 0
+     - +30.4 (SS), +8.1 (FF)
+     - 0
+     - 0
+     - 113,622 cells, 18,146 um2
+     - ``pass_fourth.rst``
 
 The DRC column counts the router's markers after detailed routing.

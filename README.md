@@ -11,35 +11,88 @@ placed, about twice the 50,000 instances that the plan estimated
 (`doc/specification.rst`, Sizes).
 
 This design is not signed off. `make signoff` on a fresh clone of commit
-3db6d92 ended in SIGNOFF OPEN: 27 of sign-off's checks pass, and the only
-open items are two gate-level runs of the bench's late-line throughput
-window, listed in `signoff/pending`. Every target of the specification that
-sign-off and the project's own checks measure is met, with the margins
-below, apart from the size and the utilization that it implies. The figures
-come from that run (`runs/pass_third.rst`); later commits change only
-documents.
+4beeaa0 ended in SIGNOFF OPEN: 28 of sign-off's checks pass, and the
+only open items are two gate-level runs of the bench's late-line throughput
+window, which `signoff/pending` lists as `tool:` rows. Their cause is a fault
+of the simulator that sign-off's gate-level runs use, not of the design
+(`runs/gatesim_same_start.rst`): in the four-state simulator both netlists
+move every port on the RTL's cycle in every test, and the late-line window
+holds 10.44 cycles a read on them as on the RTL. Every target of the
+specification that sign-off and the project's own checks measure is met,
+with the margins below, apart from the size and the utilization that it
+implies. The figures come from that run (`runs/pass_fourth.rst`); later
+commits change only documents and records.
 
 ![Routed layout: standard cells coloured by unit (lanes red, orange, yellow, green; dispatch blue; lookup violet; node cache magenta; finish cyan), macros grey, the cipher notch at the north-east](doc/layout_routed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the routed DEF
-after the ECO stages (`7_3_setup_eco.def`, before filler) of the closing
-`make signoff` run at 3db6d92. The four lanes stand in a row along the
-south edge, each over its PLQ file, with the data macros along the north
-edge and the tag and root macros in the north-west corner.
+after the ECO stages (`7_3_setup_eco.def`, before filler) of the `make
+signoff` run at 3db6d92; the run at 4beeaa0 rebuilt the same layout from the same
+RTL and flow, byte for byte in `7_3_setup_eco.def` and `8_2_final.def`. The four lanes stand in a row along the south edge, each over
+its PLQ file, with the data macros along the north edge and the tag and
+root macros in the north-west corner.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design at commit 3db6d92: the RTL with the lane rules
-of design review case 18, the layout flow from floorplan to GDS with its two
-routed ECO stages, the hand-off folder that `make handoff` builds, and the
-documents in `doc/`. Its figures come from `make signoff` on a fresh clone
-of that commit (`runs/pass_third.rst`). The release run, `signoff run
-signoff/ite.toml --release` once on that layout with its own output folder,
-ended in SIGNOFF FAIL: 28 checks passed and `gatesim` failed, since the
-release bars allow nothing open. Release 1.0 is therefore not signed off.
-What is open is listed below, each item with its best figure and cause.
-`make ci` passed 12 of 12 steps on a fresh clone of 5f792ff, whose later
-commits change only documents.
+Release 1.1 is the design at commit 4beeaa0; later commits change only
+documents and records. Its RTL, constraints and layout
+flow are those of release 1.0 (3db6d92), so it has the same layout. What is
+new:
+
+- **The gate-level difference, traced.** Sign-off's gate-level runs failed
+  the late-line window because the netlists took some reads on other cycles
+  than the RTL from the same start. The first difference is the fill's lane
+  pick at cycle 21086 of `test=mixed_lines` from all ones: two nets of the
+  netlist, the pick's decode of `ch_in_side[59:58]` (cells `_17743_` and
+  `_17744_`), keep their value from time zero, because Verilator 5.046
+  computes them only there while the bench drives `ch_in_side` through its
+  virtual interface. `make sim-stale-case` shows this on nine gates with the
+  project's bench (2,000 of 2,000 edges stale in Verilator from seed 2, none
+  in the four-state simulator). The record, with the trace lines of both
+  runs, is `runs/gatesim_same_start.rst`, and design review case 22 in
+  `doc/design_review.rst`.
+- **Same-start comparison of the RTL and the netlists** (`make
+  gate-same-start` in CI, `gate-same-start-final` in `make signoff`): the
+  bench runs on the RTL and on the netlists in the four-state simulator, and
+  every port has to move on the RTL's cycle, sample for sample, from random
+  values of every register of the engine (every test) and from an unknown
+  start (the window tests). A netlist with that decode held fails it from
+  cycle 21093 on (`gate-same-start-case`).
+- **Equivalence against an independent reading of the RTL** (`make
+  equiv-rtl`, in CI): the golden is the RTL as Yosys reads it, where `make
+  equiv` and `equiv-place` compare with the reference that synthesis writes
+  of its own reading. The synthesized netlist passes; the held-decode netlist
+  gets no proof, and the diagnosis names the lane pick's `arrive_ready`.
+- **Documents.** `doc/integration.rst` names the 48 unconstrained endpoints
+  of the SDC read-back (input bits that no cell reads), and
+  `doc/interface.rst` says what state reset leaves unset and which checks
+  show that none of it decides a port's cycle.
+
+The release run, `signoff run signoff/ite.toml --release` once on the layout
+of the `make signoff` run with its own output folder, ended in SIGNOFF FAIL: 28 checks passed and `gatesim` failed on
+the same two items, since the release bars allow nothing open; its
+`record` check found all 21 recorded figures within 2%.
+`make handoff HANDOFF_REQUIRE_SIGNOFF=1` on that build, from the clean tree
+of 4beeaa0 (the run left `runs/signoff.csv` as committed), built the folder
+and passed its check (59 items; SDC read-back 20 of 20 figures, the 48
+unconstrained endpoints among them) with its bad cases caught, and failed
+only on the requirement itself: the manifest names commit 4beeaa0 without
+`dirty` and the sign-off run as SIGNOFF OPEN. Release 1.1 is therefore not
+signed off. `make ci` passed 16 of 16 steps in 21 minutes on a fresh clone of
+be547e6, which differs from 4beeaa0 in documents only, as do the commits
+after it.
+
+Throughput of the late-line, mixed and contended windows on the RTL and on
+the netlists, from `make gate-same-start-final` in the `make signoff` run
+(cycles a read over 592 reads; the netlists from random values of every
+register):
+
+| window | RTL | synthesized netlist | final netlist | sign-off's Verilator runs of the netlists |
+|---|---|---|---|---|
+| late lines (`test=mixed_lines`) | 10.44 (cycles 20738 to 26918) | 10.44, the same cycles | 10.44, the same cycles | synthesized: 10.92 from all ones, ends at 210 of 592 reads from seed 1, 10.43 from seeds 2 and 3; final: ends at 396, 312, 580 and 580 reads from all ones and seeds 1 to 3 |
+| mixed lines (`test=mixed_lines`) | 10.00 | 10.00 | 10.00 | 10.00 to 10.03 |
+| early lines, set contention (`test=early_lines`, bound 10.2) | 10.10 | 10.10 | 10.10 | 10.10 to 10.15 |
+| early lines (`test=workload`) | 10.04 | 10.04 | 10.04 | 10.01 to 10.03 |
 
 ## Targets and results
 
@@ -68,35 +121,28 @@ take the specification's macro powers.
 | utilization at the floorplan | 52% over the L | 55.29% on the frozen outline, 64.23% after routing | | missed: see below |
 | placed instances | about 50,000 | 113,622 placed cells (96,130 after synthesis) | | missed: see below |
 | SRAM macros | 13 | 13 | | met |
-| testbench | every run passes | 12 of 12 runs on RTL; 22 of 24 gate-level runs | | open: see below |
+| testbench | every run passes | 12 of 12 runs on RTL; sign-off's gate-level runs 22 of 24 (the two `tool:` rows); in the four-state simulator the synthesized and final netlists run all 12 tests from random values and the window tests from an unknown start with every port on the RTL's cycle | | open in sign-off (`tool:`); met in the project's own check |
 | mutants | 85% of all, 70% of control | 93.3% (28 of 30), 90% (18 of 20) | | met; survivors listed |
 | coverage of lines and branches | 90% | 99.1% and 98.9% | | met |
 | scan shift through every chain | 16 chains | every chain shifts as stitched in the final netlist | | met |
 | no control output unknown after reset | four-state, RTL and netlists | pass from an unknown and three random starts | | met |
-| equivalence without the RTL's x as a free value | proof | `make equiv-place` passes in CI on a fresh clone of 5f792ff and `make equiv` passed at 8786552, both without that option; sign-off's equiv and rtl checks pass | | met |
+| equivalence without the RTL's x as a free value | proof | `make equiv-rtl` (against Yosys's reading of the RTL) and `make equiv-place` pass in CI on a fresh clone of be547e6, both without that option; sign-off's equiv check passes, and its rtl check passes with 12 of 66,623 points resting on random cycles | | met |
 | power on the workload | none | 68.6 mW at TT (68.8 at SS, 74.2 at FF), of it 52.3 mW the macros' estimates | | estimate |
 
 ## What is open
 
-- **Sign-off.** `make signoff` on a fresh clone of 3db6d92 ran all 9 steps. The
-  sign-off run ended in SIGNOFF OPEN with 27 checks passed and `gatesim`
-  open, and the release run on the same layout ended in SIGNOFF FAIL on the
-  same `gatesim` items, with its `record` check showing all 21 recorded
-  figures within 2% of the make signoff run. The design is
-  therefore not signed off. The checks that did not apply: antenna (ASAP7
-  has no antenna rules), frozen, rebuilt, levels and faults (none
-  configured), and the record, which the run wrote (`runs/signoff.csv`).
-- **Late-line window on the netlists.** Sign-off's gate-level runs of
-  `test=mixed_lines` fail at the late-line throughput window, whose figure
-  no limit binds: on the final netlist from every start and on the
-  synthesized netlist from seed 1 its stream runs out of L3 pairs whose
-  cache set the ports have shown refilled, and the window ends at 312 reads
-  instead of 592. On the netlists the dispatch takes some reads on other
-  cycles than on the RTL (first at the eighth slot, seven cycles later),
-  which was traced but not explained. Two changes of the stream did not
-  cure it, and the second let 12 to 17 reads hit L3. The early and mixed
-  windows and every other run pass on both netlists. The two items stand in
-  `signoff/pending`.
+- **Sign-off.** `make signoff` on a fresh clone of 4beeaa0 ran all 10
+  steps. The sign-off run ended in SIGNOFF OPEN with 28 checks passed
+  and `gatesim` open on the two `tool:` rows, and the release run on the
+  same layout ended in SIGNOFF FAIL on the same items. The design is therefore not signed off.
+  The checks that did not apply: antenna (ASAP7 has no antenna rules),
+  frozen, rebuilt, levels and faults (none configured).
+- **Gate-level runs in sign-off (`tool:`).** Sign-off's gate-level runs of
+  `test=mixed_lines` still fail the late-line window on the final netlist
+  and, from seed 1, on the synthesized one, since sign-off runs them in
+  Verilator 5.046. The same-start comparison in the four-state simulator
+  stands in for them; `make sim-stale-case` fails once the fault no longer
+  shows, as the sign to try the two rows again.
 - **Size.** 113,622 placed cells against the plan's about 50,000. The lanes
   take about 12,480 cells each (10,400 at the RTL freeze, 2,000 more for
   the second object buffer and the lane pick that the throughput goal
@@ -113,25 +159,39 @@ take the specification's macro powers.
   detailed placement, over the floorplan check's 52% plus 8 points. The
   check prints this as open, since it stands in `signoff/pending`.
 - **Thin margins.** Insertion at SS is 329.9 ps against the design target of
-  330 ps (20.1 ps under the limit). Hold at FF keeps +8.1 ps in
-  sign-off's timing. The worst setup paths run from the data macros at the
-  north edge into the fill stage at the south edge and are closed by the
-  routed ECO's threshold swaps, and the request table's parent counters sit
-  under the most crowded part of the die (`runs/closure_integration.rst`).
-- **Surviving mutants.** Four survive within the bars, each with the reason
-  that no port-visible test kills it (`tb/README.rst`): a lost reset on the
+  330 ps (20.1 ps under the limit); the RTL did not change, so neither did
+  the tree. Hold at FF keeps +8.1 ps in sign-off's timing. The worst setup
+  paths run from the data macros at the north edge into the fill stage at
+  the south edge and are closed by the routed ECO's threshold swaps
+  (`runs/closure_integration.rst`).
+- **Surviving mutants.** The last sign-off mutant run (at 4beeaa0) leaves
+  four, 24, 28, 90 and 110, within the bars, each with the reason that no
+  port-visible test kills it (`tb/README.rst`): a lost reset on the
   dispatch's input valid that only a reset shorter than the specification's
   minimum could show; a pin written on a lookup result that the commit
   always rewrites; the order in which the write port copies two waiting
   buffers, which the specification leaves free; and a dispatch wait whose
-  removal changes only the traffic, not any verdict.
+  removal changes only the traffic, not any verdict. Which mutants sign-off
+  proves equivalent can differ between runs; `tb/README.rst` gives the reason
+  for mutant 7 (a reset value of `slot_started`), which it proved there.
+- **Proofs that leave something out.** Sign-off's `rtl` check rests 12 of
+  its 66,623 points, `lane_load` bits of the four lanes' PLQ, on 20,000
+  random cycles instead of a proof. `make equiv-place` compares the placed
+  netlist with synthesis's own reference, since against Yosys's reading it
+  had no answer after 600 s. No proof compares runs from the same start;
+  the same-start comparison does that in simulation.
+- **Unknowns in the netlists' gates.** From an unknown start the netlists
+  fail `test=config` in the four-state simulator (`ch_in_ready` unknown from
+  cycle 21085): the lane pick's multiplexer of the request table's counter
+  flags passes on the unknown flags of entries not yet taken, where the RTL
+  selects one known flag. From random values they match the RTL, so the
+  final comparison runs every test from random values.
 - **Outputs not from a register.** The wide data outputs leave straight
   from registers, but `ch_mreq_valid`, `ch_wb_valid` and `ch_in_ready` pass
   through two or three gates (`doc/integration.rst`, Outputs and their
   registers).
 - **Not in CI.** The Murphi models (`make model`) run outside CI, and their
   last runs are recorded in `model/README.rst`.
-
 
 Sign-off is the installed `signoff` command, which the project needs but
 does not contain; only SIGNOFF PASS counts as signed off.
@@ -163,12 +223,15 @@ The test command, which CI runs, is:
 
 It runs the sign-off's lock, design, bench and mutant checks, the reference
 model's tests, the four-state reset check, synthesis, the check that the
-wide data outputs leave straight from registers, the layout through
-detailed placement with the layout gate's bad-input cases, the grid's IR
-check at the slow, typical and fast corners with its bad case, the equivalence
-of the placed netlist, the early sign-off on the placed DEF and the
-floorplan and scan check, and ends with a line `N passed, N failed`. It took
-17 minutes on a fresh clone of 5f792ff beside a sign-off run. `tools/README.rst` says which tool runs each step.
+wide data outputs leave straight from registers, the equivalence of the
+synthesized netlist against Yosys's reading of the RTL, the same-start
+comparison of the RTL and the synthesized netlist with its bad case, the
+simulator fault's smallest case, the layout through detailed placement with
+the layout gate's bad-input cases, the grid's IR check at the slow, typical
+and fast corners with its bad case, the equivalence of the placed netlist,
+the early sign-off on the placed DEF and the floorplan and scan check, 16
+steps, and ends with a line `N passed, N failed`. It took 21 minutes beside a sign-off run on a
+fresh clone of be547e6. `tools/README.rst` says which tool runs each step.
 
 `make model` runs the Murphi models (outside CI).
 
@@ -177,11 +240,12 @@ hand-off views (GDS, abstract LEF, timing models and SPEF at both corners,
 netlist, SDC in `build/ite/layout/views/`), then runs the project's own
 checks on the final layout (scan shift through every chain, the three rule
 proofs, utilization, skew and insertion in every mode and corner, SLVT
-share, the four-state reset check of the final netlist, the bump sources),
-the whole sign-off run, and sign-off's power and IR drop again at SS and FF,
-side by side (`make ir-corners`, about 28 minutes). It runs outside CI and
-took 82 minutes on 15 cores for the run of `runs/pass_second.rst`, most of
-it in sign-off. Own checks whose miss stands in `signoff/pending` under a
+share, the four-state reset check of the final netlist, the same-start
+comparison of the RTL with the synthesized and the final netlist on every
+test, the bump sources), the whole sign-off run, and sign-off's power and IR
+drop again at SS and FF, side by side (`make ir-corners`, about 28
+minutes). It runs outside CI and took 108 minutes on 15 cores for the run of
+`runs/pass_fourth.rst`, most of it in sign-off. Own checks whose miss stands in `signoff/pending` under a
 key of the project's own (the floorplan check's utilization) print OPEN
 instead of FAIL. `make final` stops
 after the GDS and the views.
