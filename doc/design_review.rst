@@ -1,14 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and saw only the requirements and the plan. They worked concrete cases
-through it and reported faults they could show. A second reading of the plan
-against the requirements added cases 11 to 16, the reset tests of the
+The plan was reviewed before design work from the requirements and the
+plan alone, apart from its writing: concrete cases were worked through it,
+and faults that a case could show were recorded. A second reading of the
+plan against the requirements added cases 11 to 16, the reset tests of the
 first full pass found case 17, and the lane profile at the RTL freeze
-found case 18. The change of case 18 was reviewed in the same way, by
-reviewers who had no part in it and saw the specification and the change,
-which found cases 19 to 21. The gate-level runs of release 1.0 found
+found case 18. The change of case 18 was reviewed in the same way, from the
+specification and the change alone, which found cases 19 to 21. The gate-level runs of release 1.0 found
 case 22. The table keeps each fault's
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Testbench runs are named by their plusargs (see
