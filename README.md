@@ -78,9 +78,9 @@ and passed its check (59 items; SDC read-back 20 of 20 figures, the 48
 unconstrained endpoints among them) with its bad cases caught, and failed
 only on the requirement itself: the manifest names commit 4beeaa0 without
 `dirty` and the sign-off run as SIGNOFF OPEN. Release 1.1 is therefore not
-signed off. `make ci` passed 16 of 16 steps in 21 minutes on a fresh clone of
-be547e6, which differs from 4beeaa0 in documents only, as do the commits
-after it.
+signed off. `make ci` passed 16 of 16 steps on fresh clones of be547e6 (21
+minutes, beside a sign-off run) and 372b4b0 (14 minutes), which differ from
+4beeaa0 in documents and records only.
 
 Throughput of the late-line, mixed and contended windows on the RTL and on
 the netlists, from `make gate-same-start-final` in the `make signoff` run
@@ -230,8 +230,8 @@ simulator fault's smallest case, the layout through detailed placement with
 the layout gate's bad-input cases, the grid's IR check at the slow, typical
 and fast corners with its bad case, the equivalence of the placed netlist,
 the early sign-off on the placed DEF and the floorplan and scan check, 16
-steps, and ends with a line `N passed, N failed`. It took 21 minutes beside a sign-off run on a
-fresh clone of be547e6. `tools/README.rst` says which tool runs each step.
+steps, and ends with a line `N passed, N failed`. It took 14 minutes on a
+fresh clone of 372b4b0. `tools/README.rst` says which tool runs each step.
 
 `make model` runs the Murphi models (outside CI).
 
