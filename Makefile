@@ -178,7 +178,7 @@ ir-corners: $(FLOW_DIR)/8_2_final.def $(SYNTH_NETLIST)
 # From a clean checkout to GDS and the hand-off views, then the project's
 # own checks on the final layout and the whole sign-off run. Outside CI.
 # Every step runs, and the target fails if any of them did.
-SIGNOFF_STEPS := final scan-sim scan-sim-cases layout-checks layout-checks-cases xprop-final gate-same-start-final bumps signoff-run \
+SIGNOFF_STEPS := bench-drive-compare bench-drive-compare-case final scan-sim scan-sim-cases layout-checks layout-checks-cases xprop-final gate-same-start-final bumps signoff-run \
     ir-corners
 signoff:
 	@passed=0; failed=0; \

@@ -56,33 +56,86 @@ gate-same-start-final: $(SYNTH_NETLIST) $(FLOW_DIR)/8_2_final.v
 	    --out $(GATE_DIR)/windows_x 2>&1 | tee $(GATE_DIR).windows_x.txt; \
 	    test $$status -eq 0 && test $${PIPESTATUS[0]} -eq 0
 
-# The smallest case of the simulator fault behind the tool: rows of
-# signoff/pending: the bench around nine gates of the lane pick, built by
-# Verilator and started from random values (seed 2), and in the four-state
-# simulator as a control. It passes while Verilator keeps the decode at its
-# start value and the control does not; once the fault stops showing, the
-# gate-level rows of signoff/pending are to be tried again.
+# The smallest case of a fault of Verilator 5.046 (doc/design_review.rst, case 22):
+# the bench around nine gates of the lane pick, started from random values (seed 2).
+# With the engine's ports connected straight to the bench's interface
+# (ITE_TB_PORTS_FROM_INTERFACE), Verilator keeps the decode of ch_in_side[59:58]
+# at its start value: stale edges are expected. With the bench's own drive, a
+# process of the bench module for each input, none are expected. The four-state
+# simulator runs both as a control and shows none. The target fails when a run
+# prints no count or when any count leaves what is expected.
 VERILATOR ?= verilator
 SIM_CASE_DIR := $(BUILD)/sim_stale_case
 SIM_CASE_FILES := tb/ite_tb_pkg.sv tb/ite_tb.sv tests/cases/ite_stale_case.v tests/cases/ite_stale_probe.sv
 SIM_CASE_LINE := STALE checked 2000 falling edges,
+SIM_CASE_STRAIGHT := +define+ITE_TB_PORTS_FROM_INTERFACE
+
 sim-stale-case:
 	rm -rf $(SIM_CASE_DIR)
-	mkdir -p $(SIM_CASE_DIR)
+	mkdir -p $(SIM_CASE_DIR)/straight $(SIM_CASE_DIR)/drive
 	$(VERILATOR) --version | tee $(SIM_CASE_DIR)/version.txt
-	$(VERILATOR) --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module ite_tb --Mdir $(SIM_CASE_DIR)/obj -o bench -j 4 $(SIM_CASE_FILES) > $(SIM_CASE_DIR)/build.log 2>&1 \
-	    || { tail -n 20 $(SIM_CASE_DIR)/build.log; exit 1; }
-	$(SIM_CASE_DIR)/obj/bench +test=directed +verilator+rand+reset+2 +verilator+seed+2 > $(SIM_CASE_DIR)/verilator.log 2>&1 \
-	    || { tail -n 20 $(SIM_CASE_DIR)/verilator.log; exit 1; }
-	for f in $(SIM_CASE_FILES); do realpath $$f; done > $(SIM_CASE_DIR)/files.f
-	$(SIM_CASE_RUN) $(SIM_CASE_DIR)/files.f --top ite_tb +test=directed > $(SIM_CASE_DIR)/four_state.log 2>&1 \
-	    || { tail -n 20 $(SIM_CASE_DIR)/four_state.log; exit 1; }
-	@grep -h 'STALE' $(SIM_CASE_DIR)/verilator.log $(SIM_CASE_DIR)/four_state.log
-	@verilator_stale=$$(sed -n 's/^$(SIM_CASE_LINE) \([0-9]*\) with a stale decode$$/\1/p' $(SIM_CASE_DIR)/verilator.log); \
-	    control_stale=$$(sed -n 's/^$(SIM_CASE_LINE) \([0-9]*\) with a stale decode$$/\1/p' $(SIM_CASE_DIR)/four_state.log); \
-	    if test -z "$$verilator_stale" || test -z "$$control_stale"; then \
+	for variant in straight drive; do \
+	    defines=; if test $$variant = straight; then defines=$(SIM_CASE_STRAIGHT); fi; \
+	    $(VERILATOR) --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style $$defines \
+	        --top-module ite_tb --Mdir $(SIM_CASE_DIR)/$$variant/obj -o bench -j 4 $(SIM_CASE_FILES) \
+	        > $(SIM_CASE_DIR)/$$variant/build.log 2>&1 || { tail -n 20 $(SIM_CASE_DIR)/$$variant/build.log; exit 1; }; \
+	    $(SIM_CASE_DIR)/$$variant/obj/bench +test=directed +verilator+rand+reset+2 +verilator+seed+2 \
+	        > $(SIM_CASE_DIR)/$$variant/verilator.log 2>&1 || { tail -n 20 $(SIM_CASE_DIR)/$$variant/verilator.log; exit 1; }; \
+	    { echo $$defines; for f in $(SIM_CASE_FILES); do realpath $$f; done; } > $(SIM_CASE_DIR)/$$variant/files.f; \
+	    $(SIM_CASE_RUN) $(SIM_CASE_DIR)/$$variant/files.f --top ite_tb +test=directed > $(SIM_CASE_DIR)/$$variant/four_state.log 2>&1 \
+	        || { tail -n 20 $(SIM_CASE_DIR)/$$variant/four_state.log; exit 1; }; \
+	done
+	@count() { sed -n 's/^$(SIM_CASE_LINE) \([0-9]*\) with a stale decode$$/\1/p' $(SIM_CASE_DIR)/$$1; }; \
+	    straight=$$(count straight/verilator.log); drive=$$(count drive/verilator.log); \
+	    control_straight=$$(count straight/four_state.log); control_drive=$$(count drive/four_state.log); \
+	    if test -z "$$straight" || test -z "$$drive" || test -z "$$control_straight" || test -z "$$control_drive"; then \
 	        echo "sim-stale-case: a run printed no count of stale decodes"; exit 1; fi; \
-	    echo "sim-stale-case: Verilator $$verilator_stale stale of 2000, four-state simulator $$control_stale of 2000"; \
-	    if test "$$verilator_stale" -eq 0 || test "$$control_stale" -ne 0; then \
-	        echo "sim-stale-case: the fault no longer shows as recorded; try the gate-level rows of signoff/pending again"; exit 1; fi
+	    echo "sim-stale-case: ports straight from the interface: Verilator $$straight stale of 2000, four-state simulator $$control_straight"; \
+	    echo "sim-stale-case: ports from the bench's drive: Verilator $$drive stale of 2000, four-state simulator $$control_drive"; \
+	    if test "$$straight" -eq 0; then \
+	        echo "sim-stale-case: Verilator no longer shows the fault with the ports straight from the interface; try the direct connection again"; exit 1; fi; \
+	    if test "$$drive" -ne 0 || test "$$control_straight" -ne 0 || test "$$control_drive" -ne 0; then \
+	        echo "sim-stale-case: stale decodes where none are expected"; exit 1; fi
+
+# The bench's drive of the engine's inputs against the drive of release 1.1
+# (BENCH_BEFORE, taken from the repository's history): every test on the RTL
+# with both benches, in Verilator from random values (seed 1) and in the
+# four-state simulator from an unknown start, port and input traces compared
+# (scripts/bench_drive_compare.py).
+BENCH_BEFORE := 4f6b07d
+BENCH_COMPARE_DIR := $(BUILD)/bench_drive
+BENCH_COMPARE_MONITORS := tb/ite_port_trace.sv tb/ite_input_trace.sv
+BENCH_COMPARE_VERILATOR := $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique \
+    --top-module {top} --Mdir {dir} -o bench -j 4 -f {files}
+BENCH_COMPARE_ARGS = --design design.json --models $(GATE_MODELS) --monitors $(BENCH_COMPARE_MONITORS) \
+    --before $(BENCH_COMPARE_DIR)/before/ite_tb_pkg.sv $(BENCH_COMPARE_DIR)/before/ite_tb.sv
+
+.PHONY: bench-drive-compare bench-drive-compare-case
+$(BENCH_COMPARE_DIR)/before/ite_tb.sv:
+	rm -rf $(BENCH_COMPARE_DIR)/before
+	mkdir -p $(BENCH_COMPARE_DIR)/before
+	git show $(BENCH_BEFORE):tb/ite_tb_pkg.sv > $(BENCH_COMPARE_DIR)/before/ite_tb_pkg.sv
+	git show $(BENCH_BEFORE):tb/ite_tb.sv > $(BENCH_COMPARE_DIR)/before/ite_tb.sv.part
+	mv $(BENCH_COMPARE_DIR)/before/ite_tb.sv.part $@
+
+bench-drive-compare: $(BENCH_COMPARE_DIR)/before/ite_tb.sv
+	rm -rf $(BENCH_COMPARE_DIR)/all
+	$(PYTHON) scripts/bench_drive_compare.py $(BENCH_COMPARE_ARGS) --tests $(GATE_ALL_TESTS) \
+	    --verilator-build "$(BENCH_COMPARE_VERILATOR)" --verilator-start "+verilator+rand+reset+2 +verilator+seed+1" \
+	    --simulator "$(GATE_RTL_RUN)" --jobs $(GATE_JOBS) --out $(BENCH_COMPARE_DIR)/all \
+	    2>&1 | tee $(BENCH_COMPARE_DIR).txt; test $${PIPESTATUS[0]} -eq 0
+
+# the bad input: the bench with each input driven 1 ps after its member
+# changes, which has to differ from release 1.1's drive
+bench-drive-compare-case: $(BENCH_COMPARE_DIR)/before/ite_tb.sv
+	rm -rf $(BENCH_COMPARE_DIR)/case
+	mkdir -p $(BENCH_COMPARE_DIR)/case
+	sed 's/@(bench_if.name); pin_/@(bench_if.name); #0.001 pin_/' tb/ite_tb.sv > $(BENCH_COMPARE_DIR)/case/ite_tb.sv
+	! cmp -s tb/ite_tb.sv $(BENCH_COMPARE_DIR)/case/ite_tb.sv
+	@$(PYTHON) scripts/bench_drive_compare.py $(BENCH_COMPARE_ARGS) --after tb/ite_tb_pkg.sv $(BENCH_COMPARE_DIR)/case/ite_tb.sv \
+	    --tests directed --simulator "$(GATE_RTL_RUN)" --out $(BENCH_COMPARE_DIR)/case > $(BENCH_COMPARE_DIR).case.txt 2>&1; \
+	    status=$$?; cut -c1-300 $(BENCH_COMPARE_DIR).case.txt; \
+	    if test $$status -ne 1 || ! grep -q '^  input .* differs at change' $(BENCH_COMPARE_DIR).case.txt; then \
+	        echo "case bench-drive-compare late drive was not caught: status $$status"; exit 1; fi; \
+	    echo "case bench-drive-compare late drive caught"

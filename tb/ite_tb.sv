@@ -3049,41 +3049,80 @@ module ite_tb;
 
   ite_tb_if bench_if (.clk(clk), .reg_clk(reg_clk));
 
+  // The engine's inputs. The class writes the interface's members, and a process of this
+  // module copies each member to the variable on the engine's port: at time zero, and again
+  // each time the member changes. Verilator 5.046 does not schedule logic whose only inputs
+  // are members that a class writes through the virtual interface (doc/design_review.rst,
+  // case 22); logic that reads these variables it does. With ITE_TB_PORTS_FROM_INTERFACE
+  // defined, the engine reads the members straight, as the smallest case of that fault
+  // needs (make sim-stale-case).
+`ifdef ITE_TB_PORTS_FROM_INTERFACE
+  `define ITE_TB_INPUT(name, width) \
+    wire [width-1:0] pin_``name = bench_if.name;
+`else
+  `define ITE_TB_INPUT(name, width) \
+    logic [width-1:0] pin_``name; \
+    initial begin \
+      pin_``name = bench_if.name; \
+      forever begin @(bench_if.name); pin_``name = bench_if.name; end \
+    end
+`endif
+  `ITE_TB_INPUT(rst_n, 1)
+  `ITE_TB_INPUT(reg_rst_n, 1)
+  `ITE_TB_INPUT(fe_req_valid, 1)
+  `ITE_TB_INPUT(fe_req_desc, 64)
+  `ITE_TB_INPUT(fe_rsp_ready, 1)
+  `ITE_TB_INPUT(ch_mreq_ready, 1)
+  `ITE_TB_INPUT(ch_in_valid, 1)
+  `ITE_TB_INPUT(ch_in_data, 256)
+  `ITE_TB_INPUT(ch_in_side, 64)
+  `ITE_TB_INPUT(ch_wb_ready, 1)
+  `ITE_TB_INPUT(cph_nonce_credit, 1)
+  `ITE_TB_INPUT(cph_pad_valid, 1)
+  `ITE_TB_INPUT(cph_pad, 64)
+  `ITE_TB_INPUT(rp_req, 1)
+  `ITE_TB_INPUT(rp_write, 1)
+  `ITE_TB_INPUT(rp_addr, 16)
+  `ITE_TB_INPUT(rp_wdata, 32)
+  `ITE_TB_INPUT(scan_en, 1)
+  `ITE_TB_INPUT(scan_in, 16)
+  `undef ITE_TB_INPUT
+
   ite dut (
     .clk              (clk),
-    .rst_n            (bench_if.rst_n),
+    .rst_n            (pin_rst_n),
     .reg_clk          (reg_clk),
-    .reg_rst_n        (bench_if.reg_rst_n),
-    .fe_req_valid     (bench_if.fe_req_valid),
+    .reg_rst_n        (pin_reg_rst_n),
+    .fe_req_valid     (pin_fe_req_valid),
     .fe_req_ready     (bench_if.fe_req_ready),
-    .fe_req_desc      (bench_if.fe_req_desc),
+    .fe_req_desc      (pin_fe_req_desc),
     .fe_rsp_valid     (bench_if.fe_rsp_valid),
-    .fe_rsp_ready     (bench_if.fe_rsp_ready),
+    .fe_rsp_ready     (pin_fe_rsp_ready),
     .fe_rsp_data      (bench_if.fe_rsp_data),
     .ch_mreq_valid    (bench_if.ch_mreq_valid),
-    .ch_mreq_ready    (bench_if.ch_mreq_ready),
+    .ch_mreq_ready    (pin_ch_mreq_ready),
     .ch_mreq_desc     (bench_if.ch_mreq_desc),
-    .ch_in_valid      (bench_if.ch_in_valid),
+    .ch_in_valid      (pin_ch_in_valid),
     .ch_in_ready      (bench_if.ch_in_ready),
-    .ch_in_data       (bench_if.ch_in_data),
-    .ch_in_side       (bench_if.ch_in_side),
+    .ch_in_data       (pin_ch_in_data),
+    .ch_in_side       (pin_ch_in_side),
     .ch_wb_valid      (bench_if.ch_wb_valid),
-    .ch_wb_ready      (bench_if.ch_wb_ready),
+    .ch_wb_ready      (pin_ch_wb_ready),
     .ch_wb_data       (bench_if.ch_wb_data),
     .cph_nonce_valid  (bench_if.cph_nonce_valid),
     .cph_nonce        (bench_if.cph_nonce),
-    .cph_nonce_credit (bench_if.cph_nonce_credit),
-    .cph_pad_valid    (bench_if.cph_pad_valid),
-    .cph_pad          (bench_if.cph_pad),
+    .cph_nonce_credit (pin_cph_nonce_credit),
+    .cph_pad_valid    (pin_cph_pad_valid),
+    .cph_pad          (pin_cph_pad),
     .cph_pad_credit   (bench_if.cph_pad_credit),
-    .rp_req           (bench_if.rp_req),
-    .rp_write         (bench_if.rp_write),
-    .rp_addr          (bench_if.rp_addr),
-    .rp_wdata         (bench_if.rp_wdata),
+    .rp_req           (pin_rp_req),
+    .rp_write         (pin_rp_write),
+    .rp_addr          (pin_rp_addr),
+    .rp_wdata         (pin_rp_wdata),
     .rp_ack           (bench_if.rp_ack),
     .rp_rdata         (bench_if.rp_rdata),
-    .scan_en          (bench_if.scan_en),
-    .scan_in          (bench_if.scan_in),
+    .scan_en          (pin_scan_en),
+    .scan_in          (pin_scan_in),
     .scan_out         (bench_if.scan_out)
   );
 
