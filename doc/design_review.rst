@@ -269,12 +269,22 @@ except where the row says open; the figures are in the README and in
        pick's decode of ``ch_in_side[59:58]`` at time zero only, so it keeps
        its start value (``runs/gatesim_same_start.rst``).
      - low: no fault of the design
-     - None in the RTL, the netlists or the flow. In the four-state
-       simulator both netlists move every port on the RTL's cycle, from an
-       unknown and from random starts, and the late-line window gives
-       10.44 cycles a read as on the RTL. The two gate-level rows of
-       ``signoff/pending`` give the simulator's fault as their reason.
-     - ``make gate-same-start`` (CI) and ``gate-same-start-final`` (make
-       signoff), with the bad input ``gate-same-start-case``, a netlist
-       with that decode held, which differs from cycle 21093 on; ``make
-       sim-stale-case``, the fault on nine gates.
+     - None in the RTL, the netlists or the flow: the fault is the
+       simulator's. Verilator 5.046 does not schedule logic whose only
+       inputs are interface members that a class writes through a virtual
+       interface; it computes such logic in its settle code at time zero
+       only. In the netlists those are the gates that read nothing but an
+       input port; the RTL registers its inputs first and never showed it.
+       The bench now drives each input of the engine from a variable of
+       its top module that a process copies from the interface member, at
+       time zero and at each change, and the class is unchanged. With that
+       drive every gate-level run follows the RTL (``runs/bench_drive.rst``).
+     - ``make sim-stale-case`` (CI): the nine gates of the decode with the
+       project's bench, stale on every edge with the ports straight from
+       the interface and on none with the bench's drive, and on none in
+       the four-state simulator either way; ``make bench-drive-compare``
+       (make signoff), both drives on the RTL, with its bad input
+       ``bench-drive-compare-case``; ``make gate-same-start`` (CI) and
+       ``gate-same-start-final`` (make signoff), with the bad input
+       ``gate-same-start-case``, a netlist with that decode held, which
+       differs from cycle 21093 on; sign-off's gatesim check.
