@@ -402,5 +402,25 @@ commit reproduces exactly.
      - 0
      - 113,622 cells, 18,146 um2
      - ``pass_fourth.rst``
+   * - bench-drive
+     - 20db6bc (bench), 4beeaa0 (layout)
+     - the bench's new drive: the same traces, input changes and report lines as release 1.1's bench on the RTL (24 of 24); sign-off's gatesim on release 1.1's layout 24 of 24; mutants 93.3% / 90%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_drive.rst``
+   * - pass-fifth
+     - 8235770
+     - make signoff: SIGNOFF PASS; release run SIGNOFF PASS
+     - +41.4
+     - 0
+     - +30.4 (SS), +8.1 (FF)
+     - 0
+     - 0
+     - 113,622 cells, 18,146 um2
+     - ``pass_fifth.rst``
 
 The DRC column counts the router's markers after detailed routing.

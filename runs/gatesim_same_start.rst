@@ -179,3 +179,10 @@ Sign-off's gate-level runs stay in Verilator, so the two ``gatesim`` rows of
 ``signoff/pending`` stay, with reasons that start with ``tool:``. The same-start
 comparison in the four-state simulator stands in for them, and ``make sim-stale-case``
 fails once the fault no longer shows, as the sign that those rows are to be tried again.
+
+Afterwards
+----------
+
+With the bench's drive of release 1.2 (``bench_drive.rst``), sign-off's
+gate-level runs of both netlists pass from every start, and the two
+``tool:`` rows were removed from ``signoff/pending``.

@@ -10,89 +10,94 @@ cipher pipeline. It has 96,130 standard cells after synthesis and 113,622
 placed, about twice the 50,000 instances that the plan estimated
 (`doc/specification.rst`, Sizes).
 
-This design is not signed off. `make signoff` on a fresh clone of commit
-4beeaa0 ended in SIGNOFF OPEN: 28 of sign-off's checks pass, and the
-only open items are two gate-level runs of the bench's late-line throughput
-window, which `signoff/pending` lists as `tool:` rows. Their cause is a fault
-of the simulator that sign-off's gate-level runs use, not of the design
-(`runs/gatesim_same_start.rst`): in the four-state simulator both netlists
-move every port on the RTL's cycle in every test, and the late-line window
-holds 10.44 cycles a read on them as on the RTL. Every target of the
-specification that sign-off and the project's own checks measure is met,
-with the margins below, apart from the size and the utilization that it
-implies. The figures come from that run (`runs/pass_fourth.rst`); later
-commits change only documents and records.
+Release 1.2 is signed off: `make signoff` on a fresh clone of commit
+8235770 rebuilt the layout of release 1.1 byte for byte (`8_2_final.def`,
+sha256 `93f4a9c7f95e...`) and ended in SIGNOFF PASS, 29 checks passed and
+none open, and the release run on that layout ended in SIGNOFF PASS too.
+The design meets every target of the specification that sign-off and the
+project's own checks measure, with the margins below, except the size and
+the utilization that it implies: 113,622 placed cells against the planned
+about 50,000, and 55.3% of the L at the floorplan against 52%. These two
+stand in `signoff/pending` under the project's own keys, outside what
+sign-off judges, and stay open. The figures come from that run
+(`runs/pass_fifth.rst`); later commits change only documents and records.
 
 ![Routed layout: standard cells coloured by unit (lanes red, orange, yellow, green; dispatch blue; lookup violet; node cache magenta; finish cyan), macros grey, the cipher notch at the north-east](doc/layout_routed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the routed DEF
 after the ECO stages (`7_3_setup_eco.def`, before filler) of the `make
-signoff` run at 3db6d92; the run at 4beeaa0 rebuilt the same layout from the same
-RTL and flow, byte for byte in `7_3_setup_eco.def` and `8_2_final.def`. The four lanes stand in a row along the south edge, each over
+signoff` run at 3db6d92; the runs at 4beeaa0 and 8235770 rebuilt the same
+layout from the same RTL and flow, byte for byte in `7_3_setup_eco.def` and
+`8_2_final.def`. The four lanes stand in a row along the south edge, each over
 its PLQ file, with the data macros along the north edge and the tag and
 root macros in the north-west corner.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the design at commit 4beeaa0; later commits change only
-documents and records. Its RTL, constraints and layout
-flow are those of release 1.0 (3db6d92), so it has the same layout. What is
-new:
+Release 1.2 is the design at commit 8235770; later commits change only
+documents and records. Its RTL, constraints and layout flow are those of
+release 1.1 (4beeaa0) and 1.0 (3db6d92), so it has the same layout. Only
+the bench's drive of the engine's inputs changed:
 
-- **The gate-level difference, traced.** Sign-off's gate-level runs failed
-  the late-line window because the netlists took some reads on other cycles
-  than the RTL from the same start. The first difference is the fill's lane
-  pick at cycle 21086 of `test=mixed_lines` from all ones: two nets of the
-  netlist, the pick's decode of `ch_in_side[59:58]` (cells `_17743_` and
-  `_17744_`), keep their value from time zero, because Verilator 5.046
-  computes them only there while the bench drives `ch_in_side` through its
-  virtual interface. `make sim-stale-case` shows this on nine gates with the
-  project's bench (2,000 of 2,000 edges stale in Verilator from seed 2, none
-  in the four-state simulator). The record, with the trace lines of both
-  runs, is `runs/gatesim_same_start.rst`, and design review case 22 in
-  `doc/design_review.rst`.
-- **Same-start comparison of the RTL and the netlists** (`make
-  gate-same-start` in CI, `gate-same-start-final` in `make signoff`): the
-  bench runs on the RTL and on the netlists in the four-state simulator, and
-  every port has to move on the RTL's cycle, sample for sample, from random
-  values of every register of the engine (every test) and from an unknown
-  start (the window tests). A netlist with that decode held fails it from
-  cycle 21093 on (`gate-same-start-case`).
-- **Equivalence against an independent reading of the RTL** (`make
-  equiv-rtl`, in CI): the golden is the RTL as Yosys reads it, where `make
-  equiv` and `equiv-place` compare with the reference that synthesis writes
-  of its own reading. The synthesized netlist passes; the held-decode netlist
-  gets no proof, and the diagnosis names the lane pick's `arrive_ready`.
-- **Documents.** `doc/integration.rst` names the 48 unconstrained endpoints
-  of the SDC read-back (input bits that no cell reads), and
-  `doc/interface.rst` says what state reset leaves unset and which checks
-  show that none of it decides a port's cycle.
+- **The bench's drive.** Release 1.1 stayed open on two gate-level runs of
+  the late-line window, which `runs/gatesim_same_start.rst` traced to the
+  simulator of sign-off's gate-level runs: Verilator 5.046 does not schedule
+  logic whose only inputs are interface members that a class writes through
+  a virtual interface, and so kept the netlists' decode of
+  `ch_in_side[59:58]` at its value from time zero. The bench's class still
+  writes the interface with the same stimulus, drive times, sampling and
+  checks, but each input of the engine is now a variable of the bench's top
+  module that a process copies from its member at time zero and at each
+  change (`tb/README.rst`). `make sim-stale-case` (CI) keeps the record of
+  the fault: on nine gates with the project's bench, Verilator shows 2,000
+  stale edges of 2,000 with the ports straight from the interface and none
+  with the bench's drive.
+- **The same bench as before.** `make bench-drive-compare` runs every test
+  on the RTL with release 1.1's bench and the new one, in Verilator and in
+  the four-state simulator, and compares the port traces, every change of
+  every input with its time, and the bench's report lines: 24 of 24 the
+  same, and every FIGURE line unchanged. In `test=reset` the port traces
+  differ only in the windows after a reset edge that falls on a clock edge
+  to the picosecond, where the order of events decides which edge the
+  engine takes (12 samples in Verilator, 6 in the four-state simulator),
+  and in the nonce word while its valid is low (`runs/bench_drive.rst`).
+  Its bad input, the drive 1 ps late, fails it.
+- **Sign-off's gate-level runs pass.** With the new drive, all 96 runs (12
+  tests, four starts, both netlists) pass and every throughput window equals
+  the RTL's at the same cycles. The two `tool:` rows of `signoff/pending`
+  are gone.
+- **Mutants and coverage** ran again with the new bench: 93.3% of all and
+  90% of control mutants, the same four survivors (`tb/README.rst`), and
+  99.1% of lines and 98.9% of branches.
 
 The release run, `signoff run signoff/ite.toml --release` once on the layout
-of the `make signoff` run with its own output folder, ended in SIGNOFF FAIL: 28 checks passed and `gatesim` failed on
-the same two items, since the release bars allow nothing open; its
-`record` check found all 21 recorded figures within 2%.
+of the `make signoff` run with its own output folder, ended in SIGNOFF PASS (29 checks passed, 45
+minutes), with its `record` check finding all 21 recorded figures within 2%.
 `make handoff HANDOFF_REQUIRE_SIGNOFF=1` on that build, from the clean tree
-of 4beeaa0 (the run left `runs/signoff.csv` as committed), built the folder
-and passed its check (59 items; SDC read-back 20 of 20 figures, the 48
-unconstrained endpoints among them) with its bad cases caught, and failed
-only on the requirement itself: the manifest names commit 4beeaa0 without
-`dirty` and the sign-off run as SIGNOFF OPEN. Release 1.1 is therefore not
-signed off. `make ci` passed 16 of 16 steps on fresh clones of be547e6 (21
-minutes, beside a sign-off run) and 372b4b0 (14 minutes), which differ from
-4beeaa0 in documents and records only.
+of 8235770, built the folder and passed its check (59 items; SDC read-back 20
+of 20 figures) with its bad cases caught; the manifest names commit 8235770
+without `dirty` and the sign-off run as SIGNOFF PASS on this build's final
+DEF. `make ci` passed 16 of 16 steps on a fresh clone
+of 8235770 in 16 minutes, beside the sign-off run.
 
 Throughput of the late-line, mixed and contended windows on the RTL and on
-the netlists, from `make gate-same-start-final` in the `make signoff` run
-(cycles a read over 592 reads; the netlists from random values of every
-register):
+the netlists (cycles a read over 592 reads), from sign-off's runs in the
+`make signoff` run at 8235770 (RTL: the bench check; netlists: the gatesim
+check, from all ones and from seeds 1 to 3) and from the same-start
+comparison of that run (`make gate-same-start-final`, four-state simulator,
+random values):
 
-| window | RTL | synthesized netlist | final netlist | sign-off's Verilator runs of the netlists |
-|---|---|---|---|---|
-| late lines (`test=mixed_lines`) | 10.44 (cycles 20738 to 26918) | 10.44, the same cycles | 10.44, the same cycles | synthesized: 10.92 from all ones, ends at 210 of 592 reads from seed 1, 10.43 from seeds 2 and 3; final: ends at 396, 312, 580 and 580 reads from all ones and seeds 1 to 3 |
-| mixed lines (`test=mixed_lines`) | 10.00 | 10.00 | 10.00 | 10.00 to 10.03 |
-| early lines, set contention (`test=early_lines`, bound 10.2) | 10.10 | 10.10 | 10.10 | 10.10 to 10.15 |
-| early lines (`test=workload`) | 10.04 | 10.04 | 10.04 | 10.01 to 10.03 |
+| window | RTL | synthesized netlist | final netlist |
+|---|---|---|---|
+| late lines (`test=mixed_lines`) | 10.44 (cycles 20738 to 26918) | 10.44, the same cycles, from every start in both simulators | 10.44, the same cycles, from every start in both simulators |
+| mixed lines (`test=mixed_lines`) | 10.00 (cycles 27754 to 33675) | 10.00, the same cycles | 10.00, the same cycles |
+| early lines, set contention (`test=early_lines`, bound 10.2) | 10.10 (cycles 32108 to 38088) | 10.10, the same cycles | 10.10, the same cycles |
+| early lines (`test=workload`) | 10.04 (cycles 20659 to 26600) | 10.04, the same cycles | 10.04, the same cycles |
+
+Release 1.1 (4beeaa0) traced the gate-level difference and added the
+same-start comparison (`make gate-same-start` in CI, `gate-same-start-final`
+in `make signoff`) and the equivalence against Yosys's reading of the RTL
+(`make equiv-rtl`); its record is `runs/pass_fourth.rst`.
 
 ## Targets and results
 
@@ -121,28 +126,24 @@ take the specification's macro powers.
 | utilization at the floorplan | 52% over the L | 55.29% on the frozen outline, 64.23% after routing | | missed: see below |
 | placed instances | about 50,000 | 113,622 placed cells (96,130 after synthesis) | | missed: see below |
 | SRAM macros | 13 | 13 | | met |
-| testbench | every run passes | 12 of 12 runs on RTL; sign-off's gate-level runs 22 of 24 (the two `tool:` rows); in the four-state simulator the synthesized and final netlists run all 12 tests from random values and the window tests from an unknown start with every port on the RTL's cycle | | open in sign-off (`tool:`); met in the project's own check |
+| testbench | every run passes | 12 of 12 runs on RTL; sign-off's gate-level runs 24 of 24 items (96 runs: 12 tests, four starts, both netlists); in the four-state simulator the synthesized and final netlists run all 12 tests from random values and the window tests from an unknown start with every port on the RTL's cycle | | met |
 | mutants | 85% of all, 70% of control | 93.3% (28 of 30), 90% (18 of 20) | | met; survivors listed |
 | coverage of lines and branches | 90% | 99.1% and 98.9% | | met |
 | scan shift through every chain | 16 chains | every chain shifts as stitched in the final netlist | | met |
 | no control output unknown after reset | four-state, RTL and netlists | pass from an unknown and three random starts | | met |
-| equivalence without the RTL's x as a free value | proof | `make equiv-rtl` (against Yosys's reading of the RTL) and `make equiv-place` pass in CI on a fresh clone of be547e6, both without that option; sign-off's equiv check passes, and its rtl check passes with 12 of 66,623 points resting on random cycles | | met |
-| power on the workload | none | 68.6 mW at TT (68.8 at SS, 74.2 at FF), of it 52.3 mW the macros' estimates | | estimate |
+| equivalence without the RTL's x as a free value | proof | `make equiv-rtl` (against Yosys's reading of the RTL) and `make equiv-place` pass in CI on a fresh clone of 8235770, both without that option; sign-off's equiv check passes, and its rtl check passes with 12 of 66,623 points resting on random cycles | | met |
+| power on the workload | none | 68.7 mW at TT (68.9 at SS, 74.3 at FF), of it 52.3 mW the macros' estimates | | estimate |
 
 ## What is open
 
-- **Sign-off.** `make signoff` on a fresh clone of 4beeaa0 ran all 10
-  steps. The sign-off run ended in SIGNOFF OPEN with 28 checks passed
-  and `gatesim` open on the two `tool:` rows, and the release run on the
-  same layout ended in SIGNOFF FAIL on the same items. The design is therefore not signed off.
-  The checks that did not apply: antenna (ASAP7 has no antenna rules),
-  frozen, rebuilt, levels and faults (none configured).
-- **Gate-level runs in sign-off (`tool:`).** Sign-off's gate-level runs of
-  `test=mixed_lines` still fail the late-line window on the final netlist
-  and, from seed 1, on the synthesized one, since sign-off runs them in
-  Verilator 5.046. The same-start comparison in the four-state simulator
-  stands in for them; `make sim-stale-case` fails once the fault no longer
-  shows, as the sign to try the two rows again.
+- **Sign-off is closed; the specification is not met in full.** `make
+  signoff` on a fresh clone of 8235770 ran all 12 steps and its sign-off
+  run ended in SIGNOFF PASS; the checks that did not apply are antenna
+  (ASAP7 has no antenna rules), frozen, rebuilt, levels and faults (none
+  configured). Sign-off does not judge the size and utilization below, and
+  they stay open: the design meets sign-off but not the specification's
+  utilization of 52% at the floorplan, nor its estimate of about 50,000
+  instances.
 - **Size.** 113,622 placed cells against the plan's about 50,000. The lanes
   take about 12,480 cells each (10,400 at the RTL freeze, 2,000 more for
   the second object buffer and the lane pick that the throughput goal
@@ -164,7 +165,7 @@ take the specification's macro powers.
   paths run from the data macros at the north edge into the fill stage at
   the south edge and are closed by the routed ECO's threshold swaps
   (`runs/closure_integration.rst`).
-- **Surviving mutants.** The last sign-off mutant run (at 4beeaa0) leaves
+- **Surviving mutants.** The last sign-off mutant run (at 8235770) leaves
   four, 24, 28, 90 and 110, within the bars, each with the reason that no
   port-visible test kills it (`tb/README.rst`): a lost reset on the
   dispatch's input valid that only a reset shorter than the specification's
@@ -190,8 +191,16 @@ take the specification's macro powers.
   from registers, but `ch_mreq_valid`, `ch_wb_valid` and `ch_in_ready` pass
   through two or three gates (`doc/integration.rst`, Outputs and their
   registers).
+- **A reset edge on a clock edge.** `test=reset` moves `rst_n` at times
+  that can fall on an edge of `clk` to the picosecond. Whether the engine
+  takes such an edge or the next one is decided by the simulator's order of
+  events, and with the bench's drive it is the next one where release 1.1's
+  bench gave this one (`runs/bench_drive.rst`). No test checks which; the
+  comparisons leave four periods after such an edge out and count them.
 - **Not in CI.** The Murphi models (`make model`) run outside CI, and their
-  last runs are recorded in `model/README.rst`.
+  last runs are recorded in `model/README.rst`. `make bench-drive-compare`
+  and its bad input run in `make signoff` only, since they take release
+  1.1's bench from the repository's history.
 
 Sign-off is the installed `signoff` command, which the project needs but
 does not contain; only SIGNOFF PASS counts as signed off.
@@ -211,7 +220,6 @@ does not contain; only SIGNOFF PASS counts as signed off.
 | `tests/` | the model's tests; `tests/cases/` test inputs and unit benches written here |
 
 ## Building and testing
-## Building and testing
 
 The project needs the installed `signoff` command (the sign-off), the tools
 listed in `tools/README.rst`, and the ASAP7 platform of OpenROAD-flow-scripts
@@ -230,13 +238,14 @@ simulator fault's smallest case, the layout through detailed placement with
 the layout gate's bad-input cases, the grid's IR check at the slow, typical
 and fast corners with its bad case, the equivalence of the placed netlist,
 the early sign-off on the placed DEF and the floorplan and scan check, 16
-steps, and ends with a line `N passed, N failed`. It took 14 minutes on a
-fresh clone of 372b4b0. `tools/README.rst` says which tool runs each step.
+steps, and ends with a line `N passed, N failed`. It took 16 minutes on a
+fresh clone of 8235770. `tools/README.rst` says which tool runs each step.
 
 `make model` runs the Murphi models (outside CI).
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views (GDS, abstract LEF, timing models and SPEF at both corners,
+`make signoff` first compares the bench's drive with release 1.1's on the
+RTL (`make bench-drive-compare` and its bad input), then rebuilds everything
+from a clean checkout to GDS and the hand-off views (GDS, abstract LEF, timing models and SPEF at both corners,
 netlist, SDC in `build/ite/layout/views/`), then runs the project's own
 checks on the final layout (scan shift through every chain, the three rule
 proofs, utilization, skew and insertion in every mode and corner, SLVT
@@ -244,8 +253,8 @@ share, the four-state reset check of the final netlist, the same-start
 comparison of the RTL with the synthesized and the final netlist on every
 test, the bump sources), the whole sign-off run, and sign-off's power and IR
 drop again at SS and FF, side by side (`make ir-corners`, about 28
-minutes). It runs outside CI and took 108 minutes on 15 cores for the run of
-`runs/pass_fourth.rst`, most of it in sign-off. Own checks whose miss stands in `signoff/pending` under a
+minutes). It runs outside CI and took 103 minutes on 15 cores for the run of
+`runs/pass_fifth.rst` (beside `make ci`), most of it in sign-off. Own checks whose miss stands in `signoff/pending` under a
 key of the project's own (the floorplan check's utilization) print OPEN
 instead of FAIL. `make final` stops
 after the GDS and the views.
