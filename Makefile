@@ -38,7 +38,9 @@ PLACED_NETLIST := $(FLOW_DIR)/3_2_detail_place.v
 RTL_GOLDEN_DIR := $(BUILD)/eq/golden
 RTL_GOLDEN := $(RTL_GOLDEN_DIR)/ite.v
 
-# tools, the layout stages, the reference model and the reset check
+# time budgets of the own checks' runs, then the tools, the layout stages,
+# the reference model and the reset check
+include scripts/budgets.mk
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/cts.mk
@@ -112,8 +114,8 @@ signoff-bench:
 	    ! tail -n 1 $(dir $(SIGNOFF_CI_OUT))so.log | grep -q '^SIGNOFF \(FAIL\|ERROR\)' && test $$status -eq 0
 
 # Each step runs in its own make, and one that can't run counts as failed.
-CI_STEPS := signoff-bench model-test xprop synth output-registers equiv-rtl gate-same-start gate-same-start-case sim-stale-case \
-    place-ci place-ci-cases $(PLACE_TARGET) ir-cases equiv-place early $(FLOORPLAN_CHECK_TARGET)
+CI_STEPS := signoff-bench model-test xprop synth output-registers equiv-rtl gate-same-start gate-same-start-case time-budget-case \
+    sim-stale-case place-ci place-ci-cases $(PLACE_TARGET) ir-cases equiv-place early $(FLOORPLAN_CHECK_TARGET)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -16,9 +16,12 @@ SLVT_LIMIT_PCT := 32
 # the lower layers' tracks (about three M6 pitches and an enclosure).
 TRUNK_LANDING_UM := 0.2
 
-RULES_CHECK = $(FLOW_PYTHON) scripts/check_rules.py --settings flow/settings.tcl $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
+# The rule proofs and the clock checks run within their time budget (scripts/budgets.mk).
+RULES_CHECK = $(TIMED_RUN) --name "rule proofs" --budget $(BUDGET_LAYOUT_CHECK) -- \
+    $(FLOW_PYTHON) scripts/check_rules.py --settings flow/settings.tcl $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
     --landing $(TRUNK_LANDING_UM)
-ROUTED_CLOCK_CHECK = $(FLOW_ENV) FLOW_SDC=$(abspath flow/constraints/ite_$(2).sdc) FLOW_CORNER=$(3) \
+ROUTED_CLOCK_CHECK = $(TIMED_RUN) --name "clock check $(2) $(3)" --budget $(BUDGET_LAYOUT_CHECK) -- \
+    env $(FLOW_ENV) FLOW_SDC=$(abspath flow/constraints/ite_$(2).sdc) FLOW_CORNER=$(3) \
     FLOW_THREADS=$(LAYOUT_CHECK_THREADS) FLOW_CHECK_DB=$(abspath $(1)) FLOW_CLOCK_REPORT=$(abspath $(4)) \
     $(PNR) flow/scripts/8_4_clock_check.tcl
 SLVT_CHECK = $(FLOW_PYTHON) scripts/cell_count.py --max-slvt-pct $(SLVT_LIMIT_PCT)
@@ -37,11 +40,12 @@ layout-checks: $(LAYOUT_CHECK_DEF) $(LAYOUT_CHECK_ODB) $(LAYOUT_CHECK_NETLIST)
 	@failed=0; \
 	$(RULES_CHECK) --floorplan-report $(LAYOUT_CHECK_OUTLINE) --report $(LAYOUT_CHECK_DIR)/rules.rpt $(LAYOUT_CHECK_DEF) \
 	    > $(LAYOUT_CHECK_DIR)/rules.log 2>&1 || failed=1; \
-	grep -E '^(trunk|padding|tracks|utilization): |^error' $(LAYOUT_CHECK_DIR)/rules.log; \
+	grep -E '^(trunk|padding|tracks|utilization): |^error|^time:' $(LAYOUT_CHECK_DIR)/rules.log; \
 	for mode in $(LAYOUT_CHECK_MODES); do \
 	    for corner in $(LAYOUT_CHECK_CORNERS); do \
 	        $(call ROUTED_CLOCK_CHECK,$(LAYOUT_CHECK_ODB),$$mode,$$corner,$(LAYOUT_CHECK_DIR)/clock_$${mode}_$$corner.rpt) \
 	            > $(LAYOUT_CHECK_DIR)/clock_$${mode}_$$corner.log 2>&1 || failed=1; \
+	        grep '^time:' $(LAYOUT_CHECK_DIR)/clock_$${mode}_$$corner.log; \
 	        grep '^clock check' $(LAYOUT_CHECK_DIR)/clock_$${mode}_$$corner.log \
 	            || { echo "clock check $$mode $$corner FAILED: no result, see clock_$${mode}_$$corner.log"; failed=1; }; \
 	    done; \

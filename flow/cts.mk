@@ -32,12 +32,12 @@ SCAN_SIM_STAGE ?= 5_2_scan_order
 SCAN_SIM_DIR := $(FLOW_DIR)/scan_sim_$(SCAN_SIM_STAGE)
 SCAN_SIM_RUN = $(FLOW_PYTHON) scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/$(SCAN_SIM_STAGE).v \
     --chains $(FLOW_DIR)/scan_chains_ordered.rpt --order $(FLOW_DIR)/scan_chains_ordered.order \
-    --models $(wildcard rtl/models/*.sv) --simulator "$(SCAN_SIM)"
+    --models $(wildcard rtl/models/*.sv) --simulator "$(SCAN_SIM)" --budget $(BUDGET_SCAN_SIM)
 
 $(SCAN_SIM_DIR)/pass: $(FLOW_DIR)/$(SCAN_SIM_STAGE).v scripts/scan_shift_sim.py scripts/scan_shift_sim.sv
 	@test -n "$(SCAN_SIM)" || { echo "SCAN_SIM is not set"; exit 1; }
 	rm -rf $(SCAN_SIM_DIR)
-	$(SCAN_SIM_RUN) --out $(SCAN_SIM_DIR)/stitched | tee $(SCAN_SIM_DIR).log
+	$(SCAN_SIM_RUN) --out $(SCAN_SIM_DIR)/stitched | tee $(SCAN_SIM_DIR).log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
 scan-sim: $(SCAN_SIM_DIR)/pass
@@ -50,18 +50,19 @@ scan-sim-cases: $(FLOW_DIR)/$(SCAN_SIM_STAGE).v
 	    name=$$(basename $$case .txt); \
 	    $(SCAN_SIM_RUN) --case $$case --out $(SCAN_SIM_DIR)/$$name > $(SCAN_SIM_DIR)_$$name.log 2>&1 \
 	        || { tail -n 20 $(SCAN_SIM_DIR)_$$name.log; echo "case $$name was not caught"; exit 1; }; \
-	    grep -E 'FAIL|broken chains' $(SCAN_SIM_DIR)_$$name.log; \
+	    grep -E 'simulator run|FAIL|broken chains' $(SCAN_SIM_DIR)_$$name.log; \
 	done
 
 # skew and insertion delay at each corner, after repair and after global route
-CLOCK_CHECK = $(FLOW_ENV) FLOW_CHECK_DB=$(abspath $(1)) FLOW_CORNER=$(2) FLOW_CHECK_ROUTED=$(3) \
+CLOCK_CHECK = $(TIMED_RUN) --name "clock check $(4) $(2)" --budget $(BUDGET_LAYOUT_CHECK) -- \
+    env $(FLOW_ENV) FLOW_CHECK_DB=$(abspath $(1)) FLOW_CORNER=$(2) FLOW_CHECK_ROUTED=$(3) \
     FLOW_CLOCK_REPORT=$(abspath $(FLOW_DIR))/clock_$(4)_$(2).rpt $(PNR) flow/scripts/5_5_clock_check.tcl
 
 $(FLOW_DIR)/clock_%.pass: $(FLOW_DIR)/5_4_repair.odb $(FLOW_DIR)/6_1_global_route.odb flow/scripts/5_5_clock_check.tcl $(FLOW_CORNERS_TCL)
 	@test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }
 	$(call CLOCK_CHECK,$(FLOW_DIR)/$(firstword $(subst -, ,$*)).odb,$(lastword $(subst -, ,$*)),$(if $(filter 6_%,$*),1,0),$(firstword $(subst -, ,$*))) \
-	    > $(FLOW_DIR)/clock_$*.log 2>&1 || { grep -E '^check:|Error' $(FLOW_DIR)/clock_$*.log; exit 1; }
-	@grep -E '^(clk|reg_clk) +registers|^trunk' $(FLOW_DIR)/clock_$*.log
+	    > $(FLOW_DIR)/clock_$*.log 2>&1 || { grep -E '^check:|Error|^time:' $(FLOW_DIR)/clock_$*.log; exit 1; }
+	@grep -E '^(clk|reg_clk) +registers|^trunk|^time:' $(FLOW_DIR)/clock_$*.log
 	@touch $@
 
 CLOCK_PASSES := $(foreach stage,5_4_repair 6_1_global_route,$(foreach corner,slow fast,$(FLOW_DIR)/clock_$(stage)-$(corner).pass))
@@ -76,7 +77,7 @@ clock-check-cases: $(FLOW_DIR)/5_4_repair.odb
 	    || { tail -n 5 $(FLOW_CASES)/clock_late_register.edit.log; exit 1; }
 	@if $(call CLOCK_CHECK,$(FLOW_CASES)/clock_late_register.odb,slow,0,case) > $(FLOW_CASES)/clock_late_register.log 2>&1; then \
 	    echo "case clock_late_register passed the clock check"; exit 1; fi
-	@grep '^check:' $(FLOW_CASES)/clock_late_register.log
+	@grep -E '^check:|^time:' $(FLOW_CASES)/clock_late_register.log
 
 # demand picture from the guides
 $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/6_1_global_route.odb flow/scripts/6_2_congestion_map.tcl

@@ -15,10 +15,13 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 FLOW_ENV = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
     $(if $(FLOW_THREADS),FLOW_THREADS=$(FLOW_THREADS))
+# A fourth argument, the time budget of a check's run, makes it a timed run
+# (scripts/timed_run.py) that prints its time against the budget.
 FLOW_RUN = @test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }; \
     mkdir -p $(FLOW_DIR) && echo "layout: $(1)" && \
     start=$$(date +%s) && \
-    { $(FLOW_ENV) $(2) $(PNR) $(3) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/$(1).log; exit 1; }; } && \
+    { $(if $(4),$(TIMED_RUN) --name $(1) --budget $(4) --log $(FLOW_DIR)/$(1).log -- env $(FLOW_ENV) $(2) $(PNR) $(3),\
+        $(FLOW_ENV) $(2) $(PNR) $(3) > $(FLOW_DIR)/$(1).log 2>&1) || { tail -n 30 $(FLOW_DIR)/$(1).log; exit 1; }; } && \
     echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
 
 flow-force:
@@ -48,7 +51,7 @@ $(eval $(call flow_stage,3_2_detail_place,$(FLOW_DIR)/3_1_global_place.odb))
 
 # gate on a stage: constraints, endpoints, macros and supplies
 $(FLOW_DIR)/%.check: $(FLOW_DIR)/%.odb flow/scripts/check_stage.tcl
-	$(call FLOW_RUN,check_$*,FLOW_CHECK_DB=$(abspath $<) FLOW_CHECK_GRID=$(if $(filter 3_1_%,$*),floorplan,placed),flow/scripts/check_stage.tcl)
+	$(call FLOW_RUN,check_$*,FLOW_CHECK_DB=$(abspath $<) FLOW_CHECK_GRID=$(if $(filter 3_1_%,$*),floorplan,placed),flow/scripts/check_stage.tcl,$(BUDGET_LAYOUT_CHECK))
 	@touch $@
 
 # static IR drop of the placed grid at each corner's supply, and its map
@@ -57,7 +60,7 @@ IR_REPORTS := $(foreach corner,$(IR_CORNERS),$(FLOW_DIR)/ir_$(corner).rpt)
 IR_MAPS := $(IR_REPORTS:.rpt=.png)
 
 $(FLOW_DIR)/ir_%.rpt: $(FLOW_DIR)/3_2_detail_place.odb flow/scripts/ir_drop.tcl $(FLOW_SHARED)
-	$(call FLOW_RUN,ir_$*,FLOW_CORNER=$*,flow/scripts/ir_drop.tcl)
+	$(call FLOW_RUN,ir_$*,FLOW_CORNER=$*,flow/scripts/ir_drop.tcl,$(BUDGET_LAYOUT_CHECK))
 
 $(FLOW_DIR)/ir_%.png: $(FLOW_DIR)/ir_%.rpt scripts/ir_map.py
 	$(FLOW_PYTHON) scripts/ir_map.py $(FLOW_DIR)/ir_$*_shapes.csv --out $@
@@ -112,17 +115,23 @@ FLOW_CASES := $(FLOW_DIR)/cases
 place-ci-cases: $(FLOW_DIR)/3_1_global_place.check
 	@mkdir -p $(FLOW_CASES)
 	@for sdc in layout_unmatched layout_unconstrained; do \
-	    if $(FLOW_ENV) FLOW_SDC=$(abspath tests/cases/$$sdc.sdc) FLOW_CHECK_DB=$(abspath $(FLOW_DIR)/3_1_global_place.odb) \
+	    if $(TIMED_RUN) --name "gate case $$sdc" --budget $(BUDGET_LAYOUT_CHECK) -- \
+	        env $(FLOW_ENV) FLOW_SDC=$(abspath tests/cases/$$sdc.sdc) FLOW_CHECK_DB=$(abspath $(FLOW_DIR)/3_1_global_place.odb) \
 	        FLOW_CHECK_GRID=floorplan $(PNR) flow/scripts/check_stage.tcl > $(FLOW_CASES)/$$sdc.log 2>&1; then \
 	        echo "case $$sdc passed the gate"; exit 1; fi; \
+	    grep -E '^time:' $(FLOW_CASES)/$$sdc.log; \
+	    grep -q '^check:' $(FLOW_CASES)/$$sdc.log || { tail -n 5 $(FLOW_CASES)/$$sdc.log; echo "case $$sdc failed without a finding"; exit 1; }; \
 	    grep '^check:' $(FLOW_CASES)/$$sdc.log | head -n 3; \
 	done
 	@for edit in layout_bad_macro layout_open_supply; do \
 	    $(FLOW_ENV) FLOW_CASE_FROM=$(abspath $(FLOW_DIR)/3_1_global_place.odb) FLOW_CHECK_DB=$(abspath $(FLOW_CASES))/$$edit.odb \
 	        $(PNR) tests/cases/$$edit.tcl > $(FLOW_CASES)/$$edit.edit.log 2>&1 || { tail -n 5 $(FLOW_CASES)/$$edit.edit.log; exit 1; }; \
-	    if $(FLOW_ENV) FLOW_CHECK_DB=$(abspath $(FLOW_CASES))/$$edit.odb FLOW_CHECK_GRID=floorplan \
+	    if $(TIMED_RUN) --name "gate case $$edit" --budget $(BUDGET_LAYOUT_CHECK) -- \
+	        env $(FLOW_ENV) FLOW_CHECK_DB=$(abspath $(FLOW_CASES))/$$edit.odb FLOW_CHECK_GRID=floorplan \
 	        $(PNR) flow/scripts/check_stage.tcl > $(FLOW_CASES)/$$edit.log 2>&1; then \
 	        echo "case $$edit passed the gate"; exit 1; fi; \
+	    grep -E '^time:' $(FLOW_CASES)/$$edit.log; \
+	    grep -q '^check:' $(FLOW_CASES)/$$edit.log || { tail -n 5 $(FLOW_CASES)/$$edit.log; echo "case $$edit failed without a finding"; exit 1; }; \
 	    grep '^check:' $(FLOW_CASES)/$$edit.log | head -n 3; \
 	done
 
@@ -135,7 +144,8 @@ ir-cases: $(FLOW_DIR)/3_2_detail_place.odb
 	    $(PNR) tests/cases/ir_cut_vias.tcl > $(FLOW_CASES)/ir_cut_vias.edit.log 2>&1 \
 	    || { tail -n 5 $(FLOW_CASES)/ir_cut_vias.edit.log; exit 1; }
 	@grep '^case:' $(FLOW_CASES)/ir_cut_vias.edit.log
-	@if $(FLOW_ENV) FLOW_CORNER=slow FLOW_CHECK_DB=$(abspath $(FLOW_CASES))/ir_cut_vias.odb \
+	@if $(TIMED_RUN) --name "grid case ir_cut_vias" --budget $(BUDGET_LAYOUT_CHECK) -- \
+	    env $(FLOW_ENV) FLOW_CORNER=slow FLOW_CHECK_DB=$(abspath $(FLOW_CASES))/ir_cut_vias.odb \
 	    $(PNR) flow/scripts/ir_drop.tcl > $(FLOW_CASES)/ir_cut_vias.log 2>&1; then \
 	    echo "case ir_cut_vias passed the grid check"; exit 1; fi
 	@grep -q 'IR drop over' $(FLOW_CASES)/ir_cut_vias.log && grep -q ': FAIL$$' $(FLOW_CASES)/ir_slow.rpt \

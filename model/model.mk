@@ -34,7 +34,7 @@ MODEL_FAULTS := \
 .PHONY: model model-test model-faults
 
 model-test:
-	$(MODEL_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+	$(TIMED_RUN) --name "model tests" --budget $(BUDGET_MODEL_TEST) -- $(MODEL_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 model: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(firstword $(subst :, ,$(run))).log)
 

@@ -20,7 +20,9 @@ For each simulator and test the 'after' bench has to show, against the 'before' 
     bench's first drive, is left out;
   - the same lines of the bench's own report (test, note, FIGURE, responses, BENCH), and
     BENCH PASS.
-A run fails when a simulator or a build fails or times out, when a trace is missing or
+Builds and runs each have a time budget (--build-budget, --run-budget, from
+scripts/budgets.mk), and the report gives every build's and run's time against it.
+A run fails when a simulator or a build fails or reaches its budget, when a trace is missing or
 empty or holds a line that does not parse, or when anything above differs. The report
 names the first difference of each kind.
 """
@@ -30,18 +32,15 @@ import json
 import os
 import re
 import shlex
-import subprocess
 import sys
-import time
 from concurrent.futures import ThreadPoolExecutor
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gate_same_start import (GROUPS, REG_GROUPS, TraceError, ambiguous_windows, compared_fields,  # noqa: E402
                              parse_line, read_async)
+import timed_run  # noqa: E402
 
-RUN_TIMEOUT_S = 900
-BUILD_TIMEOUT_S = 1800
 REPORT = re.compile(r"^(test |note: |FIGURE |responses: |BENCH )")
 INPUT_LINE = re.compile(r"(\d+) (\w+) ([0-9a-fA-FxXzZ]+)")
 
@@ -50,17 +49,9 @@ class CompareError(Exception):
     pass
 
 
-def run_command(command, log_path, cwd, timeout):
-    with open(log_path, "w") as log:
-        log.write("# %s\n" % " ".join(command))
-        log.flush()
-        try:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout).returncode
-        except subprocess.TimeoutExpired:
-            status = "timeout after %d s" % timeout
-        except OSError as error:
-            status = "could not start: %s" % error
-    return status, open(log_path, errors="replace").read()
+def run_command(command, log_path, cwd, budget_s):
+    status, seconds = timed_run.run(command, budget_s, log_path, cwd)
+    return status, open(log_path, errors="replace").read(), seconds
 
 
 def write_file_list(path, files):
@@ -226,9 +217,14 @@ def main():
     parser.add_argument("--verilator-start", default="", help="run-time flags of Verilator's start values")
     parser.add_argument("--simulator", default="", help="four-state simulator command with {files} and {top}; empty: none")
     parser.add_argument("--period-ns", default="1.111")
+    parser.add_argument("--build-budget", type=int, required=True, help="seconds for one Verilator build")
+    parser.add_argument("--run-budget", type=int, required=True, help="seconds for one run of a test")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.build_budget <= 0 or args.run_budget <= 0:
+        raise SystemExit("a budget must be positive")
+    timed_run.stop_on_signals()
 
     design = json.load(open(args.design))
     bench = design["bench"]
@@ -259,10 +255,9 @@ def main():
             os.makedirs(build_dir, exist_ok=True)
             words = {"files": file_lists[name], "top": bench["top"], "dir": build_dir}
             command = [part.format(**words) for part in shlex.split(args.verilator_build)]
-            started = time.monotonic()
-            status, _ = run_command(command, os.path.join(build_dir, "build.log"), out, BUILD_TIMEOUT_S)
+            status, _, seconds = run_command(command, os.path.join(build_dir, "build.log"), out, args.build_budget)
             binary = os.path.join(build_dir, "bench")
-            print("build verilator %s: status %s, %.0f s" % (name, status, time.monotonic() - started))
+            print("build verilator %s: status %s, %s" % (name, status, timed_run.describe(seconds, args.build_budget)))
             if status != 0 or not os.path.isfile(binary):
                 return name, None, "Verilator build of the %s bench failed: %s (%s)" % (name, status, build_dir)
             return name, binary, None
@@ -293,22 +288,28 @@ def main():
         else:
             words = {"files": file_lists[name], "top": bench["top"]}
             command = [part.format(**words) for part in shlex.split(args.simulator)] + plusargs
-        started = time.monotonic()
-        status, text = run_command(command, os.path.join(run_dir, "sim.log"), run_dir, RUN_TIMEOUT_S)
-        return job, status, text, time.monotonic() - started, trace, inputs
+        status, text, seconds = run_command(command, os.path.join(run_dir, "sim.log"), run_dir, args.run_budget)
+        return job, status, text, seconds, trace, inputs
 
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = {job: rest for job, *rest in pool.map(run, jobs)}
 
     failed = 0
     print("bench drive comparison: before %s; after %s" % (" ".join(args.before), " ".join(benches["after"])))
-    print("%-10s %-12s %-8s %-26s %s" % ("simulator", "test", "verdict", "samples clk/reg/resets", "input changes, figures"))
+    print("time budgets: %d s a build, %d s a run; the seconds column gives the before and after runs" % (args.build_budget, args.run_budget))
+    print("%-10s %-12s %-8s %-16s %-26s %s" % ("simulator", "test", "verdict", "seconds b/a", "samples clk/reg/resets",
+                                                "input changes, figures"))
+    longest = (0.0, None)
     for simulator in simulators:
         for test in tests:
             runs = {}
             problems = []
+            times = []
             for name in benches:
                 status, text, seconds, trace, inputs = results[(simulator, test, name)]
+                times.append("%.1f" % seconds)
+                if seconds >= longest[0]:
+                    longest = (seconds, "%s %s %s" % (simulator, test, name))
                 if status != 0:
                     problems.append("%s bench: the simulator ended with %s" % (name, status))
                 if not re.search(r"^BENCH PASS$", text, re.M):
@@ -318,8 +319,8 @@ def main():
             problems += differences
             samples = "/".join(str(counts.get(k, "-")) for k in ("clk", "reg_clk", "resets"))
             figures = "; ".join(line[len("FIGURE "):] for line in counts.get("figures", [])) or "no figures"
-            print("%-10s %-12s %-8s %-26s %s, %s" % (simulator, test, "same" if not problems else "FAIL", samples,
-                                                   counts.get("input changes", "-"), figures))
+            print("%-10s %-12s %-8s %-16s %-26s %s, %s" % (simulator, test, "same" if not problems else "FAIL",
+                                                         "/".join(times), samples, counts.get("input changes", "-"), figures))
             if problems:
                 failed += 1
             for note in notes:
@@ -327,6 +328,7 @@ def main():
             for problem in problems:
                 print("  %s" % problem)
                 failures.append(problem)
+    print("time: longest run (%s): %s" % (longest[1], timed_run.describe(longest[0], args.run_budget)))
     print("bench-drive-compare: %d comparisons, %d differ or failed, %d problems"
           % (len(simulators) * len(tests), failed, len(failures)))
     return 1 if failures else 0

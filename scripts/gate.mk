@@ -3,12 +3,15 @@
 # GATE_NETLIST_RUN and XPROP_RANDOM_START, the simulator's command lines,
 # come from tools/tools.mk.
 
+# Each run has one thread, since more do not make it faster (scripts/budgets.mk),
+# and GATE_JOBS run side by side. The budgets are per design.
 GATE_DIR ?= $(BUILD)/gate_same_start
-GATE_JOBS ?= 4
+GATE_JOBS ?= 6
 GATE_MODELS := $(wildcard rtl/models/*.sv)
+GATE_BUDGETS := --budget rtl=$(BUDGET_GATE_RTL) --budget synth=$(BUDGET_GATE_SYNTH) --budget final=$(BUDGET_GATE_FINAL)
 GATE_ARGS = --design design.json --models $(GATE_MODELS) --trace tb/ite_port_trace.sv \
     --simulator "$(GATE_RTL_RUN)" --netlist-simulator "$(GATE_NETLIST_RUN)" \
-    --random-start "$(XPROP_RANDOM_START)" --jobs $(GATE_JOBS)
+    --random-start "$(XPROP_RANDOM_START)" --jobs $(GATE_JOBS) $(GATE_BUDGETS)
 
 # every test of the bench, as design.json lists them
 GATE_ALL_TESTS := $(shell $(PYTHON) -c 'import json; print(",".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
@@ -20,7 +23,7 @@ GATE_WINDOW_TESTS := mixed_lines,early_lines
 # the values they kept there. The names are those of this synthesis of the RTL.
 GATE_CASE_STUCK := _17743_ Y 1 _17744_ Y 0
 
-.PHONY: gate-same-start gate-same-start-case gate-same-start-final sim-stale-case
+.PHONY: gate-same-start gate-same-start-case gate-same-start-final sim-stale-case time-budget-case
 
 # CI: the synthesized netlist against the RTL on the window tests, from an
 # unknown start and from a random one
@@ -34,19 +37,42 @@ gate-same-start: $(SYNTH_NETLIST)
 gate-same-start-case: $(SYNTH_NETLIST)
 	@mkdir -p $(GATE_DIR)/case
 	$(PYTHON) scripts/netlist_stuck.py $(SYNTH_NETLIST) $(GATE_CASE_STUCK) > $(GATE_DIR)/case/stuck.v
-	@$(PYTHON) scripts/gate_same_start.py $(GATE_ARGS) --netlist stuck=$(GATE_DIR)/case/stuck.v \
+	@$(PYTHON) scripts/gate_same_start.py $(GATE_ARGS) --budget stuck=$(BUDGET_GATE_SYNTH) --netlist stuck=$(GATE_DIR)/case/stuck.v \
 	    --tests mixed_lines --starts x --out $(GATE_DIR)/case > $(GATE_DIR).case.txt 2>&1; status=$$?; \
 	    cat $(GATE_DIR).case.txt; \
 	    if test $$status -ne 1 || ! grep -q 'differs from the RTL at clk' $(GATE_DIR).case.txt; then \
 	        echo "case gate-same-start stuck decode was not caught: status $$status"; exit 1; fi; \
 	    echo "case gate-same-start stuck decode caught"
 
+# The bad input of the time budgets: runs that a budget too short stops have
+# to fail. The synthesized netlist's run of test=mixed_lines from an unknown
+# start (8 s in CI) gets 2 s in the same-start comparison, and a Verilator
+# build of the simulator fault's case gets 1 s from scripts/timed_run.py.
+BUDGET_CASE_DIR := $(BUILD)/time_budget_case
+time-budget-case: $(SYNTH_NETLIST)
+	rm -rf $(BUDGET_CASE_DIR)
+	mkdir -p $(BUDGET_CASE_DIR)
+	@$(PYTHON) scripts/gate_same_start.py $(GATE_ARGS) --budget synth=2 --netlist synth=$(SYNTH_NETLIST) \
+	    --tests mixed_lines --starts x --out $(BUDGET_CASE_DIR)/gate > $(BUDGET_CASE_DIR)/gate.txt 2>&1; status=$$?; \
+	    cut -c1-200 $(BUDGET_CASE_DIR)/gate.txt; \
+	    if test $$status -ne 1 || ! grep -q '^mixed_lines    synth .* FAIL ' $(BUDGET_CASE_DIR)/gate.txt \
+	        || ! grep -q 'ended with time-out, stopped at its budget of 2 s' $(BUDGET_CASE_DIR)/gate.txt; then \
+	        echo "case time budget of the same-start comparison was not caught: status $$status"; exit 1; fi; \
+	    echo "case time budget of the same-start comparison caught"
+	@$(TIMED_RUN) --name "Verilator build of the simulator fault's case" --budget 1 --log $(BUDGET_CASE_DIR)/build.log -- \
+	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ite_tb --Mdir $(BUDGET_CASE_DIR)/obj \
+	    -o bench -j 1 $(SIM_CASE_FILES) > $(BUDGET_CASE_DIR)/run.txt 2>&1; status=$$?; \
+	    cat $(BUDGET_CASE_DIR)/run.txt; \
+	    if test $$status -ne 124 || ! grep -q 'time-out, stopped at its budget of 1 s' $(BUDGET_CASE_DIR)/run.txt; then \
+	        echo "case time budget of a timed command was not caught: status $$status"; exit 1; fi; \
+	    echo "case time budget of a timed command caught"
+
 # sign-off: the synthesized and the final netlist against the RTL on every
 # test from a random start, and on the window tests from an unknown one too.
 # From an unknown start the netlists' gates carry unknowns further than the
 # RTL does (test=config: the lane pick's mux of the counter flags passes on
 # the flags of entries not yet taken), so every test runs from random values.
-GATE_FINAL_JOBS ?= 6
+GATE_FINAL_JOBS ?= 12
 gate-same-start-final: $(SYNTH_NETLIST) $(FLOW_DIR)/8_2_final.v
 	$(PYTHON) scripts/gate_same_start.py $(GATE_ARGS) --jobs $(GATE_FINAL_JOBS) --netlist synth=$(SYNTH_NETLIST) \
 	    --netlist final=$(FLOW_DIR)/8_2_final.v --tests $(GATE_ALL_TESTS) --starts random:1 --out $(GATE_DIR)/all_random \
@@ -76,13 +102,16 @@ sim-stale-case:
 	$(VERILATOR) --version | tee $(SIM_CASE_DIR)/version.txt
 	for variant in straight drive; do \
 	    defines=; if test $$variant = straight; then defines=$(SIM_CASE_STRAIGHT); fi; \
-	    $(VERILATOR) --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style $$defines \
+	    $(TIMED_RUN) --name "$$variant: Verilator build" --budget $(BUDGET_SIM_CASE) --log $(SIM_CASE_DIR)/$$variant/build.log -- \
+	        $(VERILATOR) --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style $$defines \
 	        --top-module ite_tb --Mdir $(SIM_CASE_DIR)/$$variant/obj -o bench -j 4 $(SIM_CASE_FILES) \
-	        > $(SIM_CASE_DIR)/$$variant/build.log 2>&1 || { tail -n 20 $(SIM_CASE_DIR)/$$variant/build.log; exit 1; }; \
-	    $(SIM_CASE_DIR)/$$variant/obj/bench +test=directed +verilator+rand+reset+2 +verilator+seed+2 \
-	        > $(SIM_CASE_DIR)/$$variant/verilator.log 2>&1 || { tail -n 20 $(SIM_CASE_DIR)/$$variant/verilator.log; exit 1; }; \
+	        || { tail -n 20 $(SIM_CASE_DIR)/$$variant/build.log; exit 1; }; \
+	    $(TIMED_RUN) --name "$$variant: Verilator run" --budget $(BUDGET_SIM_CASE) --log $(SIM_CASE_DIR)/$$variant/verilator.log -- \
+	        $(SIM_CASE_DIR)/$$variant/obj/bench +test=directed +verilator+rand+reset+2 +verilator+seed+2 \
+	        || { tail -n 20 $(SIM_CASE_DIR)/$$variant/verilator.log; exit 1; }; \
 	    { echo $$defines; for f in $(SIM_CASE_FILES); do realpath $$f; done; } > $(SIM_CASE_DIR)/$$variant/files.f; \
-	    $(SIM_CASE_RUN) $(SIM_CASE_DIR)/$$variant/files.f --top ite_tb +test=directed > $(SIM_CASE_DIR)/$$variant/four_state.log 2>&1 \
+	    $(TIMED_RUN) --name "$$variant: four-state run" --budget $(BUDGET_SIM_CASE) --log $(SIM_CASE_DIR)/$$variant/four_state.log -- \
+	        $(SIM_CASE_RUN) $(SIM_CASE_DIR)/$$variant/files.f --top ite_tb +test=directed \
 	        || { tail -n 20 $(SIM_CASE_DIR)/$$variant/four_state.log; exit 1; }; \
 	done
 	@count() { sed -n 's/^$(SIM_CASE_LINE) \([0-9]*\) with a stale decode$$/\1/p' $(SIM_CASE_DIR)/$$1; }; \
@@ -123,7 +152,8 @@ bench-drive-compare: $(BENCH_COMPARE_DIR)/before/ite_tb.sv
 	rm -rf $(BENCH_COMPARE_DIR)/all
 	$(PYTHON) scripts/bench_drive_compare.py $(BENCH_COMPARE_ARGS) --tests $(GATE_ALL_TESTS) \
 	    --verilator-build "$(BENCH_COMPARE_VERILATOR)" --verilator-start "+verilator+rand+reset+2 +verilator+seed+1" \
-	    --simulator "$(GATE_RTL_RUN)" --jobs $(GATE_JOBS) --out $(BENCH_COMPARE_DIR)/all \
+	    --simulator "$(GATE_RTL_RUN)" --jobs $(GATE_JOBS) --build-budget $(BUDGET_BENCH_BUILD) --run-budget $(BUDGET_BENCH_RUN) \
+	    --out $(BENCH_COMPARE_DIR)/all \
 	    2>&1 | tee $(BENCH_COMPARE_DIR).txt; test $${PIPESTATUS[0]} -eq 0
 
 # the bad input: the bench with each input driven 1 ps after its member
@@ -134,7 +164,8 @@ bench-drive-compare-case: $(BENCH_COMPARE_DIR)/before/ite_tb.sv
 	sed 's/@(bench_if.name); pin_/@(bench_if.name); #0.001 pin_/' tb/ite_tb.sv > $(BENCH_COMPARE_DIR)/case/ite_tb.sv
 	! cmp -s tb/ite_tb.sv $(BENCH_COMPARE_DIR)/case/ite_tb.sv
 	@$(PYTHON) scripts/bench_drive_compare.py $(BENCH_COMPARE_ARGS) --after tb/ite_tb_pkg.sv $(BENCH_COMPARE_DIR)/case/ite_tb.sv \
-	    --tests directed --simulator "$(GATE_RTL_RUN)" --out $(BENCH_COMPARE_DIR)/case > $(BENCH_COMPARE_DIR).case.txt 2>&1; \
+	    --tests directed --simulator "$(GATE_RTL_RUN)" --build-budget $(BUDGET_BENCH_BUILD) --run-budget $(BUDGET_BENCH_RUN) \
+	    --out $(BENCH_COMPARE_DIR)/case > $(BENCH_COMPARE_DIR).case.txt 2>&1; \
 	    status=$$?; cut -c1-300 $(BENCH_COMPARE_DIR).case.txt; \
 	    if test $$status -ne 1 || ! grep -q '^  input .* differs at change' $(BENCH_COMPARE_DIR).case.txt; then \
 	        echo "case bench-drive-compare late drive was not caught: status $$status"; exit 1; fi; \

@@ -19,7 +19,9 @@ compared, in both traces; the report counts them and names the edges. The runs u
 cell models that the scan shift check writes; a start is 'x' (every register unknown) or
 'random:N' (every register of the engine two-state, from seed N).
 
-A run fails when the simulator fails or times out, the bench does not print BENCH PASS,
+Each design has a time budget for one run (--budget NAME=SECONDS, from scripts/budgets.mk),
+and the report gives every run's time against it. A run fails when the simulator fails or
+reaches its budget, the bench does not print BENCH PASS,
 a trace is missing, short or has a line that does not parse, or a netlist differs from
 the RTL. The report lists the first difference with both trace lines, and the bench's
 throughput windows of each run beside the RTL's.
@@ -30,16 +32,13 @@ import json
 import os
 import re
 import shlex
-import subprocess
 import sys
-import time
 from concurrent.futures import ThreadPoolExecutor
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift_sim import cell_models  # noqa: E402
-
-RUN_TIMEOUT_S = 900
+import timed_run  # noqa: E402
 
 # name, then the fields of each group in the trace line
 GROUPS = [
@@ -212,7 +211,7 @@ def compare(reference, candidate, groups, windows=(), rtl_x_free=False):
     return compared, differing, first, skipped
 
 
-def simulate(run_dir, files, command_template, top, plusargs):
+def simulate(run_dir, files, command_template, top, plusargs, budget_s):
     os.makedirs(run_dir, exist_ok=True)
     file_list = os.path.abspath(os.path.join(run_dir, "files.f"))
     with open(file_list, "w") as stream:
@@ -221,19 +220,9 @@ def simulate(run_dir, files, command_template, top, plusargs):
     words = {"files": file_list, "top": top}
     command = [part.format(**words) for part in shlex.split(command_template)] + plusargs
     log_path = os.path.join(run_dir, "sim.log")
-    started = time.monotonic()
-    with open(log_path, "w") as log:
-        log.write("# %s\n" % " ".join(command))
-        log.flush()
-        try:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=run_dir,
-                                    timeout=RUN_TIMEOUT_S).returncode
-        except subprocess.TimeoutExpired:
-            status = "timeout after %d s" % RUN_TIMEOUT_S
-        except OSError as error:
-            status = "could not start: %s" % error
+    status, seconds = timed_run.run(command, budget_s, log_path, run_dir)
     text = open(log_path, errors="replace").read()
-    return status, text, time.monotonic() - started, log_path
+    return status, text, seconds, log_path
 
 
 def start_flags(start, template):
@@ -258,6 +247,8 @@ def main():
     parser.add_argument("--netlist-simulator", required=True, help="command with {files} and {top} for a netlist")
     parser.add_argument("--random-start", required=True, help="flags of a random start, with {seed}")
     parser.add_argument("--period-ns", default="1.111")
+    parser.add_argument("--budget", action="append", default=[], metavar="NAME=SECONDS",
+                        help="time budget of one run of a design: rtl, or a netlist's name")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -277,6 +268,16 @@ def main():
         netlists.append((name, path))
     tests = [t for t in args.tests.split(",") if t]
     starts = [s for s in args.starts.split(",") if s]
+    budgets = {}
+    for item in args.budget:
+        name, _, seconds = item.partition("=")
+        if not re.fullmatch(r"\d+", seconds) or int(seconds) <= 0:
+            raise SystemExit("budget %r: give NAME=SECONDS" % item)
+        budgets[name] = int(seconds)
+    for name in ["rtl"] + [name for name, _ in netlists]:
+        if name not in budgets:
+            raise SystemExit("no time budget for %s (--budget %s=SECONDS)" % (name, name))
+    timed_run.stop_on_signals()
 
     jobs = []
     for test in tests:
@@ -295,7 +296,7 @@ def main():
                 os.remove(path)
         command = template + " " + start_flags(start, args.random_start)
         plusargs = ["+test=%s" % test, "+period_ns=%s" % args.period_ns, "+port_trace=%s" % trace]
-        status, text, seconds, log_path = simulate(run_dir, files, command, bench["top"], plusargs)
+        status, text, seconds, log_path = simulate(run_dir, files, command, bench["top"], plusargs, budgets[name])
         return job, status, text, seconds, log_path, trace
 
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
@@ -363,15 +364,23 @@ def main():
 
     print("same-start comparison: RTL start %s; netlists %s; starts %s"
           % (args.rtl_start, ", ".join("%s=%s" % n for n in netlists), ", ".join(starts)))
-    print("%-14s %-8s %-9s %-9s %-8s %s" % ("test", "design", "start", "verdict", "seconds", "windows (name first-last cycles a read)"))
+    print("%-14s %-8s %-9s %-9s %-14s %s" % ("test", "design", "start", "verdict", "seconds/budget",
+                                              "windows (name first-last cycles a read)"))
     for row in rows:
-        print("%-14s %-8s %-9s %-9s %-8.1f %s" % (row["test"], row["design"], row["start"], row["verdict"], row["seconds"],
-                                                  "; ".join(row["windows"]) or "-"))
+        time_text = "%.1f/%d" % (row["seconds"], budgets[row["design"]])
+        print("%-14s %-8s %-9s %-9s %-14s %s" % (row["test"], row["design"], row["start"], row["verdict"], time_text,
+                                                 "; ".join(row["windows"]) or "-"))
         for note in row["notes"]:
             print("  note: %s" % note)
         for problem in row["problems"]:
             print("  %s" % problem)
             failures.append(problem)
+    for name in budgets:
+        times = [row for row in rows if row["design"] == name]
+        if times:
+            longest = max(times, key=lambda row: row["seconds"])
+            print("time: %s, longest of %d runs (%s, %s start): %s" % (name, len(times), longest["test"], longest["start"],
+                                                                     timed_run.describe(longest["seconds"], budgets[name])))
     print("gate-same-start: %d runs, %d failed" % (len(rows), sum(1 for r in rows if r["verdict"] == "FAIL")))
     return 1 if failures else 0
 

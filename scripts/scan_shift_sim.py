@@ -6,8 +6,11 @@ import glob
 import os
 import re
 import shlex
-import subprocess
 import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import timed_run  # noqa: E402
 
 KIT_MODELS = "platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v"
 FLAVOURS = ("L", "SL")
@@ -188,6 +191,7 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="command that compiles and runs; {files} is the file list and {top} the top module")
     parser.add_argument("--out", required=True, help="work folder")
+    parser.add_argument("--budget", type=int, required=True, help="seconds for the simulator's run")
     parser.add_argument("--margin", type=int, default=256, help="cycles compared beyond the longest chain")
     parser.add_argument("--case", help="file of 'open|skip CHAIN POSITION' lines that break the netlist first; "
                         "the run then passes only if exactly the broken chains fail")
@@ -227,11 +231,14 @@ def main():
     command = [part.format(files=file_list, top="scan_shift_tb") for part in shlex.split(args.simulator)]
     print("scan: %d chains, %d cycles at 100 MHz: %s" % (len(chains), cycles, " ".join(command)))
     log_path = os.path.join(args.out, "sim.log")
-    with open(log_path, "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=args.out)
+    if args.budget <= 0:
+        raise SystemExit("scan: the budget must be positive")
+    timed_run.stop_on_signals()
+    status, seconds = timed_run.run(command, args.budget, log_path, args.out)
+    print("scan: simulator run %s" % timed_run.describe(seconds, args.budget))
     log_text = open(log_path, errors="replace").read()
-    if result.returncode != 0:
-        print("scan: the simulator exited with %d; see %s" % (result.returncode, log_path))
+    if status != 0:
+        print("scan: the simulator ended with %s; see %s" % (status, log_path))
         print("\n".join(log_text.splitlines()[-20:]))
         return 1
 

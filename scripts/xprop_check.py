@@ -1,19 +1,21 @@
 #!/usr/bin/env python3
-"""Runs the reset bench on the top and fails where a control output is unknown or wrong after reset."""
+"""Runs the reset bench on the top and fails where a control output is unknown or wrong after reset.
+
+Every run has the time budget that --budget gives (scripts/budgets.mk), and fails when it reaches it.
+"""
 
 import argparse
 import json
 import os
 import re
 import shlex
-import subprocess
 import sys
-import time
 
 # The cell models come from the scan shift script; no bytecode is left in the tree.
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift_sim import cell_models  # noqa: E402
+import timed_run  # noqa: E402
 
 CONTROL_SUFFIXES = ("_valid", "_ready", "_credit", "_ack")
 CONTROL_NAMES = ("scan_out",)
@@ -21,7 +23,6 @@ CONTROL_NAMES = ("scan_out",)
 # In a stitched netlist these outputs carry the last flop of each chain,
 # which holds data, so they are reported there but not judged.
 CHAIN_OUTPUTS = set()
-RUN_TIMEOUT_S = 900
 
 SUMMARY_LINES = [
     ("start", re.compile(r"^xprop start cycle 1 control (?P<bits>\S+ \S+) nonce (?P<nonce>\S+)$")),
@@ -151,7 +152,7 @@ def report_table(result):
     return lines
 
 
-def simulate(name, out_dir, files, defines, command_template, extra, seed):
+def simulate(name, out_dir, files, defines, command_template, extra, seed, budget_s):
     """Writes the file list, runs the simulator and returns its log, exit code and seconds."""
     run_dir = os.path.join(out_dir, name)
     os.makedirs(run_dir, exist_ok=True)
@@ -165,23 +166,12 @@ def simulate(name, out_dir, files, defines, command_template, extra, seed):
     command = [part.format(**words) for part in shlex.split(command_template)]
     command += [part.format(**words) for part in shlex.split(extra)]
     log_path = os.path.join(run_dir, "sim.log")
-    started = time.monotonic()
-    with open(log_path, "w") as log:
-        log.write("# %s\n" % " ".join(command))
-        log.flush()
-        try:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=run_dir,
-                                    timeout=RUN_TIMEOUT_S).returncode
-        except subprocess.TimeoutExpired:
-            status = "timeout after %d s" % RUN_TIMEOUT_S
-        except OSError as error:
-            status = "could not start: %s" % error
-    seconds = time.monotonic() - started
+    status, seconds = timed_run.run(command, budget_s, log_path, run_dir)
     return open(log_path, errors="replace").read(), status, seconds, log_path
 
 
 def run_case(name, out_dir, files, defines, args, extra, seed, outputs, start_kind, table=True):
-    text, status, seconds, log_path = simulate(name, out_dir, files, defines, args.simulator, extra, seed)
+    text, status, seconds, log_path = simulate(name, out_dir, files, defines, args.simulator, extra, seed, args.budget)
     result = parse_log(text)
     problems = []
     if status != 0:
@@ -189,8 +179,8 @@ def run_case(name, out_dir, files, defines, args, extra, seed, outputs, start_ki
     problems += judge(name, result, outputs, start_kind)
     walk = result["walk"]["cycle"] if result["walk"] else "?"
     start = "%s %s" % (result["start"]["bits"], result["start"]["nonce"]) if result["start"] else "?"
-    print("xprop: %s (%s start, seed %d): %.1f s, walk ended at clk cycle %s, %s"
-          % (name, start_kind, seed, seconds, walk, "pass" if not problems else "FAIL"))
+    print("xprop: %s (%s start, seed %d): %s, walk ended at clk cycle %s, %s"
+          % (name, start_kind, seed, timed_run.describe(seconds, args.budget), walk, "pass" if not problems else "FAIL"))
     print("  outputs at clk cycle 1: %s" % start)
     if table or problems:
         for line in report_table(result):
@@ -217,8 +207,12 @@ def main():
     parser.add_argument("--bad-port", help="the only output that must fail with that wrapper")
     parser.add_argument("--chain-outputs", nargs="+", default=[],
                         help="outputs that the scan chains drive in a stitched netlist, reported but not judged")
+    parser.add_argument("--budget", type=int, required=True, help="seconds for one run")
     parser.add_argument("--out", required=True, help="work folder")
     args = parser.parse_args()
+    if args.budget <= 0:
+        raise SystemExit("xprop: the budget must be positive")
+    timed_run.stop_on_signals()
     CHAIN_OUTPUTS.update(args.chain_outputs)
 
     design = json.load(open(args.design))

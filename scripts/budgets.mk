@@ -1,0 +1,60 @@
+# Time budgets of the own checks' runs, in seconds
+#
+# Every run of a simulator, a solver or the timer inside one of our own
+# checks goes through scripts/timed_run.py, which stops the run at its
+# budget and fails the check, and each check prints every run's time beside
+# its budget. Sign-off's own runs keep the limits of the sign-off command.
+#
+# A budget is four times the longest run of its kind that we measured,
+# rounded up to whole five minutes: three times leaves room for a machine
+# at a third of the speed, and the fourth share for one that is busy. The
+# five-minute floor covers a compile on a loaded file system. Measured on
+# 15 cores at 8235770 (runs/pass_fifth.rst, make ci of the same commit) and
+# again with these budgets (runs/time_budgets.rst).
+#
+# The simulator runs were not made shorter. The four-state simulator takes
+# as long with two or four threads as with one (test=config on the final
+# netlist from random values: 157, 157 and 162 s, with the same port
+# trace), so each run now has one thread and the checks run twice as many
+# side by side. Its fast two-state forms took 133 s there but 10 GB, and a
+# cache of the compile saves only its 10 s. The longest tests (reset,
+# reset_access) are sequences from time zero, and splitting them would
+# change what they test.
+
+TIMED_RUN = $(PYTHON) scripts/timed_run.py
+
+# Same-start comparison (scripts/gate.mk), one test on one design. Longest
+# runs: RTL 2.0 s (victims), synthesized netlist 217.7 s (reset, random
+# start), final netlist 600.7 s (reset_access, random start).
+BUDGET_GATE_RTL := 300
+BUDGET_GATE_SYNTH := 900
+BUDGET_GATE_FINAL := 2700
+
+# Bench drive comparison: a Verilator build of either bench took 16 s, and
+# no run of a test on the RTL more than 4 s.
+BUDGET_BENCH_BUILD := 300
+BUDGET_BENCH_RUN := 300
+
+# Four-state reset check, one start: RTL 0.2 s, final netlist 12.2 s.
+BUDGET_XPROP := 300
+
+# Scan shift simulation of the final netlist, and each broken-chain case:
+# under 10 s.
+BUDGET_SCAN_SIM := 300
+
+# The simulator fault's smallest case: each Verilator build, run and
+# four-state run, under 30 s.
+BUDGET_SIM_CASE := 300
+
+# Equivalence, each job: the synthesized netlist against the RTL took 55 s
+# in make ci and 77 s in runs/gatesim_same_start.rst, the placed one 23 s.
+# The job's own wall-clock limit is the budget, and the run gets one more
+# minute, so that the prover's own stop is reported.
+BUDGET_EQUIV := 600
+
+# Timer and grid checks of the layout: each stage gate under 5 s, each IR
+# drop run 3 s, each clock check 14 s, the rule proofs 15 s.
+BUDGET_LAYOUT_CHECK := 300
+
+# The reference model's tests: 0.6 s.
+BUDGET_MODEL_TEST := 300
