@@ -26,8 +26,10 @@ XPROP_RANDOM_START ?= --two-state=random:{seed} --two-state-module ite
 XPROP_NETLIST_RUN ?= $(XPROP_RUN) -nospecify
 
 # The same-start comparison of the RTL and the netlists (scripts/gate.mk):
-# the bench with the port trace bound in, one seed for every run.
-GATE_RTL_RUN ?= $(SIM) --threads 2 -f {files} --top {top} --seed 1
+# the bench with the port trace bound in, one seed for every run. poppy runs
+# these as fast on one thread as on two or four, and its port traces are the
+# same on each (scripts/budgets.mk).
+GATE_RTL_RUN ?= $(SIM) --threads 1 -f {files} --top {top} --seed 1
 GATE_NETLIST_RUN ?= $(GATE_RTL_RUN) -nospecify
 # the control run of the simulator fault's smallest case (scripts/gate.mk)
 SIM_CASE_RUN ?= $(SIM) --threads 1 --seed 2 -f
@@ -37,7 +39,7 @@ PROFILE_SIM ?= $(SIM) --threads 1
 
 SYNTH_THREADS ?= 4
 EQ_THREADS ?= 4
-EQ_WALL_S ?= 1800
+EQ_WALL_S ?= $(BUDGET_EQUIV)
 
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeram7_128x64 fakeregfile_128x64,$(ASAP7_LIB_DIR)/$(macro).lib)
@@ -82,9 +84,12 @@ comma := ,
 EQ_LIB_LIST := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),'$(lib)')))
 EQ_JOB = sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" $(TOOLS_DIR)/eqcheck.yaml.in
 
+# eqcheck stops at budget_wall_s of the job; the timed run gives it one
+# more minute to say so before it is stopped from outside.
 define run_eqcheck
-cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
-    status=$$?; grep -E 'Verdict|error' eqcheck.out | tail -n 5; \
+$(TIMED_RUN) --name "equivalence $(notdir $(1))" --budget $$(( $(EQ_WALL_S) + 60 )) --cwd $$(realpath $(1)) --log $$(realpath $(1))/eqcheck.out -- \
+    $(EQCHECK) --config job.yaml; \
+    status=$$?; grep -E 'Verdict|error' $(1)/eqcheck.out | tail -n 5; \
     test $$status -eq 0 || { echo "eqcheck exit $$status"; exit 1; }
 endef
 
