@@ -76,13 +76,15 @@ layout-checks-cases: $(LAYOUT_CHECK_DEF) $(LAYOUT_CHECK_ODB)
 	        echo "case $$name was not caught: status $$status, expected $$expected and '$$(cat $(LAYOUT_CASE_DIR)/$$name.marker)'"; \
 	        exit 1; fi; \
 	    echo "case $$name caught: $$(grep -m 1 -F -f $(LAYOUT_CASE_DIR)/$$name.marker $(LAYOUT_CASE_DIR)/$$name.rpt | cut -c 1-160)"; \
+	    grep '^time:' $(LAYOUT_CASE_DIR)/$$name.log; \
 	done
 	@$(RULES_CHECK) --rules utilization --floorplan-report tests/cases/outline_other_core.txt \
 	    --report $(LAYOUT_CASE_DIR)/outline_other_core.rpt $(LAYOUT_CHECK_DEF) > $(LAYOUT_CASE_DIR)/outline_other_core.log 2>&1; \
 	    status=$$?; \
 	    if test $$status -ne 1 || ! grep -q 'um2 at the floorplan' $(LAYOUT_CASE_DIR)/outline_other_core.rpt; then \
 	        echo "case outline_other_core was not caught: status $$status"; exit 1; fi; \
-	    echo "case outline_other_core caught: $$(grep -m 1 'um2 at the floorplan' $(LAYOUT_CASE_DIR)/outline_other_core.rpt)"
+	    echo "case outline_other_core caught: $$(grep -m 1 'um2 at the floorplan' $(LAYOUT_CASE_DIR)/outline_other_core.rpt)"; \
+	    grep '^time:' $(LAYOUT_CASE_DIR)/outline_other_core.log
 	@$(FLOW_ENV) FLOW_CASE_FROM=$(abspath $(LAYOUT_CHECK_ODB)) FLOW_CHECK_DB=$(abspath $(LAYOUT_CASE_DIR))/clock_late_register.odb \
 	    $(PNR) tests/cases/clock_late_register.tcl > $(LAYOUT_CASE_DIR)/clock_late_register.edit.log 2>&1 \
 	    || { tail -n 5 $(LAYOUT_CASE_DIR)/clock_late_register.edit.log; exit 1; }
@@ -95,6 +97,7 @@ layout-checks-cases: $(LAYOUT_CHECK_DEF) $(LAYOUT_CHECK_ODB)
 	        || ! grep -q '^check: clk: skew' $(LAYOUT_CASE_DIR)/clock_late_register.log; then \
 	        echo "case clock_late_register failed, but not on the late register's skew"; exit 1; fi; \
 	    echo "case clock_late_register caught: $$(grep '^check: clk: skew' $(LAYOUT_CASE_DIR)/clock_late_register.log)"; \
+	    grep '^time:' $(LAYOUT_CASE_DIR)/clock_late_register.log; \
 	    rm -f $(LAYOUT_CASE_DIR)/clock_late_register.odb
 	@$(SLVT_CHECK) tests/cases/slvt_heavy.v > $(LAYOUT_CASE_DIR)/slvt_heavy.log 2>&1; status=$$?; \
 	    if test $$status -ne 1; then echo "case slvt_heavy was not caught: status $$status"; exit 1; fi; \

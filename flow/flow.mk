@@ -151,6 +151,7 @@ ir-cases: $(FLOW_DIR)/3_2_detail_place.odb
 	@grep -q 'IR drop over' $(FLOW_CASES)/ir_cut_vias.log && grep -q ': FAIL$$' $(FLOW_CASES)/ir_slow.rpt \
 	    || { tail -n 5 $(FLOW_CASES)/ir_cut_vias.log; echo "case ir_cut_vias failed for another reason"; exit 1; }
 	@grep -E '^VDD|^budget' $(FLOW_CASES)/ir_slow.rpt
+	@grep '^time:' $(FLOW_CASES)/ir_cut_vias.log
 
 # results that the top Makefile reads
 PLACE_TARGET ?= place-ci
