@@ -24,10 +24,11 @@
 TIMED_RUN = $(PYTHON) scripts/timed_run.py
 
 # Same-start comparison (scripts/gate.mk), one test on one design. Longest
-# runs: RTL 2.0 s (victims), synthesized netlist 217.7 s (reset, random
-# start), final netlist 600.7 s (reset_access, random start).
+# runs, with 12 runs side by side: RTL 4.2 s (victims), synthesized netlist
+# 248.9 s and final netlist 642.9 s (both test=reset from random values).
+# With 6 runs side by side they took 2.0, 217.7 and 600.7 s.
 BUDGET_GATE_RTL := 300
-BUDGET_GATE_SYNTH := 900
+BUDGET_GATE_SYNTH := 1200
 BUDGET_GATE_FINAL := 2700
 
 # Bench drive comparison: a Verilator build of either bench took 16 s, and

@@ -299,8 +299,13 @@ def main():
         status, text, seconds, log_path = simulate(run_dir, files, command, bench["top"], plusargs, budgets[name])
         return job, status, text, seconds, log_path, trace
 
+    # The later netlists, the final one in make signoff, run longest, so their
+    # runs start first and the RTL's last; the report keeps the order above.
+    rank = {name: index for index, (name, _) in enumerate(netlists)}
+    order = sorted(range(len(jobs)), key=lambda index: -rank.get(jobs[index][1], -1))
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        results = list(pool.map(run, jobs))
+        done = dict(zip(order, pool.map(run, [jobs[index] for index in order])))
+    results = [done[index] for index in range(len(jobs))]
 
     failures = []
     rows = []
