@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Runs a command within a time budget and prints its time against the budget.
-
-The budgets live in scripts/budgets.mk. A run that reaches its budget is stopped,
-with every process that it started, and counts as failed, as does a run that can't
-start. As a command, the exit status is the command's own, or 124 after a time-out.
-"""
+"""Runs a command within a time budget (scripts/budgets.mk) and prints its time against the budget."""
 
 import argparse
 import os
@@ -13,6 +8,8 @@ import subprocess
 import sys
 import time
 
+# A run that reaches its budget is stopped with every process that it started.
+# As a command, the exit status is the command's own, or 124 after a time-out.
 TIMED_OUT = 124
 STOP_GRACE_S = 10
 
