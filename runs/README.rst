@@ -422,5 +422,15 @@ commit reproduces exactly.
      - 0
      - 113,622 cells, 18,146 um2
      - ``pass_fifth.rst``
+   * - time-budgets
+     - b3f1b8a
+     - make signoff: every own step within its time budget, SIGNOFF PASS; same layout as pass-fifth
+     - +41.4
+     - 0
+     - +30.4 (SS), +8.1 (FF)
+     - 0
+     - 0
+     - 113,622 cells, 18,146 um2
+     - ``time_budgets.rst``
 
 The DRC column counts the router's markers after detailed routing.

@@ -20,7 +20,10 @@ the utilization that it implies: 113,622 placed cells against the planned
 about 50,000, and 55.3% of the L at the floorplan against 52%. These two
 stand in `signoff/pending` under the project's own keys, outside what
 sign-off judges, and stay open. The figures come from that run
-(`runs/pass_fifth.rst`); later commits change only documents and records.
+(`runs/pass_fifth.rst`). Later commits give the project's own checks time
+budgets (below) and change no design file; `make signoff` on a fresh clone
+of b3f1b8a rebuilt the same layout and ended in SIGNOFF PASS again
+(`runs/time_budgets.rst`).
 
 ![Routed layout: standard cells coloured by unit (lanes red, orange, yellow, green; dispatch blue; lookup violet; node cache magenta; finish cyan), macros grey, the cipher notch at the north-east](doc/layout_routed.png)
 
@@ -79,6 +82,23 @@ of 20 figures) with its bad cases caught; the manifest names commit 8235770
 without `dirty` and the sign-off run as SIGNOFF PASS on this build's final
 DEF. `make ci` passed 16 of 16 steps on a fresh clone
 of 8235770 in 16 minutes, beside the sign-off run.
+
+**Time budgets, after the release.** A `make signoff` of 980602a on a
+machine about 2.2 times slower than ours failed only because four runs of
+the same-start comparison reached that script's fixed limit of 900 s a run.
+Since b3f1b8a every run of a simulator, a solver or the timer inside one of
+the project's own checks has a budget in `scripts/budgets.mk`: four times
+the longest run of its kind that we measured, rounded up to five minutes,
+which leaves room for a machine at a third of our speed. The run is stopped
+there and fails its check, and every check prints each run's time against
+its budget (the final netlist's longest same-start run: 634.3 s of 2,700
+s). The same-start runs now use one thread each, since more are no faster,
+and `make signoff` runs 12 of them side by side. `make time-budget-case` in CI shows runs under
+budgets too short failing. `make signoff` on a fresh clone of b3f1b8a took
+88 minutes on 15 cores, beside `make ci`, passed all 12 steps and
+ended in SIGNOFF PASS with the same layout (`8_2_final.def` sha256
+`93f4a9c7f95e...`); `make ci` passed 17 of 17 steps on a fresh clone of
+b3f1b8a in 16 minutes (`runs/time_budgets.rst`).
 
 Throughput of the late-line, mixed and contended windows on the RTL and on
 the netlists (cycles a read over 592 reads), from sign-off's runs in the
@@ -197,6 +217,10 @@ take the specification's macro powers.
   events, and with the bench's drive it is the next one where release 1.1's
   bench gave this one (`runs/bench_drive.rst`). No test checks which; the
   comparisons leave four periods after such an edge out and count them.
+- **Budgets not tried on a slower machine.** The time budgets rest on four
+  times the runs measured here; no run was made on a machine at a third of
+  our speed. The Murphi models keep the requirements' five-minute limit,
+  and the runs of `make handoff` have no budget.
 - **Not in CI.** The Murphi models (`make model`) run outside CI, and their
   last runs are recorded in `model/README.rst`. `make bench-drive-compare`
   and its bad input run in `make signoff` only, since they take release
@@ -237,9 +261,18 @@ comparison of the RTL and the synthesized netlist with its bad case, the
 simulator fault's smallest case, the layout through detailed placement with
 the layout gate's bad-input cases, the grid's IR check at the slow, typical
 and fast corners with its bad case, the equivalence of the placed netlist,
-the early sign-off on the placed DEF and the floorplan and scan check, 16
-steps, and ends with a line `N passed, N failed`. It took 16 minutes on a
-fresh clone of 8235770. `tools/README.rst` says which tool runs each step.
+the early sign-off on the placed DEF and the floorplan and scan check, and
+the bad input of the time budgets, 17 steps, and ends with a line `N passed,
+N failed`. It took 16 minutes on a fresh clone of b3f1b8a on 15 cores,
+beside `make signoff`. `tools/README.rst` says which tool runs each step.
+
+Every run of a simulator, a solver or the timer inside the project's own
+checks, in CI and in `make signoff`, has a time budget in
+`scripts/budgets.mk`, four times its longest measured run rounded up to
+five minutes. `scripts/timed_run.py` stops a run at its budget, and the run
+then fails its check. Each check prints every run's time against its
+budget, so the margin can be read from the log (`runs/time_budgets.rst`).
+Sign-off's own runs keep the sign-off command's limits.
 
 `make model` runs the Murphi models (outside CI).
 
@@ -253,8 +286,9 @@ share, the four-state reset check of the final netlist, the same-start
 comparison of the RTL with the synthesized and the final netlist on every
 test, the bump sources), the whole sign-off run, and sign-off's power and IR
 drop again at SS and FF, side by side (`make ir-corners`, about 28
-minutes). It runs outside CI and took 103 minutes on 15 cores for the run of
-`runs/pass_fifth.rst` (beside `make ci`), most of it in sign-off. Own checks whose miss stands in `signoff/pending` under a
+minutes). It runs outside CI and took 88 minutes on 15 cores at
+b3f1b8a (103 minutes at 8235770), each beside `make ci`, most of it in
+sign-off. Own checks whose miss stands in `signoff/pending` under a
 key of the project's own (the floorplan check's utilization) print OPEN
 instead of FAIL. `make final` stops
 after the GDS and the views.
