@@ -95,20 +95,59 @@ module ite_hash_lane (
         key_operand <= last_word ? key_h : key_k;
     end
 
-    // Carry-less multiply
-    logic [126:0] partial [64];
+    // Carry-less multiply. Each step of Karatsuba's method builds a product from
+    // three of half the width, (aH + aL)(bH + bL) giving the middle term, so the
+    // 64 x 64 product takes 81 4 x 4 products instead of 4,096 AND terms. Over
+    // GF(2) the sums are XORs and nothing carries, so the steps need no extra bits.
+    function automatic logic [6:0] clmul4(input logic [3:0] a, input logic [3:0] b);
+        logic [6:0] sum;
+        sum = '0;
+        for (int i = 0; i < 4; i++) begin
+            sum = sum ^ ({3'd0, b & {4{a[i]}}} << i);
+        end
+        return sum;
+    endfunction
+
+    function automatic logic [14:0] clmul8(input logic [7:0] a, input logic [7:0] b);
+        logic [6:0] low;
+        logic [6:0] high;
+        logic [6:0] middle;
+        low   = clmul4(a[3:0], b[3:0]);
+        high  = clmul4(a[7:4], b[7:4]);
+        middle = clmul4(a[7:4] ^ a[3:0], b[7:4] ^ b[3:0]) ^ low ^ high;
+        return {8'd0, low} ^ {4'd0, middle, 4'd0} ^ {high, 8'd0};
+    endfunction
+
+    function automatic logic [30:0] clmul16(input logic [15:0] a, input logic [15:0] b);
+        logic [14:0] low;
+        logic [14:0] high;
+        logic [14:0] middle;
+        low   = clmul8(a[7:0], b[7:0]);
+        high  = clmul8(a[15:8], b[15:8]);
+        middle = clmul8(a[15:8] ^ a[7:0], b[15:8] ^ b[7:0]) ^ low ^ high;
+        return {16'd0, low} ^ {8'd0, middle, 8'd0} ^ {high, 16'd0};
+    endfunction
+
+    function automatic logic [62:0] clmul32(input logic [31:0] a, input logic [31:0] b);
+        logic [30:0] low;
+        logic [30:0] high;
+        logic [30:0] middle;
+        low   = clmul16(a[15:0], b[15:0]);
+        high  = clmul16(a[31:16], b[31:16]);
+        middle = clmul16(a[31:16] ^ a[15:0], b[31:16] ^ b[15:0]) ^ low ^ high;
+        return {32'd0, low} ^ {16'd0, middle, 16'd0} ^ {high, 32'd0};
+    endfunction
+
+    logic [62:0]  product_low;
+    logic [62:0]  product_high;
+    logic [62:0]  product_cross;
     logic [126:0] product_next;
 
-    for (genvar i = 0; i < 64; i++) begin : g_partial
-        assign partial[i] = {63'd0, key_operand & {64{operand[i]}}} << i;
-    end
-
-    always_comb begin
-        product_next = '0;
-        for (int i = 0; i < 64; i++) begin
-            product_next = product_next ^ partial[i];
-        end
-    end
+    assign product_low   = clmul32(operand[31:0], key_operand[31:0]);
+    assign product_high  = clmul32(operand[63:32], key_operand[63:32]);
+    assign product_cross = clmul32(operand[63:32] ^ operand[31:0], key_operand[63:32] ^ key_operand[31:0])
+                         ^ product_low ^ product_high;
+    assign product_next  = {64'd0, product_low} ^ {32'd0, product_cross, 32'd0} ^ {product_high, 64'd0};
 
     logic [126:0] product;
     logic         product_low_clk;
