@@ -20,8 +20,9 @@ def strip_comments(text):
     return re.sub(r"//[^\n]*", " ", text)
 
 
-def read_cells(path, top, units=None):
-    """Cell type of every instance in module top, and the count a unit when units is a Counter."""
+def read_cells(path, top, units=None, unit_cells=None):
+    """Cell type of every instance in module top, the count a unit when units is a Counter,
+    and the cell types a unit when unit_cells is a dict."""
     with open(path) as handle:
         text = strip_comments(handle.read())
     modules = re.findall(r"\bmodule\s+([A-Za-z_][A-Za-z0-9_$]*)\s*(?:\(.*?\))?\s*;(.*?)\bendmodule\b", text, flags=re.S)
@@ -43,6 +44,8 @@ def read_cells(path, top, units=None):
         cells[match.group(1)] += 1
         if units is not None:
             units[unit_of(match.group(2))] += 1
+        if unit_cells is not None:
+            unit_cells.setdefault(unit_of(match.group(2)), Counter())[match.group(1)] += 1
     if not cells:
         raise NetlistError(f"{path}: module {top} has no cells")
     return cells
@@ -79,6 +82,31 @@ def flavour(cell):
     return {"L": "LVT", "SL": "SLVT", "R": "RVT", "SRAM": "SRAM"}.get(suffix, "other")
 
 
+def read_sizes(paths):
+    """Area of every macro in the LEF files, in um2."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY" and macro:
+                    sizes[macro] = float(words[1]) * float(words[3])
+    if not sizes:
+        raise NetlistError("no cell sizes in " + ", ".join(paths))
+    return sizes
+
+
+def standard_area(cells, sizes):
+    """Standard-cell area of a cell count, macros left out."""
+    missing = sorted(cell for cell in cells if classify(cell) != "macro" and cell not in sizes)
+    if missing:
+        raise NetlistError("no LEF size for " + ", ".join(missing[:5]))
+    return sum(sizes[cell] * count for cell, count in cells.items() if classify(cell) != "macro")
+
+
 def figures(cells):
     kinds = Counter()
     flavours = Counter()
@@ -113,16 +141,28 @@ def main():
     parser.add_argument("--max-slvt-pct", type=float, help="fail above this share of SLVT standard cells")
     parser.add_argument("--table", action="store_true", help="one row a netlist, as a reStructuredText table")
     parser.add_argument("--units", action="store_true", help="also count cells by the first level of their instance names")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="cell LEF; with it the standard-cell area is given too, by unit with --units")
     args = parser.parse_args()
 
     rows = []
     unit_counts = []
     try:
+        sizes = read_sizes(args.lef) if args.lef else None
         for item in args.netlists:
             label, _, path = item.rpartition("=") if "=" in item else ("", "", item)
             units = Counter()
-            rows.append((label or path, figures(read_cells(path, args.top, units))))
-            unit_counts.append((label or path, units))
+            unit_cells = {}
+            cells = read_cells(path, args.top, units, unit_cells)
+            row = figures(cells)
+            areas = {}
+            if sizes is not None:
+                row["standard_um2"] = round(standard_area(cells, sizes), 1)
+                areas = {unit: standard_area(types, sizes) for unit, types in unit_cells.items()}
+            rows.append((label or path, row))
+            registers = {unit: sum(n for cell, n in types.items() if classify(cell) == "register")
+                         for unit, types in unit_cells.items()}
+            unit_counts.append((label or path, units, registers, areas))
     except (OSError, NetlistError) as error:
         print(f"cell_count: {error}", file=sys.stderr)
         return 2
@@ -144,10 +184,13 @@ def main():
                 print(f"  {name:15} {value:.1f}" if isinstance(value, float) else f"  {name:15} {value}")
 
     if args.units:
-        for label, units in unit_counts:
-            print(f"{label}: cells by unit")
+        for label, units, registers, areas in unit_counts:
+            print(f"{label}: cells by unit" + (", registers and standard-cell um2" if areas else ""))
             for unit, count in sorted(units.items(), key=lambda item: -item[1]):
-                print(f"  {unit:15} {count}")
+                if areas:
+                    print(f"  {unit:15} {count:7} {registers[unit]:7} {areas[unit]:10.1f}")
+                else:
+                    print(f"  {unit:15} {count}")
 
     failed = False
     for label, row in rows:
