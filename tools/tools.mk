@@ -57,7 +57,8 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 	$(GATESYN) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) default $(SYNTH_THREADS) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
-	$(PYTHON) scripts/cell_count.py --max-slvt-pct 32 $(SYNTH_DIR)/ite.v | tee $(SYNTH_DIR)/counts.txt
+	$(PYTHON) scripts/cell_count.py --max-slvt-pct 32 --units $(foreach lef,$(filter %_1x_220121a.lef,$(FLOW_LEFS)),--lef $(lef)) \
+	    $(SYNTH_DIR)/ite.v | tee $(SYNTH_DIR)/counts.txt
 
 # first-synthesis cell counts for each lane count
 LANE_COUNTS := 3 4 5
