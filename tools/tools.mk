@@ -153,3 +153,26 @@ $(EQ_PLACE_PASS): $(PLACED_NETLIST) $(STAMPS)/eq_place
 	{ $(EQ_JOB); echo "constants: {scan_en: 0}"; echo "hints: ['in/stages']"; } > $(EQ_PLACE_DIR)/job.yaml
 	$(call run_eqcheck,$(EQ_PLACE_DIR))
 	touch $@
+
+# The hash lane's multiplier proof (scripts/hash_lane.mk). Folder $(1) holds
+# in/golden.v and in/lane.v, two readings of a lane with the tops $(2) and
+# $(3), and eqcheck pairs their registers by name. The status is eqcheck's,
+# CLMUL_DIFFERS for a difference found, and 2 is no answer. The job stops at
+# the budget, and the timed run gives it one more minute to say so.
+# clmul_differs_at holds when folder $(1)'s job found a difference at a
+# register whose name starts with $(2).
+CLMUL_DIFFERS := 1
+clmul_differs_at = grep -q 'Found difference for PO: $(2)' $(1)/eqcheck.out
+CLMUL_LIBS := $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_2*.lib)
+
+define run_clmul_proof
+sed -e "s|@LIBS@|$(foreach lib,$(CLMUL_LIBS),'$(lib)')|" -e "s|@GOLDEN_TOP@|$(2)|" -e "s|@TOP@|$(3)|" \
+    -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(BUDGET_CLMUL_PROOF)|" $(TOOLS_DIR)/clmul.yaml.in > $(1)/job.yaml; \
+$(TIMED_RUN) --name "equivalence $(3)" --budget $$(( $(BUDGET_CLMUL_PROOF) + 60 )) --cwd $$(realpath $(1)) \
+    --log $$(realpath $(1))/eqcheck.out -- $(EQCHECK) --config job.yaml; \
+status=$$?; grep -E -m 1 'Found difference for PO' $(1)/eqcheck.out | cut -c1-300; \
+grep -E 'diagnosis: points|Verdict|error' $(1)/eqcheck.out | tail -n 5 | cut -c1-300
+endef
+
+# the hash lane's unit bench, one seed a run (scripts/hash_lane.mk)
+HASH_LANE_RUN = $(SIM) --threads 1 -f $(1) --top hash_lane_tb --seed $(2)
