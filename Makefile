@@ -52,6 +52,7 @@ MODEL_BUILD ?= $(BUILD)/model
 -include scripts/xprop.mk
 -include scripts/profile.mk
 -include scripts/gate.mk
+-include scripts/hash_lane.mk
 
 FLOORPLAN_CHECK_TARGET ?= floorplan-check
 
@@ -115,7 +116,8 @@ signoff-bench:
 
 # Each step runs in its own make, and one that can't run counts as failed.
 CI_STEPS := signoff-bench model-test xprop synth output-registers equiv-rtl gate-same-start gate-same-start-case time-budget-case \
-    sim-stale-case place-ci place-ci-cases $(PLACE_TARGET) ir-cases equiv-place early $(FLOORPLAN_CHECK_TARGET)
+    sim-stale-case place-ci place-ci-cases $(PLACE_TARGET) ir-cases equiv-place early $(FLOORPLAN_CHECK_TARGET) \
+    clmul-proof hash-lane-test
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

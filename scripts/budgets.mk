@@ -59,3 +59,13 @@ BUDGET_LAYOUT_CHECK := 300
 
 # The reference model's tests: 0.6 s.
 BUDGET_MODEL_TEST := 300
+
+# The hash lane's multiplier proof, each job: the lane against its
+# schoolbook copy took 2.5 to 3.6 s in nine runs on a machine with a load of
+# 4 to 7, the bad case 0.5 s. The job's own wall-clock limit is the budget,
+# and the run gets one more minute, as in the equivalence jobs above.
+BUDGET_CLMUL_PROOF := 300
+
+# The hash lane's unit bench, compile and run: 0.1 s at most, per seed and
+# for the bad case.
+BUDGET_HASH_LANE := 300

@@ -261,10 +261,25 @@ comparison of the RTL and the synthesized netlist with its bad case, the
 simulator fault's smallest case, the layout through detailed placement with
 the layout gate's bad-input cases, the grid's IR check at the slow, typical
 and fast corners with its bad case, the equivalence of the placed netlist,
-the early sign-off on the placed DEF and the floorplan and scan check, and
-the bad input of the time budgets, 17 steps, and ends with a line `N passed,
-N failed`. It took 16 minutes on a fresh clone of b3f1b8a on 15 cores,
-beside `make signoff`. `tools/README.rst` says which tool runs each step.
+the early sign-off on the placed DEF and the floorplan and scan check, the
+bad input of the time budgets, the proof of the hash lane's multiplier and
+the lane's unit bench, each with its bad case, 19 steps, and ends with a line
+`N passed, N failed`. It took 16 minutes on a fresh clone of b3f1b8a on 15
+cores, beside `make signoff`, before the last two steps were added, which
+took 6 s together. `tools/README.rst` says which tool runs each step.
+
+`make clmul-proof` proves that the hash lane's Karatsuba multiplier gives the
+schoolbook carry-less product for every value of `operand` and `key_operand`.
+The equivalence checker compares Yosys's reading of `rtl/ite_hash_lane.sv`
+register by register with `tests/cases/hash_lane_schoolbook.sv`, the lane at
+86289ce with its 64 shifted AND terms, so the product register's input is
+proved equal. The copy holds the whole lane, and any other change of the lane
+must be made in it too. The bad case, `tests/cases/hash_lane_clmul_fault.sv`,
+leaves `low` out of the middle term of `clmul8` and must be shown to differ
+at the product register. `make hash-lane-test` runs the lane's unit bench
+(`tests/cases/hash_lane_tb.sv`) against its bit-serial GF(2^64) reference on
+four seeds, each of which must end in `BENCH PASS`, and once with
+`+corrupt_key=1`, which must end in `BENCH FAIL`.
 
 Every run of a simulator, a solver or the timer inside the project's own
 checks, in CI and in `make signoff`, has a time budget in
