@@ -8,7 +8,13 @@ plan against the requirements added cases 11 to 16, the reset tests of the
 first full pass found case 17, and the lane profile at the RTL freeze
 found case 18. The change of case 18 was reviewed in the same way, from the
 specification and the change alone, which found cases 19 to 21. The gate-level runs of release 1.0 found
-case 22. The table keeps each fault's
+case 22. The area plan of release 1.3 (the lane multiplier by Karatsuba's
+method, and the candidates that it rejects) was reviewed from the
+requirements, the specification and the change, which found cases 23 and
+24 and no fault in the RTL. That review worked the multiplier on chosen
+operands, all 4,096 single-bit pairs and 20,000 random pairs, a parent
+counter after its entry is freed, the finish FIFOs full with credits and
+pads held back, a reset in mid-traffic and a write's path update. The table keeps each fault's
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Testbench runs are named by their plusargs (see
 ``tb/README.rst``). Every named run exists and passes on the current design,
@@ -288,3 +294,28 @@ except where the row says open; the figures are in the README and in
        ``gate-same-start-final`` (make signoff), with the bad input
        ``gate-same-start-case``, a netlist with that decode held, which
        differs from cycle 21093 on; sign-off's gatesim check.
+   * - 23
+     - The specification said the Karatsuba multiplier's XOR trees were
+       shallower than the schoolbook tree. Flattened, product bit 63 has
+       324 AND terms, some with operands that are XORs of 16 input bits,
+       and its best balanced tree has 11 gate levels against 7.
+     - low: reasoning only
+     - The specification now says that the stage is deeper and that the
+       lower fan-out of the registers (8 loads a bit instead of 64) pays for
+       it, as the synthesis estimate (8 ps faster at SS) and the routed
+       slack show.
+     - Sign-off's slack check on the routed layout (``runs/area_recovery.rst``);
+       ``make clmul-proof`` (CI) for the product itself, with its bad input
+       ``tests/cases/hash_lane_clmul_fault.sv``.
+   * - 24
+     - The area plan kept the finish FIFOs at 16 entries because the 16
+       nonce credits allow full rate up to about 28 cycles of cipher
+       latency. From the RTL a start record stays open for L + 5 cycles,
+       so 16 records hold full rate only up to L = 26, the record FIFO
+       binds before the credits (27), and 12 entries hold it up to L = 18.
+     - low: reasoning only
+     - The specification's plan gives the limits as 26 and 18 cycles; the
+       decision to keep 16 entries stands, since the interface allows any
+       latency and the bench's stress runs reach 29.
+     - None for the bound itself; ``+test=random`` runs at cipher latencies
+       up to 29 and ``+test=workload`` measures the window at 12.

@@ -7,7 +7,7 @@ protected memory, verifies every node that it fetches against its parent's
 counter, and updates the path on every write. The chip carries 24 copies.
 The block is closed flat in ASAP7 at 900 MHz as one level, ``ite``, with
 13 SRAM macros. The plan estimated about 50,000 placed instances. The
-design has 96,130 standard cells after synthesis and 113,622 placed,
+design has 79,836 standard cells after synthesis and 95,542 placed,
 about twice that estimate, for the reasons given under Sizes.
 
 The ports, formats, register map, ordering and resets are in
@@ -138,8 +138,22 @@ still takes a word every cycle. The result leaves exactly 10 cycles after
 the first word. Squaring in GF(2^64) is linear, so ``ite_regs`` forms K from
 a committed H with a fixed XOR network.
 
-Each accumulator and key bit drives 64 AND gates of the partial-product
-array. That fan-out, not the XOR depth, sets the multiply stage's delay.
+The multiplier is built by Karatsuba's method. One step forms a product of
+two 64-bit words from three products of 32 bits, ``aL bL``, ``aH bH`` and
+``(aH + aL)(bH + bL)``, whose sum with the first two is the middle term.
+Over GF(2) these sums are XORs and nothing carries, so no step widens its
+operands. Four steps take the product down to 81 products of 4 by 4 bits,
+about 1,300 AND terms instead of the schoolbook 4,096, with fewer XORs as
+well. The half sums add XOR levels in front of the small products and the
+middle terms add them behind, so the logic is deeper: a balanced tree for
+product bit 63 needs 11 gate levels against the schoolbook's 7. Each
+accumulator and key bit still reaches 64 AND terms, but most of them through
+the half sums, so a register bit drives 8 loads instead of 64, and that
+fan-out set the schoolbook stage's delay. The lower fan-out pays for the
+extra levels: synthesis estimated the stage 8 ps faster at SS, and no lane
+path is among the 20 worst of the routed layout. ``make clmul-proof``
+proves the lane's product equal to the schoolbook one for every operand and
+key.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -597,70 +611,213 @@ Sizes
 -----
 
 The plan estimated about 8,500 instances a lane and 16,000 for the rest,
-50,000 in all. The lane figure fits a schoolbook multiplier (4,096 AND and
-about 4,000 XOR cells). The number of lanes is the sizing parameter, 3 to
-5. The first synthesis gave 76,261, 86,611 and 97,181 cells for three, four
-and five lanes (``runs/synth_lanes.rst``), and LANES stays at four, since
-only four lanes give 13 macros and a 10-cycle lane budget for a read that
-misses every level.
+50,000 in all. The number of lanes is the sizing parameter, 3 to 5. The
+first synthesis gave 76,261, 86,611 and 97,181 cells for three, four and
+five lanes (``runs/synth_lanes.rst``), and LANES stays at four, since only
+four lanes give 13 macros and a 10-cycle lane budget for a read that misses
+every level.
 
-The estimate was wrong outside the multiplier. The table gives the cells
-of the synthesized netlist by unit, counted from the instance names by
-``scripts/cell_count.py --units``, against the plan.
+The table gives the synthesized netlist by unit, counted from the instance
+names by ``scripts/cell_count.py --units`` with the cells' LEF sizes, for
+release 1.2 (commit 8235770) and for the netlist of the multiplier below.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - planned
-     - after synthesis
-   * - four lanes (``g_lane``), each with its fill buffers, slot table,
+     - planned cells
+     - release 1.2 cells
+     - release 1.2 um2
+     - now cells
+     - now um2
+     - registers
+   * - four lanes (``g_lane``), each with its object buffers, slot table,
        hash unit and PLQ file
      - 34,000
-     - 49,930 (about 12,480 a lane)
+     - 49,930
+     - 6,950.8
+     - 34,115
+     - 5,311.9
+     - 7,564
    * - dispatch (``u_dispatch``)
      - 16,000 for all of the rest
      - 16,443
+     - 3,107.5
+     - 16,241
+     - 3,094.2
+     - 7,431
    * - finish (``u_finish``)
      -
      - 8,592
+     - 1,565.6
+     - 8,479
+     - 1,562.3
+     - 2,677
    * - node cache (``u_node_cache``)
      -
      - 6,657
+     - 881.1
+     - 6,504
+     - 872.8
+     - 1,026
    * - writeback (``u_writeback``)
      -
      - 3,847
+     - 656.6
+     - 3,892
+     - 660.1
+     - 1,315
    * - lookup (``u_lookup``)
      -
      - 3,552
+     - 490.3
+     - 3,555
+     - 490.5
+     - 556
    * - fill (``u_fill``)
      -
      - 1,873
+     - 270.2
+     - 1,864
+     - 270.8
+     - 415
    * - register port and control (``u_regs``), root (``u_root``) and reset
        synchronizers
      -
      - 1,414
+     - 255.8
+     - 1,409
+     - 255.4
+     - 580
    * - glue between units, without a unit name
      -
      - 3,835
-   * - all, with the 13 macros
+     - 304.0
+     - 3,790
+     - 299.9
+     - 0
+   * - all, with the 13 macros (um2 of standard cells only)
      - 50,000
      - 96,143
+     - 14,481.7
+     - 79,849
+     - 12,817.9
+     - 21,564
 
-The lanes took about 10,400 cells each at the RTL freeze, close to the
-review's 10,100, and now take about 12,480, because the second object
-buffer and the lane pick of the throughput fix (design review case 18)
-added about 2,000 a lane. The rest of the engine takes about 46,200 cells
-against 16,000. The dispatch unit keeps, for each of its 16 request IDs,
-five 56-bit parent counters and a 56-bit MAC (80 counters in all; 7,420
-registers at the first synthesis) and reads them through wide multiplexers, and the finish unit
-keeps three 16-deep FIFOs. Neither can shrink without changing the
-function, so the size stands as a deviation from the plan.
+A lane now takes about 8,530 cells, the plan's figure. The rest of the
+engine takes about 45,700 cells against 16,000. The dispatch unit keeps,
+for each of its 16 request IDs, five 56-bit parent counters and a 56-bit
+MAC (80 counters, 4,480 registers) and reads them through wide
+multiplexers, and the finish unit keeps three 16-deep FIFOs. The plan
+below keeps both, for the reasons given there, so the size stays a
+deviation from the plan.
 
-Layout adds about 17,500 cells to the netlist: the clock tree (gate
+Layout adds about 15,700 cells to the netlist: the clock tree (gate
 copies, leaf buffers and the trunk), hold buffers at the macro and port
-inputs, the scan enable tree, port buffers and tie cells, so the final
-netlist has 113,622 standard cells, without the tap and filler cells (the layout of commit 9d468e0).
+inputs, the scan enable tree, port buffers and tie cells. The final
+netlist of commit d6bf788 has 95,542 standard cells of 16,354 um2, without
+the tap and filler cells (113,622 of 18,146 um2 at release 1.2).
+
+Area plan on the frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was derived at the RTL freeze from a netlist of 13,162 um2
+(below). The lane rules of the throughput fix then brought the netlist to
+14,482 um2, which fills 55.29% of the L at the floorplan, and 64.23% after
+routing, over the floorplan check's 52% plus 8 points. Back at 52.0% the
+standard cells may take 20,871 - 7,454 - 257 = 13,160 um2 (core of the L,
+minus macros and taps), so about 1,320 um2 had to go, and more to keep
+the routed figure under 60%, because layout adds about 28% to the
+synthesized area (scan flops, the clock tree, hold and repair buffers).
+
+Each candidate was judged by what the function needs and tried at
+synthesis (gatesyn's area, and its layout estimate of the clock) before
+any was kept. The savings are against release 1.2's 14,482 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - unit
+     - saving
+     - cost
+     - decision
+   * - carry-less multiplier by Karatsuba's method, four steps to 4 by 4
+       products, half sums combinational
+     - hash lanes
+     - 1,664 um2 (16,294 cells)
+     - none in cycles or registers; the multiply stage estimated 8 ps
+       faster
+     - kept
+   * - the same, one step (three 32 by 32 products) with registered half
+       sums
+     - hash lanes
+     - 597 um2
+     - 256 more registers
+     - superseded
+   * - the same, two steps, half sums registered (640 more registers) or
+       combinational
+     - hash lanes
+     - 1,092 and 1,212 um2
+     - the first needs 640 registers
+     - superseded
+   * - the same, three steps, first half sums registered
+     - hash lanes
+     - 1,567 um2
+     - 256 more registers
+     - superseded
+   * - finish FIFOs at 12 entries instead of 16, the record count capped
+       at 12
+     - finish
+     - about 140 um2 (476 registers) and part of their read multiplexers
+     - At full rate a start comes every two cycles, and its record stays
+       open for L + 5 cycles, where L is the cipher pipeline's latency from
+       nonce to pad (the lane's hash is ready 14 cycles after the start,
+       never the later one from L = 9). With the bench's L of 12 about 9
+       records are open. Sixteen entries hold full rate up to L = 26 and
+       twelve only up to L = 18, while the interface allows any latency
+       and the bench's stress runs reach 29, so fewer entries would slow
+       the engine behind a slower cipher pipeline.
+     - not taken
+   * - one object buffer and a half (three beats) a lane instead of two
+     - lanes
+     - about 300 um2 (1,024 registers)
+     - A lane could no longer take two objects in a row, which the
+       second buffer is for (Object buffers above). The contended window
+       is within 0.1 cycle of its bound of 10.2.
+     - not taken
+   * - parent counters in a shared pool instead of five an ID
+     - dispatch
+     - at most 16 counters (about 260 um2 of registers)
+     - A counter is held from its parent's fill until its object's nonce,
+       and the line counter until the response. With nonce credits held
+       back for hundreds of cycles every counter can be waiting, and a
+       pool must be reserved with the PLQ slots (64) to avoid the
+       deadlock of design review case 3.
+     - not taken
+   * - registers that hold their complement, so that no inverter follows
+       them
+     - all
+     - at most 277 um2 (6,298 registers drive an inverter)
+     - Synthesis does it only without same polarity, which breaks the
+       equivalence checks. In the RTL it would turn outputs that leave
+       straight from registers into inverted ones.
+     - not taken
+   * - synthesis for area (``-goal area``)
+     - all
+     - 50 um2
+     - none seen by the estimate
+     - not needed
+   * - synthesis without kept registers
+     - all
+     - 124 um2 (189 registers joined)
+     - sign-off's ``rtl`` check cannot follow joined registers
+     - not taken
+
+The multiplier alone takes the netlist to 12,818 um2, which fills 51.15% of
+the L at the floorplan (0.85 points under 52%). After placement the L is
+56.6% full, and 59.8% after routing, within the floorplan check's 52% plus
+8 points (``runs/area_recovery.rst``).
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
