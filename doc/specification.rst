@@ -699,7 +699,7 @@ release 1.2 (commit 8235770) and for the netlist of the multiplier below.
    * - all, with the 13 macros (um2 of standard cells only)
      - 50,000
      - 96,143
-     - 14,481.7
+     - 14,481.9
      - 79,849
      - 12,817.9
      - 21,564
@@ -732,7 +732,7 @@ synthesized area (scan flops, the clock tree, hold and repair buffers).
 
 Each candidate was judged by what the function needs and tried at
 synthesis (gatesyn's area, and its layout estimate of the clock) before
-any was kept. The savings are against release 1.2's 14,482 um2.
+any was kept. The savings are against release 1.2's 14,481.9 um2.
 
 .. list-table::
    :header-rows: 1
@@ -755,11 +755,11 @@ any was kept. The savings are against release 1.2's 14,482 um2.
      - 597 um2
      - 256 more registers
      - superseded
-   * - the same, two steps, half sums registered (640 more registers) or
-       combinational
+   * - the same, two steps, with all half sums registered, or only the
+       first step's
      - hash lanes
      - 1,092 and 1,212 um2
-     - the first needs 640 registers
+     - 640 and 256 more registers
      - superseded
    * - the same, three steps, first half sums registered
      - hash lanes

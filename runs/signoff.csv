@@ -5,16 +5,16 @@ ite,bench_late_miss_read_cycles,10.4
 ite,bench_miss_read_cycles,10
 ite,bench_mixed_miss_read_cycles,10
 ite,bench_worst_miss_read_cycles,22
-ite,cell_area_um2,18146.2
+ite,cell_area_um2,16353.9
 ite,core_area_um2,49382.5
 ite,die_area_um2,51329.4
 ite,excepted_endpoints,340
 ite,exceptions,8
-ite,hold_slack_ns,0.00807
+ite,hold_slack_ns,0.007504
 ite,max_delays_ns,1.111
 ite,period_ns,1.111
-ite,power_mw,68.5883
-ite,setup_slack_ns,0.041417
-ite,synth_cells,96130
-ite,timed_endpoints,92636
-ite,wire_length_um,1.12363e+06
+ite,power_mw,67.6637
+ite,setup_slack_ns,0.032282
+ite,synth_cells,79836
+ite,timed_endpoints,92324
+ite,wire_length_um,1.0348e+06
