@@ -19,9 +19,13 @@ GATE_ALL_TESTS := $(shell $(PYTHON) -c 'import json; print(",".join(a.split("=",
 GATE_WINDOW_TESTS := mixed_lines,early_lines
 
 # The fault that sign-off's gate-level runs showed (runs/gatesim_same_start.rst):
-# the two cells that decode ch_in_side[59:58] for the fill's lane pick, held at
-# the values they kept there. The names are those of this synthesis of the RTL.
-GATE_CASE_STUCK := _17743_ Y 1 _17744_ Y 0
+# the decode of ch_in_side[59:58] for the fill's lane pick, held at its value for
+# 11, which it kept there. Release 1.2's netlist had it in two cells. In release
+# 1.3's the decode is two OR2 cells and the two inputs' inverters, which the
+# entry multiplexers also read, so all four are held. The names are those of
+# this synthesis of the RTL, and each cell must read the nets named after @.
+GATE_CASE_STUCK := _17576_@_12285_,ch_in_side[58] Y 1 _17575_@_13060_,ch_in_side[59] Y 1 \
+    _15668_@ch_in_side[59] Y 0 _16630_@ch_in_side[58] Y 0
 
 .PHONY: gate-same-start gate-same-start-case gate-same-start-final sim-stale-case time-budget-case
 

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Writes a copy of a gate netlist with the output of one cell held at a constant.
 
-Usage: netlist_stuck.py NETLIST INSTANCE PIN VALUE [INSTANCE PIN VALUE ...] > OUT.v
+Usage: netlist_stuck.py NETLIST INSTANCE[@NET,NET..] PIN VALUE [...] > OUT.v
 
 Each pin's net is cut from its cell and tied to VALUE (0 or 1); the cell's pin then
 drives a new net of its own. The checks that compare a netlist with the RTL take such
-a copy as a netlist with a known fault, to show that they fail on it.
+a copy as a netlist with a known fault, to show that they fail on it. With @NET,NET..
+the cell must read exactly those nets on its other pins, so that a new synthesis,
+which names its cells afresh, stops the copy instead of holding some other cell.
 """
 
 import re
@@ -13,6 +15,7 @@ import sys
 
 
 def hold(text, path, instance, pin, value):
+    instance, _, reads = instance.partition("@")
     name = re.escape(instance)
     # an instance: CELL NAME ( .PIN(net), ... ); the name may be escaped with a trailing space
     pattern = re.compile(r"(\n\s*\w+\s+%s\s*\()(.*?)(\);)" % (name if not instance.startswith("\\") else name + r"\s"), re.S)
@@ -25,6 +28,10 @@ def hold(text, path, instance, pin, value):
     if not pin_match:
         raise SystemExit("%s: instance %s has no pin %s" % (path, instance, pin))
     net = pin_match.group(1)
+    if reads:
+        inputs = sorted(n.strip() for p, n in re.findall(r"\.(\w+)\s*\(\s*([^()]+?)\s*\)", ports) if p != pin)
+        if inputs != sorted(reads.split(",")):
+            raise SystemExit("%s: instance %s reads %s, not %s" % (path, instance, ", ".join(inputs), reads))
     cut = "stuck_cut_%d" % match.start()
     new_ports = ports[:pin_match.start(1)] + cut + ports[pin_match.end(1):]
     declare = "\n  // %s.%s held at %s by scripts/netlist_stuck.py\n  wire %s;" % (instance, pin, value, cut)
