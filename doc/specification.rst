@@ -731,7 +731,7 @@ the routed figure under 60%, because layout adds about 28% to the
 synthesized area (scan flops, the clock tree, hold and repair buffers).
 
 Each candidate was judged by what the function needs and tried at
-synthesis (gatesyn's area, and its layout estimate of the clock) before
+synthesis (the synthesized area, and synthesis's own layout estimate of the clock) before
 any was kept. The savings are against release 1.2's 14,481.9 um2.
 
 .. list-table::
@@ -798,12 +798,12 @@ any was kept. The savings are against release 1.2's 14,481.9 um2.
    * - registers that hold their complement, so that no inverter follows
        them
      - all
-     - at most 277 um2 (6,298 registers drive an inverter)
-     - Synthesis does it only without same polarity, which breaks the
+     - at most 276 um2 (6,298 registers drive an inverter)
+     - Synthesis does it only when registers may change polarity, which breaks the
        equivalence checks. In the RTL it would turn outputs that leave
        straight from registers into inverted ones.
      - not taken
-   * - synthesis for area (``-goal area``)
+   * - synthesis set to favour area
      - all
      - 50 um2
      - none seen by the estimate
