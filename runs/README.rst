@@ -432,5 +432,25 @@ commit reproduces exactly.
      - 0
      - 113,622 cells, 18,146 um2
      - ``time_budgets.rst``
+   * - area-trials
+     - 86289ce with one change each
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,482 um2 down to 12,818 (multiplier in four Karatsuba steps) among nine trials
+     - ``area_recovery.rst``
+   * - area-recovery
+     - 075f2c5
+     - make signoff: SIGNOFF PASS; utilization 51.15% at the floorplan, 59.76% after routing
+     - +32.3
+     - 0
+     - +24.7 (SS), +7.5 (FF)
+     - 0
+     - 0
+     - 95,542 cells, 16,354 um2
+     - ``area_recovery.rst``
 
 The DRC column counts the router's markers after detailed routing.

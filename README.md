@@ -6,34 +6,88 @@ fetches against its parent's counter with a Carter-Wegman MAC (a GF(2^64)
 hash XORed with an AES pad from the neighbouring cipher pipeline), updates the
 path on every write, and caches 256 nodes. The block is closed flat in ASAP7
 at 900 MHz with 13 SRAM macros, on an L-shaped outline whose notch holds the
-cipher pipeline. It has 96,130 standard cells after synthesis and 113,622
+cipher pipeline. It has 79,836 standard cells after synthesis and 95,542
 placed, about twice the 50,000 instances that the plan estimated
 (`doc/specification.rst`, Sizes).
 
-Release 1.2 is signed off: `make signoff` on a fresh clone of commit
-8235770 rebuilt the layout of release 1.1 byte for byte (`8_2_final.def`,
-sha256 `93f4a9c7f95e...`) and ended in SIGNOFF PASS, 29 checks passed and
+Release 1.3 is signed off: `make signoff` on a fresh clone of commit
+075f2c5 rebuilt the layout and ended in SIGNOFF PASS, 29 checks passed and
 none open, and the release run on that layout ended in SIGNOFF PASS too.
-The design meets every target of the specification that sign-off and the
-project's own checks measure, with the margins below, except the size and
-the utilization that it implies: 113,622 placed cells against the planned
-about 50,000, and 55.3% of the L at the floorplan against 52%. These two
-stand in `signoff/pending` under the project's own keys, outside what
-sign-off judges, and stay open. The figures come from that run
-(`runs/pass_fifth.rst`). Later commits give the project's own checks time
-budgets (below) and change no design file; `make signoff` on a fresh clone
-of b3f1b8a rebuilt the same layout and ended in SIGNOFF PASS again
-(`runs/time_budgets.rst`).
+Release 1.3 builds the hash lanes' multiplier by Karatsuba's method, which
+takes the netlist from 14,482 to 12,818 um2 of cells, so it fills 51.15% of
+the L at the floorplan against the specification's 52% (55.29% at release
+1.2), and 59.76% after routing, within the floorplan check's 52% plus 8
+points. The design now meets every target of the specification that
+sign-off and the project's own checks measure, with the margins below,
+except the size: 95,542 placed cells against the planned about 50,000,
+which stands in `signoff/pending` under the project's own key, outside what
+sign-off judges. The figures come from that run
+(`runs/area_recovery.rst`).
 
 ![Routed layout: standard cells coloured by unit (lanes red, orange, yellow, green; dispatch blue; lookup violet; node cache magenta; finish cyan), macros grey, the cipher notch at the north-east](doc/layout_routed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the routed DEF
 after the ECO stages (`7_3_setup_eco.def`, before filler) of the `make
-signoff` run at 3db6d92; the runs at 4beeaa0 and 8235770 rebuilt the same
-layout from the same RTL and flow, byte for byte in `7_3_setup_eco.def` and
-`8_2_final.def`. The four lanes stand in a row along the south edge, each over
-its PLQ file, with the data macros along the north edge and the tag and
-root macros in the north-west corner.
+signoff` run at 075f2c5. The four lanes stand in a row along the south edge,
+each over its PLQ file, with the data macros along the north edge and the
+tag and root macros in the north-west corner. The lanes are smaller than at
+release 1.2, and the dispatch (blue) fills a wider band between the data
+macros and the lanes.
+
+## Release 1.3
+
+Release 1.3 is the design at commit 075f2c5. It recovers the area that the
+lane rules of release 1.0 had added after the outline was frozen, on the
+same outline, with no function cut: the same ports and behaviour, 16
+request IDs, four lanes, 13 macros, the two-cycle hash loop, synchronous
+resets, full scan and clock gating. The testbench of release 1.2 is locked
+and passes unchanged.
+
+- **The multiplier by Karatsuba's method.** Each step of the method builds a
+  carry-less product from three products of half the width, and four steps
+  take the lane's 64 by 64 product down to 81 products of 4 by 4 bits,
+  about 1,300 AND terms instead of 4,096, with fewer XORs as well. The lane
+  keeps its registers and cycles. The logic is deeper, but each register
+  bit now drives 8 loads instead of 64, so the multiply stage is no slower
+  (`doc/specification.rst`, The hash lane). A lane takes about 8,530 cells,
+  the plan's figure, where it took 12,480.
+- **The area plan.** `doc/specification.rst` (Area plan on the frozen
+  outline) judges each candidate by what the function needs and gives its
+  trial at synthesis: the multiplier in one to four steps, the finish
+  FIFOs at 12 entries, three beats of object buffer a lane, a shared pool
+  of parent counters, registers that hold their complement, and two
+  synthesis settings. Only the multiplier was kept; the others cost
+  throughput behind a slower cipher pipeline, the lanes' ability to take
+  two objects in a row, a deadlock guard, or the equivalence checks, and
+  the multiplier alone reaches the target.
+- **New checks.** `make clmul-proof` (CI) proves the lane's product equal
+  to the schoolbook product for every operand and key, and `make
+  hash-lane-test` (CI) runs the lane's unit bench, each with a bad case that
+  must fail.
+- **Review.** The change and the rejected candidates were reviewed from the
+  requirements, the specification and the plan (`doc/design_review.rst`,
+  cases 23 and 24): no fault in the RTL, two corrections to the
+  specification's reasoning.
+
+| figure | release 1.2 (8235770) | release 1.3 (075f2c5) |
+|---|---|---|
+| standard cells after synthesis | 96,130 (14,482 um2) | 79,836 (12,818 um2) |
+| the four lanes after synthesis | 49,930 cells, 6,951 um2 | 34,115 cells, 5,312 um2 |
+| registers | 21,564 | 21,564 |
+| utilization of the L: floorplan, after detailed placement, after routing | 55.29%, 61.22%, 64.23% | 51.15%, 56.61%, 59.76% |
+| placed standard cells | 113,622 (18,146 um2) | 95,542 (16,354 um2) |
+| sign-off setup slack (SS) | +41.4 ps | +32.3 ps |
+| sign-off hold slack at SS, TT and FF | +30.4, +16.1, +8.1 ps | +24.7, +13.1, +7.5 ps |
+| clk skew and insertion at SS (flow's check) | 39.0 and 329.9 ps | 42.9 and 326.3 ps |
+| static IR drop at SS, VDD and VSS | 0.86% and 1.29% | 0.86% and 1.30% |
+| power on the workload at TT | 68.7 mW | 67.7 mW |
+| SLVT share of the final cells | 9.5% | 12.1% |
+| miss-every-level windows, early, late, mixed and contended (cycles a read) | 10.04, 10.44, 10.00, 10.10 | 10.04, 10.44, 10.00, 10.10, the same cycles |
+| worst address pattern, hit latency | 22, 6 cycles | 22, 6 cycles |
+
+The throughput windows are the same to the cycle, on the RTL and on both
+netlists, because the multiplier changes no register. The whole comparison
+is in `runs/area_recovery.rst`.
 
 ## Release 1.2
 
@@ -129,75 +183,69 @@ take the specification's macro powers.
 
 | target | specification | measured | margin | status |
 |---|---|---|---|---|
-| core clock at SS, both modes | 1.111 ns | sign-off: worst setup slack +41.4 ps (func, SS; 36 of 36 slack items); the flow's extraction: +22.6 ps | +41.4 ps | met |
-| hold at SS and FF | no violation | sign-off: +30.4 ps at SS, +16.1 ps at TT, +8.1 ps at FF | +8.1 ps | met |
-| clock skew, every corner and mode | 80 ps (design target 65 ps) | flow's check: clk 39.0 ps at SS, 36.2 at TT, 36.7 at FF, the same in func and shift; sign-off's clocks check passes (skew 34.8 ps, port skew 17.6 ps against 55.6) | 41.0 ps at SS | met |
-| clock insertion delay, every corner and mode | 350 ps (design target 330 ps) | flow's check: clk 329.9 ps at SS, 270.4 at TT, 241.9 at FF | 20.1 ps at SS | met |
-| static IR drop, every rail | 2% of the corner's supply | sign-off: VDD 0.86%, VSS 1.29% of 0.63 V at SS; 0.70% and 1.05% of 0.70 V at TT; 0.58% and 0.87% of 0.77 V at FF | 0.71 points at SS | met (estimate) |
+| core clock at SS, both modes | 1.111 ns | sign-off: worst setup slack +32.3 ps (func, SS; 36 of 36 slack items); the flow's extraction: +28.8 ps | +32.3 ps | met |
+| hold at SS and FF | no violation | sign-off: +24.7 ps at SS, +13.1 ps at TT, +7.5 ps at FF | +7.5 ps | met |
+| clock skew, every corner and mode | 80 ps (design target 65 ps) | flow's check: clk 42.9 ps at SS, 41.1 at TT, 42.9 at FF, the same in func and shift; sign-off's clocks check passes (skew 37.8 ps, port skew 17.4 ps against 55.6) | 37.1 ps at SS | met |
+| clock insertion delay, every corner and mode | 350 ps (design target 330 ps) | flow's check: clk 326.3 ps at SS, 268.0 at TT, 240.8 at FF | 23.7 ps at SS | met |
+| static IR drop, every rail | 2% of the corner's supply | sign-off: VDD 0.86%, VSS 1.30% of 0.63 V at SS; 0.70% and 1.05% of 0.70 V at TT; 0.58% and 0.88% of 0.77 V at FF | 0.70 points at SS | met (estimate) |
 | grid drop before routing (the flow's budget) | 1.5% at each corner | the flow's grid check before routing: 0.68% (VDD) and 0.66% (VSS) of 0.63 V at SS, 0.55% and 0.54% at TT, 0.45% and 0.44% at FF | | met |
-| clock nets root to gates on M6/M7 | zero violations | 132 trunk nets to 1,887 gates, none off M6/M7 beyond 0.2 um of a pin | | met |
-| padding at cells with five or more signal pins | zero violations | 54,401 padded cells, none short | | met |
-| one M6/M7 track in four empty | zero violations | 491,965 shapes checked, none on a reserved track | | met |
-| router, DRC and LVS | no violation | 0 router markers, opens or shorts; DRC 0 outside the 9 rules that stock blocks also break (162,079 markers there, not judged); LVS passes with the macros as black boxes | | met |
-| SLVT share | at most 32% | 9.5% of the final cells | 22.5 points | met |
+| clock nets root to gates on M6/M7 | zero violations | 132 trunk nets to 1,719 gates, none off M6/M7 beyond 0.2 um of a pin | | met |
+| padding at cells with five or more signal pins | zero violations | 49,141 padded cells, none short | | met |
+| one M6/M7 track in four empty | zero violations | 474,227 shapes checked, none on a reserved track | | met |
+| router, DRC and LVS | no violation | 0 router markers, opens or shorts; DRC 0 outside the 10 rules that stock blocks also break (160,048 markers there, not judged); LVS passes with the macros as black boxes | | met |
+| SLVT share | at most 32% | 12.1% of the final cells | 19.9 points | met |
 | read that misses every level | one per 10 cycles | 10.0 cycles (10.03 in the window of 592 reads); late lines 10.4, mixed 10.0, with set contention 10.1 (bench bound 10.2) | | met |
 | L0 hit to counter response | 6 cycles | 6 cycles | | met |
 | outline | frozen at 51,300 to 51,360 um2 | 248.184 by 206.820 um, 51,329 um2 | | met |
-| utilization at the floorplan | 52% over the L | 55.29% on the frozen outline, 64.23% after routing | | missed: see below |
-| placed instances | about 50,000 | 113,622 placed cells (96,130 after synthesis) | | missed: see below |
+| utilization at the floorplan | 52% over the L, up to 8 points more after layout (the floorplan check) | 51.15% on the frozen outline; 56.61% after detailed placement and 59.76% after routing | 0.85 points at the floorplan, 0.24 after routing | met |
+| placed instances | about 50,000 | 95,542 placed cells (79,836 after synthesis) | | missed: see below |
 | SRAM macros | 13 | 13 | | met |
 | testbench | every run passes | 12 of 12 runs on RTL; sign-off's gate-level runs 24 of 24 items (96 runs: 12 tests, four starts, both netlists); in the four-state simulator the synthesized and final netlists run all 12 tests from random values and the window tests from an unknown start with every port on the RTL's cycle | | met |
 | mutants | 85% of all, 70% of control | 93.3% (28 of 30), 90% (18 of 20) | | met; survivors listed |
 | coverage of lines and branches | 90% | 99.1% and 98.9% | | met |
 | scan shift through every chain | 16 chains | every chain shifts as stitched in the final netlist | | met |
 | no control output unknown after reset | four-state, RTL and netlists | pass from an unknown and three random starts | | met |
-| equivalence without the RTL's x as a free value | proof | `make equiv-rtl` (against Yosys's reading of the RTL) and `make equiv-place` pass in CI on a fresh clone of 8235770, both without that option; sign-off's equiv check passes, and its rtl check passes with 12 of 66,623 points resting on random cycles | | met |
-| power on the workload | none | 68.7 mW at TT (68.9 at SS, 74.3 at FF), of it 52.3 mW the macros' estimates | | estimate |
+| equivalence without the RTL's x as a free value | proof | `make equiv-rtl` (against Yosys's reading of the RTL) and `make equiv-place` pass in CI on a fresh clone of 075f2c5, both without that option; sign-off's equiv check passes, and its rtl check passes with 10 of 66,623 points resting on random cycles | | met |
+| power on the workload | none | 67.7 mW at TT (67.8 at SS, 72.8 at FF), of it 52.3 mW the macros' estimates | | estimate |
 
 ## What is open
 
-- **Sign-off is closed; the specification is not met in full.** `make
-  signoff` on a fresh clone of 8235770 ran all 12 steps and its sign-off
-  run ended in SIGNOFF PASS; the checks that did not apply are antenna
-  (ASAP7 has no antenna rules), frozen, rebuilt, levels and faults (none
-  configured). Sign-off does not judge the size and utilization below, and
-  they stay open: the design meets sign-off but not the specification's
-  utilization of 52% at the floorplan, nor its estimate of about 50,000
-  instances.
-- **Size.** 113,622 placed cells against the plan's about 50,000. The lanes
-  take about 12,480 cells each (10,400 at the RTL freeze, 2,000 more for
-  the second object buffer and the lane pick that the throughput goal
-  needed), and the rest of the engine about 46,200 against 16,000, mostly
-  the request table's 80 parent counters of 56 bits with their read
-  multiplexers and the finish unit's three 16-deep FIFOs
-  (`doc/specification.rst`, Sizes). Neither is padded or cut. The locked
-  limit of 100,000 cells applies to the synthesized netlist with a factor of
-  1.5, so sign-off's size check passes and cannot show this miss, which
-  stands in `signoff/pending` under the project's own key.
-- **Utilization.** The outline stays frozen at 51,329 um2, a locked goal.
-  The lane rules added 8,258 cells after the freeze, so the netlist fills
-  55.29% of the L at the floorplan instead of 52%, and 61.2% after
-  detailed placement, over the floorplan check's 52% plus 8 points. The
-  check prints this as open, since it stands in `signoff/pending`.
-- **Thin margins.** Insertion at SS is 329.9 ps against the design target of
-  330 ps (20.1 ps under the limit); the RTL did not change, so neither did
-  the tree. Hold at FF keeps +8.1 ps in sign-off's timing. The worst setup
-  paths run from the data macros at the north edge into the fill stage at
-  the south edge and are closed by the routed ECO's threshold swaps
-  (`runs/closure_integration.rst`).
-- **Surviving mutants.** The last sign-off mutant run (at 8235770) leaves
-  four, 24, 28, 90 and 110, within the bars, each with the reason that no
-  port-visible test kills it (`tb/README.rst`): a lost reset on the
-  dispatch's input valid that only a reset shorter than the specification's
-  minimum could show; a pin written on a lookup result that the commit
-  always rewrites; the order in which the write port copies two waiting
-  buffers, which the specification leaves free; and a dispatch wait whose
-  removal changes only the traffic, not any verdict. Which mutants sign-off
-  proves equivalent can differ between runs; `tb/README.rst` gives the reason
-  for mutant 7 (a reset value of `slot_started`), which it proved there.
-- **Proofs that leave something out.** Sign-off's `rtl` check rests 12 of
+- **Sign-off is closed; the specification is met but for the size.** `make
+  signoff` on a fresh clone of 075f2c5 ran all 12 steps and its sign-off run
+  ended in SIGNOFF PASS; the checks that did not apply are antenna (ASAP7
+  has no antenna rules), frozen, rebuilt, levels and faults (none
+  configured). Sign-off does not judge the size below, and it stays open.
+- **Size.** 95,542 placed cells against the plan's about 50,000. The lanes
+  take about 8,530 cells each, the plan's figure, and the rest of the engine
+  about 45,700 against 16,000, mostly the request table's 80 parent
+  counters of 56 bits with their read multiplexers and the finish unit's
+  three 16-deep FIFOs (`doc/specification.rst`, Sizes, and its area plan,
+  which judges both). Neither is padded or cut. The locked limit of 100,000
+  cells applies to the synthesized netlist with a factor of 1.5, so
+  sign-off's size check passes and cannot show this miss, which stands in
+  `signoff/pending` under the project's own key.
+- **Utilization after routing is close to its bound.** The routed layout
+  fills 59.76% of the L, 0.24 points (about 96 um2) under the floorplan
+  check's 60%. An ECO that adds that much area, about 1,300 buffers, would
+  fail the check.
+- **Thin margins.** Hold at FF keeps +7.5 ps in sign-off's timing. Insertion
+  at SS is 326.3 ps, 3.7 ps under the design target of 330 ps and 23.7 ps
+  under the limit. The worst setup paths are closed with +32.3 ps.
+- **Surviving mutants.** The last sign-off mutant run (in `make signoff` at
+  075f2c5) leaves four, 24, 30, 90 and 110, within the bars, each with the
+  reason that no port-visible test kills it (`tb/README.rst`): a lost reset
+  on the dispatch's input valid that only a reset shorter than the
+  specification's minimum could show; a pin written on a lookup result that
+  the commit always rewrites (numbered 28 before release 1.3); the order in
+  which the write port copies two waiting buffers, which the specification
+  leaves free; and a dispatch wait whose removal changes only the traffic,
+  not any verdict. Which mutants sign-off proves equivalent can differ
+  between runs; `tb/README.rst` gives the reason for mutant 7 (a reset value
+  of `slot_started`), which it set aside there.
+- **Proofs that leave something out.** Sign-off's `rtl` check rests 10 of
   its 66,623 points, `lane_load` bits of the four lanes' PLQ, on 20,000
-  random cycles instead of a proof. `make equiv-place` compares the placed
+  random cycles instead of a proof (12 at release 1.2; the lane's load
+  count was not restructured). `make equiv-place` compares the placed
   netlist with synthesis's own reference, since against Yosys's reading it
   had no answer after 600 s. No proof compares runs from the same start;
   the same-start comparison does that in simulation.
@@ -206,7 +254,9 @@ take the specification's macro powers.
   cycle 21085): the lane pick's multiplexer of the request table's counter
   flags passes on the unknown flags of entries not yet taken, where the RTL
   selects one known flag. From random values they match the RTL, so the
-  final comparison runs every test from random values.
+  final comparison runs every test from random values. Release 1.3 did not
+  change the request table's flags, and both of its netlists fail the same
+  way, from the same cycle.
 - **Outputs not from a register.** The wide data outputs leave straight
   from registers, but `ch_mreq_valid`, `ch_wb_valid` and `ch_in_ready` pass
   through two or three gates (`doc/integration.rst`, Outputs and their
@@ -264,9 +314,9 @@ and fast corners with its bad case, the equivalence of the placed netlist,
 the early sign-off on the placed DEF and the floorplan and scan check, the
 bad input of the time budgets, the proof of the hash lane's multiplier and
 the lane's unit bench, each with its bad case, 19 steps, and ends with a line
-`N passed, N failed`. It took 16 minutes on a fresh clone of b3f1b8a on 15
-cores, beside `make signoff`, before the last two steps were added, which
-took 6 s together. `tools/README.rst` says which tool runs each step.
+`N passed, N failed`. It took 18 minutes on a fresh clone of 32f9454 on 15
+cores, beside `make signoff`. `tools/README.rst` says which tool runs each
+step.
 
 `make clmul-proof` proves that the hash lane's Karatsuba multiplier gives the
 schoolbook carry-less product for every value of `operand` and `key_operand`.
@@ -301,11 +351,12 @@ share, the four-state reset check of the final netlist, the same-start
 comparison of the RTL with the synthesized and the final netlist on every
 test, the bump sources), the whole sign-off run, and sign-off's power and IR
 drop again at SS and FF, side by side (`make ir-corners`, about 28
-minutes). It runs outside CI and took 88 minutes on 15 cores at
-b3f1b8a (103 minutes at 8235770), each beside `make ci`, most of it in
-sign-off. Own checks whose miss stands in `signoff/pending` under a
-key of the project's own (the floorplan check's utilization) print OPEN
-instead of FAIL. `make final` stops
+minutes). It runs outside CI and took 89 minutes on 15 cores at
+075f2c5 (88 at b3f1b8a and 103 at 8235770), most of it in sign-off, with
+its first hour beside another build's runs. Own checks whose miss stands in
+`signoff/pending` under a key of the project's own print OPEN instead of
+FAIL; since release 1.3 none
+of the own checks has such a row. `make final` stops
 after the GDS and the views.
 
 `make handoff` then gathers what chip integration receives into
