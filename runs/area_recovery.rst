@@ -175,6 +175,29 @@ all logic and 18 of 20 among control, survivors 24, 30, 90 and 110
 (``tb/README.rst``). Coverage is 99.1% of lines and 98.9% of branches.
 ``make ci`` on a fresh clone of 32f9454 passed 19 of 19 steps in 18
 minutes; its floorplan check printed ``37 passed, 0 open, 0 failed``.
+On a fresh clone of 7365e7c (075f2c5 and documents) it passed 19 of 19 in
+13 minutes.
+
+Release run and hand-off
+------------------------
+
+``signoff run signoff/ite.toml --release -D build=build/ite --out
+build/ite/so_release`` ran once on the layout of the closing run, beside its
+``ir-corners`` step and then beside ``make handoff`` and ``make ci``, and
+took 42 minutes::
+
+    PASS  gatesim      24 of 24 items passed, 1840 s
+    PASS  routing      6 of 6 items passed, 2509 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff HANDOFF_REQUIRE_SIGNOFF=1`` on the same build, from the clean
+tree of 075f2c5, passed its check with 59 items and caught its bad cases.
+The SDC read-back gave 20 figures, 0 off, and the floorplan check of the
+final DEF ``40 passed, 0 open, 0 failed``. The manifest reads::
+
+    commit: 075f2c5c990bbdcf292c2906943a1d924ebfc4e9
+    sign-off run: SIGNOFF PASS, build/ite/so/report.json of 2026-12-27 10:00 UTC, on this build's final DEF; sign-off records no commit
 
 Before and after
 ----------------

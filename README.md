@@ -89,6 +89,20 @@ The throughput windows are the same to the cycle, on the RTL and on both
 netlists, because the multiplier changes no register. The whole comparison
 is in `runs/area_recovery.rst`.
 
+Release 1.3 is the design at commit 075f2c5; later commits change only
+documents and records. `make signoff` on a fresh clone of 075f2c5 passed
+all 12 steps in 89 minutes and ended in SIGNOFF PASS (29 checks passed, the
+record 21 of 21 within 2%). The release run, `signoff run signoff/ite.toml
+--release` once on that build's layout with its own output folder, ended in
+SIGNOFF PASS too (29 checks passed, 42 minutes). `make handoff
+HANDOFF_REQUIRE_SIGNOFF=1` on that build, from the clean tree of 075f2c5,
+built the folder and passed its check (59 items; SDC read-back 20 of 20
+figures, 48 unconstrained endpoints in each mode) with its bad cases caught,
+and its floorplan check on the final DEF gave 40 passed, 0 open, 0 failed.
+The manifest names commit 075f2c5 without `dirty` and the sign-off run as
+SIGNOFF PASS on this build's final DEF. `make ci` passed 19 of 19 steps on
+fresh clones of 32f9454 (18 minutes) and 7365e7c (13 minutes).
+
 ## Release 1.2
 
 Release 1.2 is the design at commit 8235770; later commits change only
