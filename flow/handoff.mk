@@ -1,5 +1,5 @@
 # Hand-off folder for chip integration, from the final database of a make
-# signoff run. Included after flow/final.mk and flow/checks.mk, whose views
+# signoff run (make handoff-folder; eco/eco.mk runs it on the ECO's build). Included after flow/final.mk and flow/checks.mk, whose views
 # and check reports it collects.
 
 HANDOFF_DIR := $(BUILD)/handoff
@@ -27,10 +27,10 @@ HANDOFF_FILES := ite.gds ite.odb ite.def ite.lef ite.v ite_physical.v notch_pins
             readback_$(mode)_$(corner).rpt)) \
     sdc_readback.rpt \
     $(foreach corner,$(HANDOFF_CORNERS),ir_$(corner).rpt ir_$(corner).png) \
-    rules.rpt cell_counts.txt scan_chains.rpt scan_chains_ordered.rpt scan_chains_ordered.order
+    rules.rpt cell_counts.txt scan_chains.rpt scan_chains_ordered.rpt scan_chains_ordered.order integration.rst
 HANDOFF_PATHS := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 
-.PHONY: handoff handoff-files handoff-cases
+.PHONY: handoff-folder handoff-files handoff-cases
 
 # copies of the final layout, the views and the check reports
 HANDOFF_COPY = @mkdir -p $(@D) && cp $< $@
@@ -64,6 +64,10 @@ $(HANDOFF_DIR)/rules.rpt: $(LAYOUT_CHECK_DIR)/rules.rpt $(FLOW_DIR)/8_2_final.od
 $(HANDOFF_DIR)/cell_counts.txt: $(LAYOUT_CHECK_DIR)/slvt.log $(FLOW_DIR)/8_2_final.odb
 	$(HANDOFF_CHECK_COPY)
 $(HANDOFF_DIR)/scan_chains%: $(FLOW_DIR)/scan_chains%
+	$(HANDOFF_COPY)
+
+# the integration notes, with the ECO note
+$(HANDOFF_DIR)/integration.rst: doc/integration.rst
 	$(HANDOFF_COPY)
 
 # The router's abstract covers the whole bounding box on every layer, so the
@@ -131,7 +135,7 @@ HANDOFF_CHECK = $(FLOW_PYTHON) scripts/handoff_check.py $(HANDOFF_DIR) $(foreach
 # Every file is made that can be, then the manifest is written, the whole
 # folder checked and the check's bad cases run, so that one run lists all
 # that is missing.
-handoff:
+handoff-folder:
 	@start=$$(date +%s); failed=0; mkdir -p $(HANDOFF_DIR); \
 	$(MAKE) --no-print-directory -k handoff-files || failed=1; \
 	$(HANDOFF_MANIFEST) $(HANDOFF_DIR) $(HANDOFF_FILES) --out manifest.txt --final-db $(FLOW_DIR)/8_2_final.odb \

@@ -9,12 +9,12 @@ GATE_DIR ?= $(BUILD)/gate_same_start
 GATE_JOBS ?= 6
 GATE_MODELS := $(wildcard rtl/models/*.sv)
 GATE_BUDGETS := --budget rtl=$(BUDGET_GATE_RTL) --budget synth=$(BUDGET_GATE_SYNTH) --budget final=$(BUDGET_GATE_FINAL)
-GATE_ARGS = --design design.json --models $(GATE_MODELS) --trace tb/ite_port_trace.sv \
+GATE_ARGS = --design $(DESIGN_JSON) --models $(GATE_MODELS) --trace tb/ite_port_trace.sv \
     --simulator "$(GATE_RTL_RUN)" --netlist-simulator "$(GATE_NETLIST_RUN)" \
     --random-start "$(XPROP_RANDOM_START)" --jobs $(GATE_JOBS) $(GATE_BUDGETS)
 
 # every test of the bench, as design.json lists them
-GATE_ALL_TESTS := $(shell $(PYTHON) -c 'import json; print(",".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
+GATE_ALL_TESTS := $(shell $(PYTHON) -c 'import json; print(",".join(a.split("=", 1)[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if a.startswith("+test=")))')
 # the tests with the throughput windows
 GATE_WINDOW_TESTS := mixed_lines,early_lines
 
@@ -73,9 +73,11 @@ time-budget-case: $(SYNTH_NETLIST)
 
 # sign-off: the synthesized and the final netlist against the RTL on every
 # test from a random start, and on the window tests from an unknown one too.
-# From an unknown start the netlists' gates carry unknowns further than the
-# RTL does (test=config: the lane pick's mux of the counter flags passes on
-# the flags of entries not yet taken), so every test runs from random values.
+# From an unknown start release 1.3's netlists carry unknowns further than
+# its RTL does (test=config: the lane pick's mux of the counter flags passes
+# on the flags of entries not yet taken), so here every test runs from
+# random values. ECO 1 clears those flags at reset, and eco/eco.mk runs
+# every test from an unknown start on its netlists.
 GATE_FINAL_JOBS ?= 12
 gate-same-start-final: $(SYNTH_NETLIST) $(FLOW_DIR)/8_2_final.v
 	$(PYTHON) scripts/gate_same_start.py $(GATE_ARGS) --jobs $(GATE_FINAL_JOBS) --netlist synth=$(SYNTH_NETLIST) \
@@ -141,7 +143,7 @@ BENCH_COMPARE_MONITORS := tb/ite_port_trace.sv tb/ite_input_trace.sv
 BENCH_COMPARE_VERILATOR := $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique \
     --top-module {top} --Mdir {dir} -o bench -j 4 -f {files}
-BENCH_COMPARE_ARGS = --design design.json --models $(GATE_MODELS) --monitors $(BENCH_COMPARE_MONITORS) \
+BENCH_COMPARE_ARGS = --design $(DESIGN_JSON) --models $(GATE_MODELS) --monitors $(BENCH_COMPARE_MONITORS) \
     --before $(BENCH_COMPARE_DIR)/before/ite_tb_pkg.sv $(BENCH_COMPARE_DIR)/before/ite_tb.sv
 
 .PHONY: bench-drive-compare bench-drive-compare-case

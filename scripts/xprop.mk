@@ -8,7 +8,7 @@ XPROP_SEEDS ?= 1 2 3
 XPROP_DIR ?= $(BUILD)/xprop
 XPROP_NETLIST ?= $(SYNTH_NETLIST)
 XPROP_MODELS := $(wildcard rtl/models/*.sv)
-XPROP_ARGS = --design design.json --models $(XPROP_MODELS) --bench tests/cases/xprop_tb.sv \
+XPROP_ARGS = --design $(DESIGN_JSON) --models $(XPROP_MODELS) --bench tests/cases/xprop_tb.sv \
     --random-start "$(XPROP_RANDOM_START)" --seeds $(XPROP_SEEDS) --budget $(BUDGET_XPROP)
 
 .PHONY: xprop xprop-netlist
