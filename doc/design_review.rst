@@ -14,7 +14,18 @@ requirements, the specification and the change, which found cases 23 and
 24 and no fault in the RTL. That review worked the multiplier on chosen
 operands, all 4,096 single-bit pairs and 20,000 random pairs, a parent
 counter after its entry is freed, the finish FIFOs full with credits and
-pads held back, a reset in mid-traffic and a write's path update. The table keeps each fault's
+pads held back, a reset in mid-traffic and a write's path update. Case 25 is the gate-level failure from an unknown start that
+release 1.3 left open, fixed by ECO 1 (release 1.4). Its patch was reviewed
+from the specification, the interface and the change alone: a reset in
+mid-traffic, an entry taken in the first cycle after reset, a counter
+write in the last cycle of reset and in the first after it, and every
+other register that reset leaves unset, worked through the patched RTL and
+probed in simulation. It found no fault in the RTL. It corrected two
+documents that still described release 1.3 (the interface's Resets
+section and the README), and it named two unset words in the lanes'
+queues (a free slot's ready flag, which the event match leaves unknown, and
+the candidate's ID while no candidate is valid) as risks that no run shows
+reaching a port. The table keeps each fault's
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Testbench runs are named by their plusargs (see
 ``tb/README.rst``). Every named run exists and passes on the current design,
@@ -319,3 +330,22 @@ except where the row says open; the figures are in the README and in
        latency and the bench's stress runs reach 29.
      - None for the bound itself; ``+test=random`` runs at cipher latencies
        up to 29 and ``+test=workload`` measures the window at 12.
+   * - 25
+     - From an unknown start both netlists of release 1.3 lose
+       ``ch_in_ready`` in ``test=config``: unknown from edge 21085, while
+       the RTL keeps it at 1. Reset left the request table's counter flags
+       unset, the RTL reads a flag only once its entry has taken a
+       descriptor, but the netlists' lane-pick multiplexer passes the flags
+       of entries not yet taken.
+     - medium: a gate-level regression from unknown values stops; from
+       random values the netlists match the RTL
+     - ECO 1 (release 1.4): the reset that clears ``e_valid`` clears
+       ``e_ctr_valid`` too (``eco/ite_eco1.patch``), added on the routed
+       database of release 1.3 as 80 AND gates at the flags' data inputs
+       (``runs/eco1_reset.rst``).
+     - ``make eco-same-start`` (make signoff): every test from an unknown
+       start and from random values, the patched synthesized netlist and
+       the ECO's final netlist against the patched RTL; its failing case
+       ``eco-same-start-release``, release 1.3's final netlist, which still
+       fails at edge 21085; ``make xprop`` and ``xprop-final``; sign-off of
+       ``signoff/ite_eco1.toml``.

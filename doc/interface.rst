@@ -643,18 +643,29 @@ it has seen the request low.
 Reset leaves unset the words and the per-entry state behind a flag that it
 clears: payloads and descriptors held beside a valid flag, the request
 table's fields of each entry (set when the entry takes a descriptor, while
-reset clears only the entry's valid flag), stored MACs and counters read
-from memory, the hash lanes' operands, products and results, the buffered
-objects and their gathers, the entries of the finish unit's FIFOs, the
-nonce words, and the contents of the
-SRAMs and register files. Each is written before a flag that reset clears
-says it holds something, and none of them decides the cycle on which a
-port's valid, ready or credit changes. Two checks of the project support
-this: from an unknown start every control output is known after reset
-(``make xprop``, on the RTL and the netlists), and from random values of
-every register of the engine the synthesized and final netlists move every
+reset clears the entry's valid flag and its five counter flags), stored
+MACs and counters read from memory, the hash lanes' operands, products and
+results, the buffered objects and their gathers, the entries of the finish
+unit's FIFOs, the nonce words, and the contents of the SRAMs and register
+files. Each is written before a flag that reset clears says it holds
+something, and none of them decides the cycle on which a port's valid,
+ready or credit changes. The read data of the register port on the
+acknowledge of a write is such unset data: from an unknown start the RTL
+leaves it unknown there (``test=reset_access``, the write that measures
+the access span).
+
+This holds from release 1.4 (ECO 1). Up to release 1.3 reset left the
+counter flags unset too. They are cleared when an entry takes a
+descriptor, so the RTL never reads one that reset left open, but the
+netlists' lane-pick multiplexer passes the flags of entries not yet taken,
+and from an unknown start both netlists lose ``ch_in_ready`` in
+``test=config`` (unknown from edge 21085). Three checks of the project
+support the statement for release 1.4: from an unknown start every
+control output is known after reset (``make xprop``, on the RTL and the
+netlists); from an unknown start and from random values of every register
+the patched synthesized netlist and the ECO's final netlist move every
 port on the RTL's cycle in every test of the bench (``make
-gate-same-start-final``, ``runs/gatesim_same_start.rst``). The read data of the
-register port on the acknowledge of a write is such unset data: from an
-unknown start the RTL leaves it unknown there (``test=reset_access``, the
-write that measures the access span).
+eco-same-start``); and release 1.3's final netlist still fails
+``test=config`` from an unknown start at edge 21085 (``make
+eco-same-start-release``), which shows that the comparison sees the fault
+(``runs/eco1_reset.rst``).
