@@ -23,10 +23,10 @@ RELEASE_DEF_SHA256 := 731c2ff4fa7d53256e5f7e17e331ac88c849ec82551db50d38e3de77c5
 
 # The same Makefile runs on the patched copy, in the ECO's build folder.
 # There the ECO's final database keeps the flow's final name, so that the
-# views, checks and hand-off rules serve it, and -o keeps that make from
-# laying the patched netlist out from the start.
+# views, checks and hand-off rules serve it, and FLOW_FROZEN keeps that
+# make and its own sub-makes from laying the patched netlist out afresh.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
-ECO_LAYOUT_MAKE = $(ECO_MAKE) -o $(ECO_FINAL).odb -o $(ECO_LAYOUT)/3_2_detail_place.odb
+ECO_LAYOUT_MAKE = $(ECO_MAKE) FLOW_FROZEN=1
 
 # The rules below belong to the make that builds release 1.3.
 ifneq ($(BUILD),$(ECO_BUILD))

@@ -29,8 +29,12 @@ flow-force:
 
 # A stage runs again when the content of its script, the shared settings
 # or its input changes: its .sum holds their hashes and changes date only
-# when they differ.
+# when they differ. A build whose layout another make writes (an ECO's,
+# eco/eco.mk) sets FLOW_FROZEN=1, which passes down to every sub-make: its
+# stages then have no rules, and their results are used as they stand.
+FLOW_FROZEN ?=
 define flow_stage
+ifeq ($(FLOW_FROZEN),)
 $(FLOW_DIR)/$(1).sum: flow-force $(2)
 	@mkdir -p $$(@D)
 	@sha256sum flow/scripts/$(1).tcl $(FLOW_SHARED) $(2) > $$@.new
@@ -38,6 +42,7 @@ $(FLOW_DIR)/$(1).sum: flow-force $(2)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	$$(call FLOW_RUN,$(1),,flow/scripts/$(1).tcl)
+endif
 endef
 
 $(eval $(call flow_stage,1_1_floorplan,$(FLOW_NETLIST)))
@@ -59,11 +64,13 @@ IR_CORNERS := slow typical fast
 IR_REPORTS := $(foreach corner,$(IR_CORNERS),$(FLOW_DIR)/ir_$(corner).rpt)
 IR_MAPS := $(IR_REPORTS:.rpt=.png)
 
+ifeq ($(FLOW_FROZEN),)
 $(FLOW_DIR)/ir_%.rpt: $(FLOW_DIR)/3_2_detail_place.odb flow/scripts/ir_drop.tcl $(FLOW_SHARED)
 	$(call FLOW_RUN,ir_$*,FLOW_CORNER=$*,flow/scripts/ir_drop.tcl,$(BUDGET_LAYOUT_CHECK))
 
 $(FLOW_DIR)/ir_%.png: $(FLOW_DIR)/ir_%.rpt scripts/ir_map.py
 	$(FLOW_PYTHON) scripts/ir_map.py $(FLOW_DIR)/ir_$*_shapes.csv --out $@
+endif
 
 $(FLOW_DIR)/bump_sources.toml: $(FLOW_DIR)/ir_typical.rpt
 
