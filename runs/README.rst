@@ -452,5 +452,15 @@ commit reproduces exactly.
      - 0
      - 95,542 cells, 16,354 um2
      - ``area_recovery.rst``
+   * - eco1-reset
+     - 7d0bd0e (working build)
+     - ECO 1 on release 1.3's final database: SIGNOFF PASS of ``ite_eco1``; 80 cells added, none moved, 186 nets rerouted
+     - +31.6
+     - 0
+     - +24.7 (SS), +7.5 (FF)
+     - 0
+     - 0
+     - 95,622 cells, 16,361 um2
+     - ``eco1_reset.rst``
 
 The DRC column counts the router's markers after detailed routing.

@@ -6,33 +6,120 @@ fetches against its parent's counter with a Carter-Wegman MAC (a GF(2^64)
 hash XORed with an AES pad from the neighbouring cipher pipeline), updates the
 path on every write, and caches 256 nodes. The block is closed flat in ASAP7
 at 900 MHz with 13 SRAM macros, on an L-shaped outline whose notch holds the
-cipher pipeline. It has 79,836 standard cells after synthesis and 95,542
-placed, about twice the 50,000 instances that the plan estimated
-(`doc/specification.rst`, Sizes).
+cipher pipeline. It has 95,622 placed standard cells, about twice the
+50,000 instances that the plan estimated (`doc/specification.rst`, Sizes).
 
-Release 1.3 is signed off: `make signoff` on a fresh clone of commit
-075f2c5 rebuilt the layout and ended in SIGNOFF PASS, 29 checks passed and
-none open, and the release run on that layout ended in SIGNOFF PASS too.
-Release 1.3 builds the hash lanes' multiplier by Karatsuba's method, which
-takes the netlist from 14,482 to 12,818 um2 of cells, so it fills 51.15% of
-the L at the floorplan against the specification's 52% (55.29% at release
-1.2), and 59.76% after routing, within the floorplan check's 52% plus 8
-points. The design now meets every target of the specification that
-sign-off and the project's own checks measure, with the margins below,
-except the size: 95,542 placed cells against the planned about 50,000,
-which stands in `signoff/pending` under the project's own key, outside what
-sign-off judges. The figures come from that run
-(`runs/area_recovery.rst`).
+Release 1.4 is release 1.3 with ECO 1, a functional ECO on release 1.3's
+routed database: the core reset now also clears the request table's counter
+flags, so that the netlists keep every port known from an unknown start.
+ECO 1's whole sign-off run (`signoff/ite_eco1.toml`) on the build of
+7d0bd0e ended in SIGNOFF PASS with 29 checks passed, frozen and goals among
+them; the closing `make signoff` on a fresh clone had not ended when this
+was written. Release 1.3 (075f2c5) was signed off before it, and its
+layout is rebuilt byte for byte by every `make signoff`. The design meets
+every target of the specification that sign-off and the project's own
+checks measure, with the margins below, except the size: 95,622 placed
+cells against the planned about 50,000, which stands in `signoff/pending`
+under the project's own key, outside what sign-off judges.
 
 ![Routed layout: standard cells coloured by unit (lanes red, orange, yellow, green; dispatch blue; lookup violet; node cache magenta; finish cyan), macros grey, the cipher notch at the north-east](doc/layout_routed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the routed DEF
 after the ECO stages (`7_3_setup_eco.def`, before filler) of the `make
-signoff` run at 075f2c5. The four lanes stand in a row along the south edge,
+signoff` run at 075f2c5, release 1.3. ECO 1 adds 80 gates of 0.32 um in
+the dispatch (blue) and moves nothing, which does not show at this scale. The four lanes stand in a row along the south edge,
 each over its PLQ file, with the data macros along the north edge and the
 tag and root macros in the north-west corner. The lanes are smaller than at
 release 1.2, and the dispatch (blue) fills a wider band between the data
 macros and the lanes.
+
+## Release 1.4
+
+Release 1.4 is release 1.3 with ECO 1, made as a block team does it after a
+release: a script on the frozen, signed-off database, not a rebuild
+(`runs/eco1_reset.rst`). Release 1.3's RTL, constraints, layout scripts and
+settings are unchanged, and `make signoff` rebuilds its database byte for
+byte (`make release-def` checks the final DEF's sha256) and signs it off
+with `signoff/ite.toml` before the ECO starts from it.
+
+- **The fault.** From an unknown start both netlists of release 1.3 lose
+  `ch_in_ready` in `test=config` of the four-state simulator, from edge
+  21085 (`doc/design_review.rst`, case 25). Reset left the request table's
+  counter flags unset, and the netlists' lane-pick multiplexer passes the
+  flags of entries not yet taken, where the RTL reads only flags of taken
+  entries. From random values the netlists matched the RTL, so no silicon
+  failure is claimed, but a chip's gate-level regression from unknown
+  values would stop on it.
+- **The RTL change** is a patch, `eco/ite_eco1.patch`: the reset that
+  clears `e_valid` clears `e_ctr_valid` too. make applies it to a copy of
+  `rtl/` in `build/ite_eco1/rtl` and synthesizes that copy. The locked bench
+  passes unchanged on the patched RTL.
+- **The ECO stage** (`eco/ite_eco1_route.tcl`) reads release 1.3's final
+  database, finds the 80 counter-flag registers by name, puts an AND gate
+  with the synchronized reset that already clears the entry's valid flag
+  at each data input, in filler sites beside the register, and routes only
+  the nets that it cut or joined (171). It moves no cell. `eco/ite_eco1_final.tcl`
+  fills again and writes the database, the netlists, the SDC and the
+  abstract, from which make builds the GDS and the views. Timing needed no
+  repair.
+- **Its sign-off** is `signoff/ite_eco1.toml`: the same locked limits and
+  bumps, the patched RTL as the design, its synthesis as `files.synth`, a
+  `[frozen]` table against release 1.3's final DEF (ports, pins, pin order,
+  outline, clock tree and placement) and the ECO's own goals, derived in
+  the record: at most 80 cells added, none removed, moved or resized, at
+  most 200 nets routed again.
+- **The failing case is the test.** `make eco-same-start` runs every test
+  of the bench from an unknown start and from random values on the patched
+  synthesized netlist and on the ECO's final netlist, against the patched
+  RTL: 48 of 48 netlist runs match at every port. `make
+  eco-same-start-release` runs `test=config` once on release 1.3's final
+  netlist, which still fails at edge 21085, so the comparison sees the
+  fault. The mutant that removes the new reset is release 1.3's RTL, which
+  the locked bench cannot kill (`tb/README.rst`).
+- **Review.** The patch was reviewed from the specification, the interface
+  and the change: reset in mid-traffic, an entry taken in the first cycle
+  after reset, a counter write in the cycle that reset ends, and every
+  other unset register. No fault in the RTL; two documents were corrected
+  and two unset words in the lanes' queues are listed as risks below.
+
+The figures below come from ECO 1's runs on the build of 7d0bd0e: the
+whole sign-off run, `make eco-ir-corners`, `make eco-checks` and `make
+eco-same-start` (`runs/eco1_reset.rst`).
+
+### Targets and results of release 1.4
+
+Layout figures are sign-off's, after extraction with propagated clocks, 5%
+derates and the specification's uncertainty, from ECO 1's sign-off run on the build of 7d0bd0e, unless
+a row names the flow's own check. Paths through the macros rest on
+typical-only views and are estimates, and so are power and IR drop, which
+take the specification's macro powers.
+
+| target | specification | measured | margin | status |
+|---|---|---|---|---|
+| core clock at SS, both modes | 1.111 ns | sign-off: worst setup slack +31.6 ps (func, SS; 36 of 36 slack items), on release 1.3's worst path | +31.6 ps | met |
+| hold at SS and FF | no violation | sign-off: +24.7 ps at SS, +13.1 ps at TT, +7.5 ps at FF | +7.5 ps | met |
+| clock skew, every corner and mode | 80 ps (design target 65 ps) | flow's check: clk 42.9 ps at SS, 41.1 at TT, 42.9 at FF, the same in func and shift; sign-off's clocks check passes (skew 37.8 ps, port skew 17.4 ps) | 37.1 ps at SS | met |
+| clock insertion delay, every corner and mode | 350 ps (design target 330 ps) | flow's check: clk 326.3 ps at SS, 268.0 at TT, 240.8 at FF | 23.7 ps at SS | met |
+| static IR drop, every rail | 2% of the corner's supply | sign-off: VDD 0.86%, VSS 1.30% of 0.63 V at SS; 0.70% and 1.05% of 0.70 V at TT; 0.58% and 0.88% of 0.77 V at FF, as at release 1.3 | 0.70 points at SS | met (estimate) |
+| clock nets root to gates on M6/M7 | zero violations | 132 trunk nets to 1,719 gates, none off M6/M7 beyond 0.2 um of a pin | | met |
+| padding at cells with five or more signal pins | zero violations | 49,141 padded cells, none short (the new gates have three signal pins) | | met |
+| one M6/M7 track in four empty | zero violations | 474,446 shapes checked, none on a reserved track | | met |
+| router, DRC and LVS | no violation | 0 router markers, opens or shorts; DRC 0 outside the 10 rules that stock blocks also break (160,080 markers there, not judged); LVS passes with the macros as black boxes | | met |
+| SLVT share | at most 32% | 12.0% of the final cells | 20.0 points | met |
+| read that misses every level | one per 10 cycles | 10.0 cycles; late lines 10.4, mixed 10.0, with set contention 10.1 (bench bound 10.2), the same cycles as release 1.3 | | met |
+| L0 hit to counter response | 6 cycles | 6 cycles | | met |
+| outline | frozen at 51,300 to 51,360 um2 | 248.184 by 206.820 um, 51,329 um2; sign-off's frozen check finds ports, pins, pin order, outline, clock tree and placement unchanged from release 1.3 | | met |
+| utilization after routing | at most 60% of the L (the floorplan check) | 59.78% (51.15% at release 1.3's floorplan) | 0.22 points | met |
+| ECO 1's own goals | 80 cells added, none removed, moved or resized, 200 nets routed again | 80, 0, 0, 0; 186 nets | 14 nets | met |
+| placed instances | about 50,000 | 95,622 placed cells | | missed: see below |
+| SRAM macros | 13 | 13 | | met |
+| testbench | every run passes | 12 of 12 runs on the patched RTL; sign-off's gate-level runs 24 of 24 items; the same-start comparison matches the RTL at every port on all 12 tests from an unknown start and from random values, on the patched synthesized and the final netlist | | met |
+| mutants | 85% of all, 70% of control | 93.3% (28 of 30), 90% (18 of 20), the same four survivors as release 1.3 | | met; survivors listed |
+| coverage of lines and branches | 90% | 99.1% and 98.9% | | met |
+| scan shift through every chain | 16 chains | every chain shifts as stitched in the ECO's final netlist | | met |
+| no control output unknown after reset | four-state, RTL and netlists | pass from an unknown and three random starts, on the ECO's final netlist too | | met |
+| equivalence | proof | sign-off's equiv check (the ECO's final netlist against the patched synthesis) passes; its rtl check passes with 10 of 66,623 points resting on random cycles, as at release 1.3 | | met |
+| power on the workload | none | 67.7 mW at TT, of it 52.3 mW the macros' estimates | | estimate |
 
 ## Release 1.3
 
@@ -187,10 +274,10 @@ same-start comparison (`make gate-same-start` in CI, `gate-same-start-final`
 in `make signoff`) and the equivalence against Yosys's reading of the RTL
 (`make equiv-rtl`); its record is `runs/pass_fourth.rst`.
 
-## Targets and results
+## Targets and results of release 1.3
 
-Layout figures are sign-off's, after extraction with propagated clocks, 5%
-derates and the specification's uncertainty, from the run named above,
+Release 1.4's table is in its section above. Layout figures are sign-off's, after extraction with propagated clocks, 5%
+derates and the specification's uncertainty, from the `make signoff` run of 075f2c5,
 unless a row names the flow's own check. Paths through the macros rest on
 typical-only views and are estimates, and so are power and IR drop, which
 take the specification's macro powers.
@@ -224,12 +311,12 @@ take the specification's macro powers.
 
 ## What is open
 
-- **Sign-off is closed; the specification is met but for the size.** `make
-  signoff` on a fresh clone of 075f2c5 ran all 12 steps and its sign-off run
-  ended in SIGNOFF PASS; the checks that did not apply are antenna (ASAP7
-  has no antenna rules), frozen, rebuilt, levels and faults (none
-  configured). Sign-off does not judge the size below, and it stays open.
-- **Size.** 95,542 placed cells against the plan's about 50,000. The lanes
+- **Sign-off is closed; the specification is met but for the size.**
+  ECO 1's sign-off run ended in SIGNOFF PASS, with antenna (ASAP7 has no
+  antenna rules), rebuilt, levels, faults and record (first recorded there)
+  not applicable. Sign-off does not judge the size below, and it stays
+  open.
+- **Size.** 95,622 placed cells against the plan's about 50,000. The lanes
   take about 8,530 cells each, the plan's figure, and the rest of the engine
   about 45,700 against 16,000, mostly the request table's 80 parent
   counters of 56 bits with their read multiplexers and the finish unit's
@@ -238,15 +325,15 @@ take the specification's macro powers.
   cells applies to the synthesized netlist with a factor of 1.5, so
   sign-off's size check passes and cannot show this miss, which stands in
   `signoff/pending` under the project's own key.
-- **Utilization after routing is close to its bound.** The routed layout
-  fills 59.76% of the L, 0.24 points (about 96 um2) under the floorplan
-  check's 60%. An ECO that adds that much area, about 1,300 buffers, would
-  fail the check.
+- **Utilization after routing is close to its bound.** ECO 1's routed
+  layout fills 59.78% of the L, 0.22 points (about 88 um2) under the
+  floorplan check's 60%. Another ECO that adds that much area, about 1,200
+  buffers, would fail the check.
 - **Thin margins.** Hold at FF keeps +7.5 ps in sign-off's timing. Insertion
   at SS is 326.3 ps, 3.7 ps under the design target of 330 ps and 23.7 ps
   under the limit. The worst setup paths are closed with +32.3 ps.
-- **Surviving mutants.** The last sign-off mutant run (in `make signoff` at
-  075f2c5) leaves four, 24, 30, 90 and 110, within the bars, each with the
+- **Surviving mutants.** The last sign-off mutant runs (in `make signoff`,
+  of release 1.3 and of ECO 1's patched RTL) leave four, 24, 30, 90 and 110, within the bars, each with the
   reason that no port-visible test kills it (`tb/README.rst`): a lost reset
   on the dispatch's input valid that only a reset shorter than the
   specification's minimum could show; a pin written on a lookup result that
@@ -255,7 +342,9 @@ take the specification's macro powers.
   leaves free; and a dispatch wait whose removal changes only the traffic,
   not any verdict. Which mutants sign-off proves equivalent can differ
   between runs; `tb/README.rst` gives the reason for mutant 7 (a reset value
-  of `slot_started`), which it set aside there.
+  of `slot_started`), which it set aside there. The mutant that removes
+  ECO 1's reset is release 1.3's RTL, which the locked bench passes; only
+  the same-start comparison of a netlist from an unknown start shows it.
 - **Proofs that leave something out.** Sign-off's `rtl` check rests 10 of
   its 66,623 points, `lane_load` bits of the four lanes' PLQ, on 20,000
   random cycles instead of a proof (12 at release 1.2; the lane's load
@@ -263,14 +352,17 @@ take the specification's macro powers.
   netlist with synthesis's own reference, since against Yosys's reading it
   had no answer after 600 s. No proof compares runs from the same start;
   the same-start comparison does that in simulation.
-- **Unknowns in the netlists' gates.** From an unknown start the netlists
-  fail `test=config` in the four-state simulator (`ch_in_ready` unknown from
-  cycle 21085): the lane pick's multiplexer of the request table's counter
-  flags passes on the unknown flags of entries not yet taken, where the RTL
-  selects one known flag. From random values they match the RTL, so the
-  final comparison runs every test from random values. Release 1.3 did not
-  change the request table's flags, and both of its netlists fail the same
-  way, from the same cycle.
+- **Unset words in the lanes' queues.** The review of ECO 1 found two
+  words that reset leaves unset and that stay unknown inside the RTL from
+  an unknown start: a free slot's ready flag in `ite_plq`, which the event
+  match computes from slot fields that no entry has written, and the
+  candidate's ID while no candidate is valid. Both are gated off every port
+  by flags that reset clears, and the same-start comparison shows every
+  port of both of ECO 1's netlists on the RTL's cycle from an unknown
+  start, but another netlist of the same RTL could pass them on, as release
+  1.3's did with the counter flags. They are risks, not shown faults, and
+  no change was made for them. Release 1.3's netlists keep the counter-flag
+  failure, which ECO 1 fixes (`runs/eco1_reset.rst`).
 - **Outputs not from a register.** The wide data outputs leave straight
   from registers, but `ch_mreq_valid`, `ch_wb_valid` and `ch_in_ready` pass
   through two or three gates (`doc/integration.rst`, Outputs and their
@@ -288,7 +380,10 @@ take the specification's macro powers.
 - **Not in CI.** The Murphi models (`make model`) run outside CI, and their
   last runs are recorded in `model/README.rst`. `make bench-drive-compare`
   and its bad input run in `make signoff` only, since they take release
-  1.1's bench from the repository's history.
+  1.1's bench from the repository's history. ECO 1's layout, checks and
+  same-start comparison run in `make signoff` only; CI applies its patch
+  and runs sign-off's lock, design and bench checks on the patched RTL
+  (`make eco-bench`).
 
 Sign-off is the installed `signoff` command, which the project needs but
 does not contain; only SIGNOFF PASS counts as signed off.
@@ -302,8 +397,9 @@ does not contain; only SIGNOFF PASS counts as signed off.
 | `model/` | the Python reference model and the two Murphi protocol models |
 | `doc/` | the specification, the interface, the integration notes and the design review table |
 | `flow/` | constraints by mode, the layout stages from floorplan to GDS and their settings, the notch pin order, the own checks of the final layout |
+| `eco/` | ECO 1 on release 1.3's routed database: the RTL patch, the ECO's layout stages and its make rules |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.3 (`ite.toml`) and of ECO 1 (`ite_eco1.toml`), the specification's locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/` | the model's tests; `tests/cases/` test inputs and unit benches written here |
 
@@ -327,9 +423,11 @@ the layout gate's bad-input cases, the grid's IR check at the slow, typical
 and fast corners with its bad case, the equivalence of the placed netlist,
 the early sign-off on the placed DEF and the floorplan and scan check, the
 bad input of the time budgets, the proof of the hash lane's multiplier and
-the lane's unit bench, each with its bad case, 19 steps, and ends with a line
-`N passed, N failed`. It took 18 minutes on a fresh clone of 32f9454 on 15
-cores, beside `make signoff`. `tools/README.rst` says which tool runs each
+the lane's unit bench, each with its bad case, and sign-off's lock, design
+and bench checks on ECO 1's patched RTL, 20 steps, and ends with a line
+`N passed, N failed`. It took 23 minutes on a fresh clone of 3d01712 on 15
+cores, beside ECO 1's sign-off run and same-start comparison (18 minutes
+at 32f9454 with 19 steps). `tools/README.rst` says which tool runs each
 step.
 
 `make clmul-proof` proves that the hash lane's Karatsuba multiplier gives the
@@ -365,19 +463,26 @@ share, the four-state reset check of the final netlist, the same-start
 comparison of the RTL with the synthesized and the final netlist on every
 test, the bump sources), the whole sign-off run, and sign-off's power and IR
 drop again at SS and FF, side by side (`make ir-corners`, about 28
-minutes). It runs outside CI and took 89 minutes on 15 cores at
-075f2c5 (88 at b3f1b8a and 103 at 8235770), most of it in sign-off, with
-its first hour beside another build's runs. Own checks whose miss stands in
+minutes). Then it checks that release 1.3's final DEF is the released one
+(`make release-def`), builds ECO 1 from that database (`eco-layout`,
+`eco-final`, into `build/ite_eco1/`), runs the same own checks on the ECO's
+layout and netlist (`eco-checks`), the same-start comparison on every test
+from an unknown start and from random values (`eco-same-start`) and its
+failing case on release 1.3's netlist (`eco-same-start-release`), and the
+ECO's whole sign-off run and its IR drop at SS and FF (`eco-signoff-run`,
+`eco-ir-corners`). It runs outside CI and took 89 minutes on 15 cores at 075f2c5, before
+the ECO, most of it in sign-off. Own checks whose miss stands in
 `signoff/pending` under a key of the project's own print OPEN instead of
 FAIL; since release 1.3 none
 of the own checks has such a row. `make final` stops
 after the GDS and the views.
 
-`make handoff` then gathers what chip integration receives into
-`build/ite/handoff/`: GDS, database, DEF, an abstract drawn over the L,
+`make handoff` then gathers what chip integration receives for release 1.4
+into `build/ite_eco1/handoff/`, from ECO 1's final database (`make
+handoff-folder` makes release 1.3's in `build/ite/handoff/`): GDS, database, DEF, an abstract drawn over the L,
 netlists with and without filler and taps, Liberty and SPEF at SS, TT and FF,
 an SDC for each mode with its timing reports, the layout check, IR and scan
-reports, the notch pins and a manifest. It reads each SDC back in a fresh
+reports, the notch pins, the integration notes with the ECO note and a manifest. It reads each SDC back in a fresh
 session of the flow's timer and checks the folder, and `make handoff-cases`
 shows that check failing on bad inputs. The manifest names the build's
 `make signoff` run, or says that the build holds none.
