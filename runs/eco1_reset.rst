@@ -41,6 +41,10 @@ left over under the prefix ``FILLER_ECO1_`` and writes the database, DEF,
 netlists, SDC and abstract under the flow's final names, so that the
 views, checks and hand-off rules serve them.
 
+No other unset register showed up once the flags were reset: every test
+from an unknown start matches the RTL on both netlists (below), so the
+patch stays one line.
+
 Nothing was repaired for timing, since the change did not need it: the
 new gates' data paths keep +140.1 ps of setup and +36.9 ps of hold in the
 stage's own extraction. Sign-off's worst setup path is release 1.3's, from
@@ -77,7 +81,7 @@ and ``make eco-same-start``.
      - 80, 0, 0, 0
    * - nets routed again (frozen check)
      -
-     - 186 (the ECO routed 171: 91 nets of release 1.3 whose pins changed and 80 new ones; the check counts every net whose wiring differs from the start)
+     - 186: the 80 new nets, the 91 of release 1.3 whose pins changed, and 15 neighbours that the router moved
    * - cells after synthesis
      - 79,836
      - 80,817 (the patched RTL synthesized afresh; the layout keeps release 1.3's)
@@ -178,6 +182,12 @@ What failed on the way
 Not checked
 -----------
 
+- A one-off comparison of the NETS sections of the two final DEFs (a
+  short script, not a make target) found the 3,553 nets marked as clock
+  nets byte for byte the same, 80 new nets, and 106 changed nets of
+  release 1.3: the 91 whose pins the ECO changed and 15 neighbours. This
+  is the split of the 186 above; the trunk rule proof and sign-off's frozen
+  clock_tree item are the checks that stand.
 - The flow's own IR reports of the placed grid in the hand-off folder are
   release 1.3's; the ECO adds 80 gates and changes no grid. Sign-off's IR
   drop of the ECO's layout is in the table.
