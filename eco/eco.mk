@@ -99,11 +99,12 @@ $(eval $(call eco_stage,8_2_final,eco/$(ECO_NAME)_final.tcl,$(ECO_LAYOUT)/9_1_re
 
 # Reports of release 1.3 that the ECO leaves true, for the checks and the
 # hand-off: the scan chains, the floorplan's outline and the placed grid's
-# IR drop.
+# IR drop. make signoff's build of release 1.3 makes only the typical
+# corner's IR report, so the others are made here.
 ECO_KEPT := scan_chains.rpt scan_chains_ordered.rpt scan_chains_ordered.order outline.txt \
     $(foreach corner,$(IR_CORNERS),ir_$(corner).rpt ir_$(corner).png)
 
-eco-layout: eco-synth
+eco-layout: eco-synth $(addprefix $(ECO_START_LAYOUT)/,$(ECO_KEPT))
 	$(MAKE) --no-print-directory $(ECO_FINAL).odb
 	cd $(ECO_START_LAYOUT) && cp $(ECO_KEPT) $(abspath $(ECO_LAYOUT))/
 	@cat $(ECO_LAYOUT)/9_1_reset_eco.rpt
