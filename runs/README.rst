@@ -462,5 +462,15 @@ commit reproduces exactly.
      - 0
      - 95,622 cells, 16,361 um2
      - ``eco1_reset.rst``
+   * - eco1-closing
+     - a7aa2cd, ECO steps at 9bbfa0a (fresh clone)
+     - make signoff: release 1.3 SIGNOFF PASS; ECO steps failed on a missing IR report, then passed at 9bbfa0a with SIGNOFF PASS of ``ite_eco1`` (30 checks)
+     - +31.6
+     - 0
+     - +24.7 (SS), +7.5 (FF)
+     - 0
+     - 0
+     - 95,622 cells, 16,361 um2
+     - ``eco1_reset.rst``
 
 The DRC column counts the router's markers after detailed routing.

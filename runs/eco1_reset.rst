@@ -164,6 +164,33 @@ an ``except`` that matches nothing (the first run of the check, with
 ``except = ["FILLER_*"]``, failed so). The table keeps ports, pins, pin
 order, outline, clock tree and placement, with no ``except``.
 
+Closing runs
+------------
+
+``make signoff`` on a fresh clone of a7aa2cd ran 20 steps in 85 minutes:
+the 12 steps of release 1.3 passed (its sign-off run SIGNOFF PASS, 29
+checks), ``release-def`` found the final DEF's sha256 ``731c2ff4...``, and
+``eco-same-start-release`` failed release 1.3's netlist at edge 21085 as
+it must. The other six ECO steps failed, all on one line: ``eco-layout``
+copies release 1.3's IR reports and maps at SS and FF, which the working
+build held from earlier runs but ``make signoff``'s build of release 1.3
+does not make (it makes only the typical corner's, for the bumps). Since
+9bbfa0a ``eco-layout`` makes them first. In the same clone, pulled to
+9bbfa0a, the eight ECO steps then passed: the ECO's final DEF came out
+byte for byte as in the working build (sha256 ``f58d9bfe9cdc...``),
+``eco-checks`` and ``eco-same-start`` (60 runs, 0 failed) passed, and the
+ECO's sign-off run ended in SIGNOFF PASS with 30 checks, the record 21 of
+21 within 2% of the figures above. ``make eco-ir-corners`` passed at SS and FF with the drops above. The release run (``signoff run signoff/ite_eco1.toml --release``, its own output folder) on that layout had not ended when this was written. ``make handoff
+HANDOFF_REQUIRE_SIGNOFF=1`` in that clean clone built release 1.4's folder
+from the ECO's database and passed its check (60 items, SDC read-back 20 of
+20 figures, 17 bad cases caught); the manifest names 9bbfa0a without
+``dirty`` and the sign-off run as SIGNOFF PASS on this build's final DEF.
+``make ci`` passed 20 of 20 steps on a fresh clone of 08951a5 in 16
+minutes.
+
+A single ``make signoff`` of 9bbfa0a in one piece, from a fresh clone, has
+not been run.
+
 What failed on the way
 ----------------------
 

@@ -12,11 +12,14 @@ cipher pipeline. It has 95,622 placed standard cells, about twice the
 Release 1.4 is release 1.3 with ECO 1, a functional ECO on release 1.3's
 routed database: the core reset now also clears the request table's counter
 flags, so that the netlists keep every port known from an unknown start.
-ECO 1's whole sign-off run (`signoff/ite_eco1.toml`) on the build of
-7d0bd0e ended in SIGNOFF PASS with 29 checks passed, frozen and goals among
-them; the closing `make signoff` on a fresh clone had not ended when this
-was written. Release 1.3 (075f2c5) was signed off before it, and its
-layout is rebuilt byte for byte by every `make signoff`. The design meets
+Both sign-off configurations end in SIGNOFF PASS on a fresh clone, but not
+yet in one `make signoff`. On a fresh clone of a7aa2cd, `make signoff`
+rebuilt release 1.3 byte for byte and its sign-off run passed (29 checks),
+and then every step of ECO 1 failed on a copy of release 1.3's IR reports
+that this build had not made. After that fix (9bbfa0a), the eight ECO steps
+ran in the same clone and passed: ECO 1's sign-off run ended in SIGNOFF
+PASS (30 checks, frozen, goals and the record among them), and the release run of `signoff/ite_eco1.toml` on that layout had not ended when this was written.
+A single `make signoff` of 9bbfa0a from a fresh clone is still to be run. The design meets
 every target of the specification that sign-off and the project's own
 checks measure, with the margins below, except the size: 95,622 placed
 cells against the planned about 50,000, which stands in `signoff/pending`
@@ -82,14 +85,21 @@ with `signoff/ite.toml` before the ECO starts from it.
   other unset register. No fault in the RTL; two documents were corrected
   and two unset words in the lanes' queues are listed as risks below.
 
-The figures below come from ECO 1's runs on the build of 7d0bd0e: the
-whole sign-off run, `make eco-ir-corners`, `make eco-checks` and `make
-eco-same-start` (`runs/eco1_reset.rst`).
+The figures below come from the ECO steps of that fresh clone at 9bbfa0a
+(ECO 1's final DEF sha256 `f58d9bfe9cdc...`, the same as the working build
+of 7d0bd0e that `runs/eco1_reset.rst` records): the whole sign-off run,
+`make eco-ir-corners`, `make eco-checks` and `make eco-same-start`. `make
+handoff HANDOFF_REQUIRE_SIGNOFF=1` in that clean clone built release 1.4's
+folder (`build/ite_eco1/handoff/`) and passed its check (60 items, SDC
+read-back 20 of 20 figures) with its bad cases caught; the manifest names
+9bbfa0a without `dirty` and the sign-off run as SIGNOFF PASS on this
+build's final DEF. `make ci` passed 20 of 20 steps on a fresh clone of
+08951a5 in 16 minutes.
 
 ### Targets and results of release 1.4
 
 Layout figures are sign-off's, after extraction with propagated clocks, 5%
-derates and the specification's uncertainty, from ECO 1's sign-off run on the build of 7d0bd0e, unless
+derates and the specification's uncertainty, from ECO 1's sign-off run in that clone, unless
 a row names the flow's own check. Paths through the macros rest on
 typical-only views and are estimates, and so are power and IR drop, which
 take the specification's macro powers.
@@ -312,10 +322,12 @@ take the specification's macro powers.
 ## What is open
 
 - **Sign-off is closed; the specification is met but for the size.**
-  ECO 1's sign-off run ended in SIGNOFF PASS, with antenna (ASAP7 has no
-  antenna rules), rebuilt, levels, faults and record (first recorded there)
-  not applicable. Sign-off does not judge the size below, and it stays
-  open.
+  ECO 1's sign-off run ended in SIGNOFF PASS with 30 checks passed, and
+  antenna (ASAP7 has no antenna rules), rebuilt, levels and faults not
+  applicable; release 1.3's passed too. The two ran in one fresh clone
+  but in two invocations, around the fix of 9bbfa0a, so the closing
+  `make signoff` in one piece is still open. Sign-off does not judge the
+  size below, and it stays open.
 - **Size.** 95,622 placed cells against the plan's about 50,000. The lanes
   take about 8,530 cells each, the plan's figure, and the rest of the engine
   about 45,700 against 16,000, mostly the request table's 80 parent
@@ -425,9 +437,9 @@ the early sign-off on the placed DEF and the floorplan and scan check, the
 bad input of the time budgets, the proof of the hash lane's multiplier and
 the lane's unit bench, each with its bad case, and sign-off's lock, design
 and bench checks on ECO 1's patched RTL, 20 steps, and ends with a line
-`N passed, N failed`. It took 23 minutes on a fresh clone of 3d01712 on 15
-cores, beside ECO 1's sign-off run and same-start comparison (18 minutes
-at 32f9454 with 19 steps). `tools/README.rst` says which tool runs each
+`N passed, N failed`. It took 16 minutes on a fresh clone of 08951a5 on 15
+cores, beside `make signoff` (23 minutes at 3d01712 beside two sign-off
+runs). `tools/README.rst` says which tool runs each
 step.
 
 `make clmul-proof` proves that the hash lane's Karatsuba multiplier gives the
@@ -470,8 +482,9 @@ layout and netlist (`eco-checks`), the same-start comparison on every test
 from an unknown start and from random values (`eco-same-start`) and its
 failing case on release 1.3's netlist (`eco-same-start-release`), and the
 ECO's whole sign-off run and its IR drop at SS and FF (`eco-signoff-run`,
-`eco-ir-corners`). It runs outside CI and took 89 minutes on 15 cores at 075f2c5, before
-the ECO, most of it in sign-off. Own checks whose miss stands in
+`eco-ir-corners`). It runs outside CI. On a fresh clone of a7aa2cd the
+release 1.3 steps took 85 minutes on 15 cores, and the ECO steps, run
+again there at 9bbfa0a, took 86 minutes beside the release run; most of it is sign-off. Own checks whose miss stands in
 `signoff/pending` under a key of the project's own print OPEN instead of
 FAIL; since release 1.3 none
 of the own checks has such a row. `make final` stops
