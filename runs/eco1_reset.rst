@@ -180,8 +180,16 @@ does not make (it makes only the typical corner's, for the bumps). Since
 byte for byte as in the working build (sha256 ``f58d9bfe9cdc...``),
 ``eco-checks`` and ``eco-same-start`` (60 runs, 0 failed) passed, and the
 ECO's sign-off run ended in SIGNOFF PASS with 30 checks, the record 21 of
-21 within 2% of the figures above. ``make eco-ir-corners`` passed at SS and FF with the drops above. The release run (``signoff run signoff/ite_eco1.toml --release``, its own output folder) on that layout had not ended when this was written. ``make handoff
-HANDOFF_REQUIRE_SIGNOFF=1`` in that clean clone built release 1.4's folder
+21 within 2% of the figures above. ``make eco-ir-corners`` passed at SS and FF with the drops above. The release run
+(``signoff run signoff/ite_eco1.toml --release``, its own output folder)
+on that layout ended in SIGNOFF PASS, 30 checks passed, in 44 minutes::
+
+    PASS  frozen       6 of 6 items passed, 526 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ite_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make handoff HANDOFF_REQUIRE_SIGNOFF=1`` in that clean clone built release 1.4's folder
 from the ECO's database and passed its check (60 items, SDC read-back 20 of
 20 figures, 17 bad cases caught); the manifest names 9bbfa0a without
 ``dirty`` and the sign-off run as SIGNOFF PASS on this build's final DEF.

@@ -18,8 +18,10 @@ rebuilt release 1.3 byte for byte and its sign-off run passed (29 checks),
 and then every step of ECO 1 failed on a copy of release 1.3's IR reports
 that this build had not made. After that fix (9bbfa0a), the eight ECO steps
 ran in the same clone and passed: ECO 1's sign-off run ended in SIGNOFF
-PASS (30 checks, frozen, goals and the record among them), and the release run of `signoff/ite_eco1.toml` on that layout had not ended when this was written.
-A single `make signoff` of 9bbfa0a from a fresh clone is still to be run. The design meets
+PASS (30 checks, frozen, goals and the record among them), and the release run
+(`signoff run signoff/ite_eco1.toml --release`, its own output folder) on
+that layout ended in SIGNOFF PASS too (30 checks, 44 minutes). A single
+`make signoff` of 9bbfa0a from a fresh clone is still to be run. The design meets
 every target of the specification that sign-off and the project's own
 checks measure, with the margins below, except the size: 95,622 placed
 cells against the planned about 50,000, which stands in `signoff/pending`
@@ -40,7 +42,8 @@ macros and the lanes.
 
 Release 1.4 is release 1.3 with ECO 1, made as a block team does it after a
 release: a script on the frozen, signed-off database, not a rebuild
-(`runs/eco1_reset.rst`). Release 1.3's RTL, constraints, layout scripts and
+(`runs/eco1_reset.rst`). It is the design at commit 9bbfa0a; later commits
+change only documents and records. Release 1.3's RTL, constraints, layout scripts and
 settings are unchanged, and `make signoff` rebuilds its database byte for
 byte (`make release-def` checks the final DEF's sha256) and signs it off
 with `signoff/ite.toml` before the ECO starts from it.
