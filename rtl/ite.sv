@@ -44,6 +44,10 @@ module ite #(
     output logic [15:0]  scan_out
 );
 
+    // Node slots: the lanes' PLQ slots less the 16 that the lines may hold
+    localparam int NODE_SLOTS = 16 * LANES - 16;
+    localparam int SLOT_BITS  = $clog2(NODE_SLOTS + 1);
+
     // Chains are stitched after synthesis
     assign scan_out = 16'd0;
 
@@ -156,7 +160,7 @@ module ite #(
     logic [55:0] job_value;
     logic        job_ready;
     logic        retry;
-    logic [5:0]  slots_available;
+    logic [SLOT_BITS-1:0] slots_available;
     logic        reserve_valid;
     logic [2:0]  reserve_count;
     logic        lookup_root_read;
@@ -271,7 +275,10 @@ module ite #(
     logic             wb_idle;
     logic [3:0][47:0] level_base;
 
-    ite_dispatch u_dispatch (
+    ite_dispatch #(
+        .NODE_SLOTS (NODE_SLOTS),
+        .SLOT_BITS  (SLOT_BITS)
+    ) u_dispatch (
         .clk                  (clk),
         .rst                  (rst),
         .scan_en              (scan_en),
@@ -372,7 +379,9 @@ module ite #(
         .wb_idle              (wb_idle)
     );
 
-    ite_lookup u_lookup (
+    ite_lookup #(
+        .SLOT_BITS (SLOT_BITS)
+    ) u_lookup (
         .clk             (clk),
         .rst             (rst),
         .scan_en         (scan_en),

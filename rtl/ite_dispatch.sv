@@ -4,7 +4,10 @@
 // and verdicts until both of its responses have gone out. We release a finished
 // request's rows one a cycle, and run one write's update at a time (four node
 // slots, root increment, then its four rows through the fill, L3 first).
-module ite_dispatch (
+module ite_dispatch #(
+    parameter int NODE_SLOTS = 48,
+    parameter int SLOT_BITS  = 6
+) (
     input  logic                  clk,
     input  logic                  rst,
     input  logic                  scan_en,
@@ -47,7 +50,7 @@ module ite_dispatch (
     input  logic [55:0]           job_value,
     output logic                  job_ready,
     output logic                  retry,
-    output logic [5:0]            slots_available,
+    output logic [SLOT_BITS-1:0]  slots_available,
     input  logic                  reserve_valid,
     input  logic [2:0]            reserve_count,
     input  logic                  lookup_root_read,
@@ -169,8 +172,10 @@ module ite_dispatch (
 
     assign in_op      = in_desc[63:62];
     assign in_id      = in_desc[61:58];
+    // An initialize is served only while the engine is idle, the same
+    // condition that STATUS.idle shows and that commits wait for.
     assign in_refused = (in_op == 2'd3)
-                      | ((in_op == OP_INIT) & ctrl_enable)
+                      | ((in_op == OP_INIT) & ~(stat_idle & ~ctrl_enable))
                       | ((in_op != OP_INIT) & ~ctrl_enable);
 
     // Entry state
@@ -430,7 +435,7 @@ module ite_dispatch (
     end
 
     assign update_start = (update_state == UPD_IDLE) & update_any & ~reserve_valid
-                        & (slots_available >= 6'd4);
+                        & (slots_available >= SLOT_BITS'(4));
 
     assign update_ctr_want = (update_state == UPD_COUNTER);
     assign inject_request  = (update_state == UPD_INJECT);
@@ -513,18 +518,18 @@ module ite_dispatch (
     end
 
     // Node slot reservations
-    logic [5:0] reserved;
+    logic [SLOT_BITS-1:0] reserved;
 
     always_ff @(posedge control_clk) begin
         if (rst) begin
-            reserved <= 6'd0;
+            reserved <= '0;
         end else begin
-            reserved <= reserved + (reserve_valid ? {3'd0, reserve_count} : 6'd0)
-                      + (update_start ? 6'd4 : 6'd0) - {5'd0, node_slot_freed};
+            reserved <= reserved + (reserve_valid ? SLOT_BITS'(reserve_count) : '0)
+                      + (update_start ? SLOT_BITS'(4) : '0) - SLOT_BITS'(node_slot_freed);
         end
     end
 
-    assign slots_available = NODE_SLOTS[5:0] - reserved;
+    assign slots_available = SLOT_BITS'(NODE_SLOTS) - reserved;
 
     // Zero line counter for refused and failed requests, so their lines still pass a lane
     always_comb begin
@@ -722,6 +727,7 @@ module ite_dispatch (
     always_ff @(posedge control_clk) begin
         if (rst) begin
             e_valid        <= '0;
+            e_ctr_valid    <= '0;
             release_active <= 1'b0;
         end else begin
             // release sequencer
@@ -890,12 +896,20 @@ module ite_dispatch (
 
     // Stop, sweep and status
     logic any_request;
+    logic any_outstanding;
 
+    // Refused requests never touch the cache, so only served reads and
+    // writes hold off the sweep. Idle waits for every request but an
+    // initialize, refused ones included.
     always_comb begin
-        any_request = 1'b0;
+        any_request     = 1'b0;
+        any_outstanding = in_valid & (in_op != OP_INIT);
         for (int i = 0; i < 16; i++) begin
-            if (e_valid[i] && e_op[i][1] == 1'b0) begin
+            if (e_valid[i] && e_op[i][1] == 1'b0 && !e_refused[i]) begin
                 any_request = 1'b1;
+            end
+            if (e_valid[i] && e_op[i] != OP_INIT) begin
+                any_outstanding = 1'b1;
             end
         end
     end
@@ -906,8 +920,8 @@ module ite_dispatch (
             stat_idle     <= 1'b0;
             stat_ready    <= 1'b0;
         end else begin
-            flush_request <= ~ctrl_enable & ~any_request & walk_done;
-            stat_idle     <= ~ctrl_enable & flush_done & (e_valid == 16'd0) & ~in_valid & wb_idle;
+            flush_request <= ~ctrl_enable & ~any_request;
+            stat_idle     <= ~ctrl_enable & flush_done & ~any_outstanding & wb_idle;
             stat_ready    <= walk_done;
         end
     end

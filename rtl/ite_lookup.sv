@@ -3,7 +3,9 @@
 // no read sees a set whose claim is still to come. Each level is compared in the
 // cycle after its tag read, and its victim is picked there too; the older
 // context then either waits or commits and runs its claim and counter jobs.
-module ite_lookup (
+module ite_lookup #(
+    parameter int SLOT_BITS = 6
+) (
     input  logic                  clk,
     input  logic                  rst,
     input  logic                  scan_en,
@@ -34,7 +36,7 @@ module ite_lookup (
     output logic [55:0]           job_value,
     input  logic                  job_ready,
     input  logic                  retry,
-    input  logic [5:0]            slots_available,
+    input  logic [SLOT_BITS-1:0]  slots_available,
     output logic                  reserve_valid,
     output logic [2:0]            reserve_count,
 
@@ -377,7 +379,7 @@ module ite_lookup (
                  | (|(dec_fetch & dec.wb_match))
                  | (|(dec_fetch & ~dec.victim_found))
                  | ((dec_dirty_count != 3'd0) & (|match_valid))
-                 | ({3'd0, dec_fetch_count} > slots_available);
+                 | (SLOT_BITS'(dec_fetch_count) > slots_available);
         dec_stall = job_busy | ({1'b0, dec_fetch_count} + {1'b0, dec_dirty_count} > free_count);
     end
 
@@ -645,8 +647,13 @@ module ite_lookup (
                 end
             end
 
+            // The walk leaves every row invalid and clean, as a sweep does
+            if (walking && walk_set == 6'd63) begin
+                flushed <= 1'b1;
+            end
+
             // sweep when stopped
-            if (!flush_request) begin
+            if (!flush_request && !walking) begin
                 flushed <= 1'b0;
             end
             if (!sweeping && flush_request && !flushed && !context_q[0].valid && !context_q[1].valid

@@ -1,8 +1,6 @@
 // Shared sizes and codes of the engine core
 package ite_pkg;
 
-    localparam int NODE_SLOTS = 48;
-
     // object kinds: node levels 0 to 3, data line, initialize
     localparam logic [2:0] OBJ_LINE = 3'd4;
     localparam logic [2:0] OBJ_INIT = 3'd5;

@@ -227,9 +227,11 @@ module ite_regs (
 
     assign load_rdata = ((state == UNSEEN) & req_sync) | (executing & ~root_read) | ((state == ROOT_WAIT) & root_done & ~access_write);
 
+    // The read word is left alone in reset. An acknowledge already on its way
+    // to the port still completes the access, which must then take this word.
     ite_clock_gate u_gate_rdata (
         .clk         (clk),
-        .enable      (load_rdata | rst),
+        .enable      (load_rdata),
         .test_enable (scan_en),
         .gated_clk   (rdata_clk)
     );

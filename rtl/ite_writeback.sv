@@ -390,12 +390,15 @@ module ite_writeback (
     end
 
     // Cache writes open for matching
+    logic [DEPTH-1:0] queue_work;
+
     for (genvar i = 0; i < DEPTH; i++) begin : g_match
         logic [2:0] age;
 
         assign age            = i[2:0] - read_pointer;
         assign match_valid[i] = ({1'b0, age} < count) & queue[i].write & ~queue[i].init;
         assign match_key[i]   = {queue[i].level, queue[i].node};
+        assign queue_work[i]  = ({1'b0, age} < count) & ~queue[i].init;
     end
 
     assign match_valid[8]  = stage_a_valid & stage_a.write & ~stage_a.init;
@@ -407,6 +410,11 @@ module ite_writeback (
     assign match_valid[11] = (buffer_state != BUF_EMPTY) & ~buffer_init;
     assign match_key[11]   = buffer_key;
 
-    assign idle = (count == 4'd0) & ~stage_a_valid & ~out_valid & ~skid_valid & (buffer_state == BUF_EMPTY) & ~init_busy;
+    // Initialize writes are left out, since they run while the engine is idle
+    assign idle = (queue_work == '0)
+                & ~(stage_a_valid & ~stage_a.init)
+                & ~(out_valid & ~out_entry.init)
+                & ~(skid_valid & ~skid_entry.init)
+                & ((buffer_state == BUF_EMPTY) | buffer_init);
 
 endmodule
