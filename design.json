@@ -68,7 +68,10 @@
       "+test=mixed_lines",
       "+test=reset",
       "+test=reset_access",
-      "+test=random"
+      "+test=random",
+      "+test=idle_rules",
+      "+test=reset_commit",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,6 +66,7 @@ class ite_bench;
   real drive_ns;
   string test_name;
   int unsigned seed;
+  int lanes;
 
   function new(virtual ite_tb_if bench_if);
     vif = bench_if;
@@ -78,6 +79,7 @@ class ite_bench;
   int check_count;
 
   task finish_fail();
+    print_monitor_figures();
     $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
     $error("testbench checks failed");
     $finish;
@@ -170,6 +172,10 @@ class ite_bench;
   node_t node_mem [longint];
   bit mem_junk;
   byte init_pending [longint];
+  byte init_refused [longint];
+
+  // set by a test while the engine can't be idle, so that initializes are refused
+  bit model_busy;
 
   node_t line_data [int];
   bit [55:0] line_mac [int];
@@ -304,6 +310,7 @@ class ite_bench;
     line_data.delete();
     line_mac.delete();
     init_pending.delete();
+    init_refused.delete();
     forget_tree();
     for (int r = 0; r < 128; r++) begin
       root[r] = '0;
@@ -590,12 +597,14 @@ class ite_bench;
     if (stim.op == OP_INIT) begin
       bit [47:0] address = node_address(stim.level, stim.index);
       request.expected = 1;
-      if (model_enable) begin
+      if (model_enable || model_busy) begin
         request.response[0] = response_word(RSP_INIT, ST_REFUSED, id, '0);
+        init_refused[longint'(address)] = 8'(stim.level);
       end else begin
         request.response[0] = response_word(RSP_INIT, ST_PASS, id, '0);
         request.check_value = 2'b00;
         init_pending[longint'(address)] = 8'(stim.level);
+        init_refused.delete(longint'(address));
         node_state[ite_ref::node_key(stim.level, stim.index)] = NODE_UNKNOWN;
       end
       return request;
@@ -778,6 +787,9 @@ class ite_bench;
   node_t in_object;
   bit [63:0] in_side;
   int in_stall_cycles;
+  int ch_in_stall_max;
+  int ch_in_stall_bound;
+  bit ch_in_stall_failed;
   int in_gap_left;
   int wb_phase;
   bit [55:0] line_mac_of_object;
@@ -785,6 +797,13 @@ class ite_bench;
   function void apply_node_write(int level, bit [47:0] address, node_t node);
     mem_write(address, node);
     node_writes++;
+    // A dirty node holds a counter above 0, so only an initialize writes this content.
+    if (init_refused.exists(longint'(address)) && !init_pending.exists(longint'(address))) begin
+      int init_level = init_refused[longint'(address)];
+      check_count++;
+      if (node == sealed_node(init_level, address, 56'd0, '0))
+        fail($sformatf("refused initialize of %s node at %h wrote its node", ite_ref::level_name(init_level), address));
+    end
     if (init_pending.exists(longint'(address))) begin
       int init_level = init_pending[longint'(address)];
       node_t expected = sealed_node(init_level, address, 56'd0, '0);
@@ -912,6 +931,12 @@ class ite_bench;
       in_stall_cycles++;
       if (in_stall_cycles == 100)
         fail("ch_in_ready low for 100 cycles with a beat waiting");
+      if (in_stall_cycles > ch_in_stall_max) ch_in_stall_max = in_stall_cycles;
+      if (in_stall_cycles > ch_in_stall_bound && !ch_in_stall_failed) begin
+        ch_in_stall_failed = 1;
+        fail($sformatf("ch_in_ready low for %0d cycles with a beat waiting, above the bound of %0d",
+                       in_stall_cycles, ch_in_stall_bound));
+      end
     end else if (in_busy && in_beat) begin
       // beat 1 held back: the two beats stay consecutive transfers with idle cycles between
       in_gap_left--;
@@ -1073,6 +1098,10 @@ class ite_bench;
   logic [63:0] prev_mreq_desc;
   bit prev_wb_pending;
   logic [255:0] prev_wb_data;
+  bit fe_ready_up;
+  int fe_ready_low_cycles;
+  int fe_ready_low_bound;
+  bit fe_ready_failed;
 
   function void monitor_step();
     bit quiet_due;
@@ -1082,6 +1111,20 @@ class ite_bench;
     end else if (rst_low_edges > 0) begin
       rst_low_edges = 0;
       rst_release_cycle = cycle;
+    end
+
+    // fe_req_ready, once up after a reset, stays up until rst_n falls again
+    if (s_rst_n !== 1'b1) begin
+      fe_ready_up = 0;
+    end else if (s_fe_req_ready === 1'b1) begin
+      fe_ready_up = 1;
+    end else if (fe_ready_up) begin
+      fe_ready_low_cycles++;
+      if (fe_ready_low_cycles > fe_ready_low_bound && !fe_ready_failed) begin
+        fe_ready_failed = 1;
+        fail($sformatf("fe_req_ready fell without rst_n (%0d cycles low in the run, bound %0d): %b",
+                       fe_ready_low_cycles, fe_ready_low_bound, s_fe_req_ready));
+      end
     end
 
     // Outputs must be 0 from the third rising edge of clk that sees rst_n low, and until the tag
@@ -1181,6 +1224,41 @@ class ite_bench;
       end
       reg_ack_seen_prev = vif.rp_ack === 1'b1;
       if (reg_ack_seen_prev) ack_high_samples++;
+    end
+  endtask
+
+  // reg_clk cycles from rp_req rising to rp_ack rising, sampled as the protocol monitor samples.
+  // An access during which either reset was low is left out.
+  int reg_ack_wait;
+  int reg_ack_phase;
+  int reg_ack_max;
+  int reg_ack_bound;
+  bit reg_ack_failed;
+
+  task reg_ack_timer();
+    forever begin
+      @(negedge vif.reg_clk);
+      if (vif.rp_req !== 1'b1) begin
+        reg_ack_phase = 0;
+      end else if (vif.rst_n !== 1'b1 || vif.reg_rst_n !== 1'b1) begin
+        reg_ack_phase = 2;
+      end else if (reg_ack_phase == 0) begin
+        // an acknowledge already high belongs to an access that a reset cut
+        reg_ack_phase = vif.rp_ack === 1'b1 ? 2 : 1;
+        reg_ack_wait = 1;
+      end else if (reg_ack_phase == 1) begin
+        if (vif.rp_ack === 1'b1) begin
+          reg_ack_phase = 2;
+          if (reg_ack_wait > reg_ack_max) reg_ack_max = reg_ack_wait;
+          if (reg_ack_wait > reg_ack_bound && !reg_ack_failed) begin
+            reg_ack_failed = 1;
+            fail($sformatf("rp_ack rose %0d reg_clk cycles after rp_req, above the bound of %0d (access to 0x%04h)",
+                           reg_ack_wait, reg_ack_bound, vif.rp_addr));
+          end
+        end else begin
+          reg_ack_wait++;
+        end
+      end
     end
   endtask
 
@@ -1409,6 +1487,12 @@ class ite_bench;
     rst_release_time = $realtime;
   endtask
 
+  function void print_monitor_figures();
+    $display("FIGURE ch_in_stall_cycles %0d", ch_in_stall_max);
+    $display("FIGURE reg_ack_cycles %0d", reg_ack_max);
+    $display("FIGURE fe_req_ready_low_cycles %0d", fe_ready_low_cycles);
+  endfunction
+
   // gate-level runs fill every variable that is not set here at random
   function void clear_counters();
     cycle = 0;
@@ -1441,6 +1525,17 @@ class ite_bench;
     stream_group = 0;
     stream_slots = 0;
     stream_next = 0;
+    ch_in_stall_max = 0;
+    ch_in_stall_failed = 0;
+    in_stall_cycles = 0;
+    fe_ready_up = 0;
+    fe_ready_low_cycles = 0;
+    fe_ready_failed = 0;
+    reg_ack_phase = 0;
+    reg_ack_wait = 0;
+    reg_ack_max = 0;
+    reg_ack_failed = 0;
+    model_busy = 0;
   endfunction
 
   function void init_signals();
@@ -2970,6 +3065,372 @@ class ite_bench;
     check_roots("at the end");
   endtask
 
+  // +test=idle_rules
+
+  // reads and writes taken and not yet answered in full
+  function int requests_outstanding();
+    int count = 0;
+    for (int id = 0; id < 16; id++)
+      if (request_table[id].busy && request_table[id].taken && request_table[id].stim.op != OP_INIT) count++;
+    return count;
+  endfunction
+
+  task wait_taken();
+    while (stim_q.size() > 0 || vif.fe_req_valid === 1'b1) @(posedge vif.clk);
+  endtask
+
+  task test_idle_rules();
+    int line = line_of(5, 3, 4, 5, 6);
+    int other = line_of(4, 6, 5, 4, 3);
+    int fresh = line_of(6, 1, 2, 3, 0) >> 3;
+    int start_serial;
+    int idle_low_polls = 0;
+    int polls = 0;
+    bit committed = 0;
+    bit [31:0] status;
+    bit [55:0] value = 56'h00_0B1D_1E00_0006;
+    bring_up(1, 1, 8);
+
+    // enable written 0 while a write waits for its pads, then an initialize of its L0 node
+    cph_latency = 300;
+    issue(OP_WRITE, line);
+    wait_taken();
+    set_enable(0);
+    model_busy = 1;
+    issue_init(0, ite_ref::node_index(0, line));
+    wait_taken();
+    check_count++;
+    if (requests_outstanding() == 0)
+      fail("the write was answered before the initialize was taken, so the engine may have been idle");
+    wait_quiet();
+    model_busy = 0;
+    cph_latency = 12;
+    wait_status(STATUS_IDLE, 1, 4000, "idle after the write");
+    wait_cycles(8);
+    check_memory_image("after an initialize taken while a write ran");
+
+    // Every response taken and the stop's writebacks held on ch_wb. A served initialize would
+    // wait for ch_wb too, so its response is awaited only once ch_wb_ready returns.
+    restart();
+    issue(OP_WRITE, other);
+    issue(OP_WRITE, line);
+    wait_quiet();
+    ch_wb_low_cycles = 1000000;
+    ch_wb_high_cycles = 1;
+    set_enable(0);
+    read_status(status);
+    check_count++;
+    if (status[STATUS_IDLE]) fail($sformatf("STATUS.idle is 1 while dirty nodes wait on ch_wb: %h", status));
+    model_busy = 1;
+    issue_init(1, ite_ref::node_index(1, other));
+    issue_init(0, fresh);
+    wait_taken();
+    wait_cycles(100);
+    read_status(status);
+    check_count++;
+    if (status[STATUS_IDLE]) fail($sformatf("STATUS.idle rose before the writebacks left on ch_wb: %h", status));
+    model_busy = 0;
+    ch_wb_low_cycles = 0;
+    wait_quiet();
+    wait_status(STATUS_IDLE, 1, 4000, "idle once ch_wb_ready returns");
+    wait_cycles(8);
+    check_memory_image("after initializes taken in a stop");
+    // nothing else writes this node
+    check_count++;
+    if (node_mem.exists(longint'(node_address(0, fresh))))
+      fail($sformatf("L0 node %0d, whose initialize was refused, was written", fresh));
+
+    // 200 initializes back to back while idle, and a root commit among them
+    cph_latency = 30;
+    expect_status(STATUS_IDLE, 1, "idle before the initializes");
+    start_serial = serial_count;
+    for (int i = 0; i < 200; i++) issue_init(0, (7 << 9) + i);
+    while (work_pending()) begin
+      read_status(status);
+      polls++;
+      check_count++;
+      if (!status[STATUS_IDLE]) begin
+        if (idle_low_polls == 0)
+          fail($sformatf("STATUS.idle is 0 while only initializes run (%0d of 200 presented): %h",
+                         serial_count - start_serial, status));
+        idle_low_polls++;
+      end
+      if (!committed && serial_count - start_serial >= 20) begin
+        write_root(6, value);
+        root[6] = value;
+        root_touched[6] = 1;
+        committed = 1;
+        check_count++;
+        if (!work_pending()) fail("the initializes were all answered before the root commit ended");
+        expect_status(STATUS_REFUSED, 0, "root commit while initializes run");
+      end
+    end
+    note($sformatf("200 initializes while idle: %0d STATUS reads, %0d with idle 0", polls, idle_low_polls));
+    check_count++;
+    if (!committed) fail("the initializes were all answered before the root commit began");
+    expect_status(STATUS_IDLE, 1, "idle after the initializes");
+    check_roots("after the initializes");
+  endtask
+
+  // +test=reset_commit
+
+  // A commit written at once, as bring-up does after ready, must be taken and read back.
+  task commit_at_once(input int kind, input string when);
+    bit [15:0] address;
+    bit [31:0] value;
+    bit [31:0] status;
+    case (kind % 4)
+      0: begin
+        address = REG_KEY_HI;
+        value = 32'h89AB_CDEF;
+      end
+      1: begin
+        address = REG_BASE_HI;
+        value = 32'h0000_CDEF;
+      end
+      2: begin
+        address = REG_OFFSET0 + 16'(4 * ((kind / 4) % 4));
+        value = 32'h0000_8900 + 32'(kind);
+      end
+      default: begin
+        // ROOT_INDEX is 0 after rst_n
+        address = REG_ROOT_HI;
+        value = 32'h00AB_CDEF;
+      end
+    endcase
+    reg_write(address, value);
+    read_status(status);
+    check_count++;
+    if (status[STATUS_REFUSED]) begin
+      fail($sformatf("commit of 0x%04h %s refused: STATUS %h", address, when, status));
+      reg_write(REG_STATUS, 32'd1 << STATUS_REFUSED);
+    end
+    reg_expect(address, value, $sformatf("commit %s", when));
+  endtask
+
+  // after rst_n: the first STATUS read that shows ready shows idle too
+  task commit_at_ready(input int kind, input string when);
+    bit [31:0] status;
+    int polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (!status[STATUS_READY] && polls < 100);
+    check_count += 2;
+    if (!status[STATUS_READY]) begin
+      fail($sformatf("%s: STATUS.ready not 1 after %0d reads", when, polls));
+      finish_fail();
+    end
+    if (!status[STATUS_IDLE])
+      fail($sformatf("%s: the first STATUS read that shows ready shows idle 0 (%h)", when, status));
+    commit_at_once(kind, when);
+  endtask
+
+  task test_reset_commit();
+    int lines [$];
+    bit [31:0] status;
+    for (int i = 0; i < 24; i++) lines.push_back(line_of(i % 4, i % 3, i % 2, i % 4, i % 8));
+    commit_at_ready(0, "after power-up");
+
+    // rst_n at its minimum length while idle, and in mid-traffic
+    for (int episode = 1; episode <= 6; episode++) begin
+      string when;
+      if (episode % 2 == 0) begin
+        bring_up(1, 1, 4);
+        line_mode = LINES_MIXED;
+        random_traffic(48, lines, 50);
+        wait_cycles(80 + 41 * episode);
+        note_traffic_at_reset($sformatf("episode %0d", episode));
+        when = $sformatf("after rst_n in mid-traffic (episode %0d)", episode);
+      end else begin
+        wait_cycles(13 * episode);
+        when = $sformatf("after rst_n while idle (episode %0d)", episode);
+      end
+      core_reset(RST_N_MIN_EDGES);
+      reset_models_after_core_reset();
+      line_mode = LINES_EARLY;
+      commit_at_ready(episode, when);
+    end
+
+    // A read, then a write, refused while enable is 0. Once its second response has been
+    // taken nothing is outstanding, so a STATUS read one reg_clk cycle later must show idle.
+    bring_up(0, 1, 4);
+    for (int k = 0; k < 2; k++) begin
+      string what = k ? "write" : "read";
+      expect_status(STATUS_IDLE, 1, $sformatf("idle before the refused %s", what));
+      issue(k ? OP_WRITE : OP_READ, lines[k]);
+      while (work_pending() || line_q.size() > 0) @(posedge vif.clk);
+      #(IDLE_AFTER_RESPONSE_NS);
+      reg_read(REG_STATUS, status, 1);
+      check_count++;
+      if (!status[STATUS_IDLE])
+        fail($sformatf("STATUS.idle is 0 %0.1f ns after the second response of a refused %s: %h",
+                       IDLE_AFTER_RESPONSE_NS, what, status));
+      commit_at_once(7 + k, $sformatf("after a refused %s", what));
+    end
+  endtask
+
+  // +test=reset_read
+
+  // A register read cut by rst_n falling the given time after rp_req rises. The host holds its
+  // request until rp_ack, over the reset. The read must return its word, or STATUS.aborted must
+  // show after the reset that it was dropped.
+  task read_cut_by_core_reset(input bit [15:0] address, input bit [31:0] expected, input real delay_ns,
+                              inout int right, inout int aborted);
+    logic [31:0] word = 'x;
+    bit [31:0] status;
+    int waited = 0;
+    reg_busy = 1;
+    @(posedge vif.reg_clk);
+    #1.0;
+    vif.rp_write = 0;
+    vif.rp_addr = address;
+    vif.rp_wdata = '0;
+    vif.rp_req = 1;
+    fork
+      begin
+        #(delay_ns);
+        vif.rst_n = 0;
+        repeat (RST_N_MIN_EDGES) @(posedge vif.clk);
+        #0.1;
+        vif.rst_n = 1;
+        rst_release_time = $realtime;
+      end
+      begin
+        while (vif.rp_ack !== 1'b1 && waited < 300) begin
+          @(negedge vif.reg_clk);
+          waited++;
+        end
+        if (vif.rp_ack !== 1'b1) fail($sformatf("no rp_ack for a read of 0x%04h cut by rst_n %0.1f ns in", address, delay_ns));
+        word = vif.rp_rdata;
+        @(posedge vif.reg_clk);
+        #1.0;
+        vif.rp_req = 0;
+      end
+    join
+    waited = 0;
+    while (vif.rp_ack !== 1'b0 && waited < 300) begin
+      @(negedge vif.reg_clk);
+      waited++;
+    end
+    reg_busy = 0;
+    reset_models_after_core_reset();
+    read_status(status);
+    check_count++;
+    if (word === expected) right++;
+    if (status[STATUS_ABORTED]) begin
+      aborted++;
+      reg_write(REG_STATUS, 32'd1 << STATUS_ABORTED);
+    end else if (word !== expected) begin
+      fail($sformatf("read of 0x%04h cut by rst_n %0.1f ns after rp_req rose returned %h, expected %h, and aborted is clear",
+                     address, delay_ns, word, expected));
+    end
+  endtask
+
+  // time from rp_req rising to rp_ack at the host, for a plain read
+  task read_span(input bit [15:0] address, output real span);
+    real start;
+    int waited = 0;
+    reg_busy = 1;
+    @(posedge vif.reg_clk);
+    #1.0;
+    vif.rp_write = 0;
+    vif.rp_addr = address;
+    vif.rp_req = 1;
+    start = $realtime;
+    while (vif.rp_ack !== 1'b1 && waited < 200) begin
+      @(negedge vif.reg_clk);
+      waited++;
+    end
+    span = $realtime - start;
+    @(posedge vif.reg_clk);
+    #1.0;
+    vif.rp_req = 0;
+    while (vif.rp_ack !== 1'b0 && waited < 400) begin
+      @(negedge vif.reg_clk);
+      waited++;
+    end
+    reg_busy = 0;
+  endtask
+
+  task test_reset_read();
+    bit [55:0] selected = 56'h00_5E1E_C700_0042D3;
+    bit [55:0] value;
+    real span;
+    int right;
+    int aborted;
+    int reads;
+    wait_status(STATUS_READY, 1, 2000, "ready after rst_n");
+    wait_status(STATUS_IDLE, 1, 200, "idle after rst_n");
+    // Root 0, which rst_n selects, holds another word, so a read done after the reset shows.
+    write_root(0, 56'h00_0000_0000_1111);
+    write_root(5, selected);
+    root[5] = selected;
+    root_touched[5] = 1;
+
+    // rst_n falling at every step from rp_req rising until past the acknowledge, the steps of
+    // the ID reads half way between those of the ROOT_LO reads
+    for (int target = 0; target < 2; target++) begin
+      bit [15:0] address = target == 0 ? REG_ROOT_LO : REG_ID;
+      bit [31:0] expected = target == 0 ? selected[31:0] : ID_VALUE;
+      string name = target == 0 ? "ROOT_LO" : "ID";
+      if (target == 0) reg_write(REG_ROOT_INDEX, 32'd5);
+      read_span(address, span);
+      right = 0;
+      aborted = 0;
+      reads = 0;
+      for (real delay = 0.5 * target * RESET_READ_STEP_NS; delay <= span + 2.0; delay += RESET_READ_STEP_NS) begin
+        if (target == 0) reg_write(REG_ROOT_INDEX, 32'd5);
+        read_cut_by_core_reset(address, expected, delay, right, aborted);
+        reads++;
+      end
+      note($sformatf("%s: rp_ack at the host %0.1f ns after rp_req; %0d reads cut by rst_n, %0d returned their word, %0d reported as aborted",
+                     name, span, reads, right, aborted));
+      check_count++;
+      if (right == 0 || aborted == 0)
+        fail($sformatf("the sweep over reads of %s did not reach both ends of the access", name));
+    end
+    wait_status(STATUS_READY, 1, 200, "ready at the end");
+    read_root(5, value);
+    check_count++;
+    if (value !== selected) fail($sformatf("root 5 changed over the resets: %h, expected %h", value, selected));
+  endtask
+
+  // +test=late_pads
+
+  // Full misses on different L3 nodes, 16 in flight, each line right after its descriptor and
+  // every pad late, so that the lanes fill with objects waiting for pads. The ch_in monitor
+  // of every run bounds how long ch_in_ready stays low meanwhile.
+  task test_late_pads();
+    int peak = 0;
+    bring_up(1, 1, LATE_PADS_ROOTS);
+    note($sformatf("%0d lanes", lanes));
+    ch_latency = 40;
+    cph_latency = 200;
+    cph_credit_delay = 0;
+    line_mode = LINES_EARLY;
+    for (int round = 0; round < LATE_PADS_READS / LATE_PADS_ROOTS; round++) begin
+      for (int r = 0; r < LATE_PADS_ROOTS; r++)
+        issue(OP_READ, line_of(r, round, (r + round) % 8, r % 8, round), 4, 0);
+      while (work_pending() || line_q.size() > 0) begin
+        @(posedge vif.clk);
+        if (outstanding_count > peak) peak = outstanding_count;
+      end
+      // the stop empties the cache, so the next round misses every level again
+      stop_idle($sformatf("after round %0d", round));
+      restart();
+    end
+    foreach (done_q[i])
+      if (done_q[i].stim.group == 4) begin
+        check_count++;
+        if (done_q[i].fetches != 4)
+          fail($sformatf("%s took %0d node reads, not a miss at every level", describe(done_q[i]), done_q[i].fetches));
+      end
+    check_count++;
+    if (peak < ENGINE_IDS) fail($sformatf("at most %0d reads were in flight, not %0d", peak, ENGINE_IDS));
+    stop_idle("at the end");
+  endtask
+
   task run(real clock_period);
     period_ns = clock_period;
     drive_ns = period_ns * 0.2;
@@ -2980,6 +3441,9 @@ class ite_bench;
     check_count = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("ch_in_stall_bound=%d", ch_in_stall_bound)) ch_in_stall_bound = CH_IN_STALL_BOUND;
+    if (!$value$plusargs("reg_ack_bound=%d", reg_ack_bound)) reg_ack_bound = REG_ACK_BOUND;
+    if (!$value$plusargs("fe_req_ready_low_bound=%d", fe_ready_low_bound)) fe_ready_low_bound = FE_REQ_READY_LOW_BOUND;
     rng_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     if (rng_state == 0) rng_state = 1;
     clear_counters();
@@ -2995,6 +3459,7 @@ class ite_bench;
       reset_edge_counter();
       core_loop();
       reg_monitor();
+      reg_ack_timer();
       time_limit();
     join_none
     reference_self_test();
@@ -3019,11 +3484,16 @@ class ite_bench;
       "reset":       test_reset();
       "reset_access": test_reset_access();
       "random":      test_random();
+      "idle_rules":  test_idle_rules();
+      "reset_commit": test_reset_commit();
+      "reset_read":  test_reset_read();
+      "late_pads":   test_late_pads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_quiet();
     if (error_count != 0) finish_fail();
+    print_monitor_figures();
     $display("test %s: %0d checks, %0d requests, %0d node reads, %0d node writes, %0d nonces, %0d register accesses, %0d cycles",
              test_name, check_count, serial_count, node_reads, node_writes, nonce_count, reg_accesses, cycle);
     $display("responses: %0d pass, %0d integrity failure, %0d refused", status_count[ST_PASS],
@@ -3041,6 +3511,15 @@ class ite_bench;
 endclass
 
 module ite_tb;
+
+  // Lane count of the engine: ITE_TB_LANES sets it for the lane runs
+  // (scripts/lanes.mk). Without it the engine is instantiated with no
+  // parameter, since a netlist has none.
+`ifdef ITE_TB_LANES
+  localparam int LANES = `ITE_TB_LANES;
+`else
+  localparam int LANES = 4;
+`endif
 
   logic clk;
   logic reg_clk;
@@ -3088,7 +3567,13 @@ module ite_tb;
   `ITE_TB_INPUT(scan_in, 16)
   `undef ITE_TB_INPUT
 
+`ifdef ITE_TB_LANES
+  ite #(
+    .LANES (LANES)
+  ) dut (
+`else
   ite dut (
+`endif
     .clk              (clk),
     .rst_n            (pin_rst_n),
     .reg_clk          (reg_clk),
@@ -3148,6 +3633,7 @@ module ite_tb;
   initial begin
     #0.001;
     bench = new(bench_if);
+    bench.lanes = LANES;
     bench.run(period_ns);
   end
 

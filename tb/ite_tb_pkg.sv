@@ -71,6 +71,19 @@ package ite_tb_pkg;
   localparam int CONTENDED_BOUND_TENTHS = 102;
   localparam int ENGINE_IDS = 16;
 
+  // bounds of the port monitors of every run, each also a plusarg
+  localparam int CH_IN_STALL_BOUND = 16;
+  localparam int REG_ACK_BOUND = 16;
+  localparam int FE_REQ_READY_LOW_BOUND = 0;
+
+  // idle after a refused request: one reg_clk cycle for STATUS to follow
+  localparam real IDLE_AFTER_RESPONSE_NS = 10.0;
+
+  // register reads cut by rst_n, and full misses with late pads
+  localparam real RESET_READ_STEP_NS = 0.7;
+  localparam int LATE_PADS_ROOTS = 50;
+  localparam int LATE_PADS_READS = 200;
+
   // when the channel sends a request's line
   localparam int LINES_EARLY = 0;
   localparam int LINES_LATE = 1;
