@@ -1,5 +1,5 @@
 # Hand-off folder for chip integration, from the final database of a make
-# signoff run (make handoff-folder; eco/eco.mk runs it on the ECO's build). Included after flow/final.mk and flow/checks.mk, whose views
+# signoff run. Included after flow/final.mk and flow/checks.mk, whose views
 # and check reports it collects.
 
 HANDOFF_DIR := $(BUILD)/handoff
@@ -30,7 +30,9 @@ HANDOFF_FILES := ite.gds ite.odb ite.def ite.lef ite.v ite_physical.v notch_pins
     rules.rpt cell_counts.txt scan_chains.rpt scan_chains_ordered.rpt scan_chains_ordered.order integration.rst
 HANDOFF_PATHS := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 
-.PHONY: handoff-folder handoff-files handoff-cases
+.PHONY: handoff handoff-folder handoff-files handoff-cases
+
+handoff: handoff-folder
 
 # copies of the final layout, the views and the check reports
 HANDOFF_COPY = @mkdir -p $(@D) && cp $< $@

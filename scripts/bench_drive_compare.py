@@ -19,7 +19,8 @@ For each simulator and test the 'after' bench has to show, against the 'before' 
     changes of one port in one time step count as the last, and time zero, before the
     bench's first drive, is left out;
   - the same lines of the bench's own report (test, note, FIGURE, responses, BENCH), and
-    BENCH PASS.
+    BENCH PASS. The FIGURE lines of monitors that only the 'after' bench has (--after-only)
+    are left out of that comparison, but each must be in every run of the 'after' bench.
 Builds and runs each have a time budget (--build-budget, --run-budget, from
 scripts/budgets.mk), and the report gives every build's and run's time against it.
 A run fails when a simulator or a build fails or reaches its budget, when a trace is missing or
@@ -142,7 +143,7 @@ def compare_trace(before_path, after_path, groups, windows):
     return counts, first, first_any
 
 
-def compare_runs(before, after):
+def compare_runs(before, after, after_only=()):
     """Returns (problems, notes, counts) for two finished runs of one test.
 
     A port trace sample counts as the same when its line is identical. Two kinds of other
@@ -196,6 +197,11 @@ def compare_runs(before, after):
         problems.append(str(error))
     report_a = [line for line in before["text"].splitlines() if REPORT.match(line)]
     report_b = [line for line in after["text"].splitlines() if REPORT.match(line)]
+    for name in after_only:
+        own = [line for line in report_b if line.split()[:2] == ["FIGURE", name]]
+        if not own:
+            problems.append("the after bench printed no FIGURE %s" % name)
+        report_b = [line for line in report_b if line not in own]
     counts["report lines"] = len(report_b)
     counts["figures"] = [line for line in report_b if line.startswith("FIGURE ")]
     difference = first_line_difference(report_a, report_b)
@@ -212,6 +218,8 @@ def main():
     parser.add_argument("--before", nargs="+", required=True, help="the files of the earlier bench, in order")
     parser.add_argument("--after", nargs="+", help="the files of the later bench; design.json's bench by default")
     parser.add_argument("--tests", required=True, help="comma-separated bench tests")
+    parser.add_argument("--after-only", default="",
+                        help="comma-separated FIGURE names that only the after bench prints")
     parser.add_argument("--verilator-build", default="",
                         help="command with {files}, {top} and {dir} that builds {dir}/bench; empty: no Verilator runs")
     parser.add_argument("--verilator-start", default="", help="run-time flags of Verilator's start values")
@@ -315,7 +323,8 @@ def main():
                 if not re.search(r"^BENCH PASS$", text, re.M):
                     problems.append("%s bench: no BENCH PASS" % name)
                 runs[name] = {"text": text, "trace": trace, "inputs": inputs}
-            differences, notes, counts = compare_runs(runs["before"], runs["after"])
+            differences, notes, counts = compare_runs(runs["before"], runs["after"],
+                                                      [n for n in args.after_only.split(",") if n])
             problems += differences
             samples = "/".join(str(counts.get(k, "-")) for k in ("clk", "reg_clk", "resets"))
             figures = "; ".join(line[len("FIGURE "):] for line in counts.get("figures", [])) or "no figures"

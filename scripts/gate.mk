@@ -20,12 +20,12 @@ GATE_WINDOW_TESTS := mixed_lines,early_lines
 
 # The fault that sign-off's gate-level runs showed (runs/gatesim_same_start.rst):
 # the decode of ch_in_side[59:58] for the fill's lane pick, held at its value for
-# 11, which it kept there. Release 1.2's netlist had it in two cells. In release
-# 1.3's the decode is two OR2 cells and the two inputs' inverters, which the
-# entry multiplexers also read, so all four are held. The names are those of
+# 11, which it kept there. Release 1.2's netlist had it in two cells. In this
+# synthesis the decode is two OR2 cells and the two inputs' inverters, which
+# other cells also read, so all four are held. The names are those of
 # this synthesis of the RTL, and each cell must read the nets named after @.
-GATE_CASE_STUCK := _17576_@_12285_,ch_in_side[58] Y 1 _17575_@_13060_,ch_in_side[59] Y 1 \
-    _15668_@ch_in_side[59] Y 0 _16630_@ch_in_side[58] Y 0
+GATE_CASE_STUCK := _17680_@_12685_,ch_in_side[58] Y 1 _17605_@_13025_,ch_in_side[59] Y 1 \
+    _15762_@ch_in_side[59] Y 0 _16163_@ch_in_side[58] Y 0
 
 .PHONY: gate-same-start gate-same-start-case gate-same-start-final sim-stale-case time-budget-case
 
@@ -72,21 +72,12 @@ time-budget-case: $(SYNTH_NETLIST)
 	    echo "case time budget of a timed command caught"
 
 # sign-off: the synthesized and the final netlist against the RTL on every
-# test from a random start, and on the window tests from an unknown one too.
-# From an unknown start release 1.3's netlists carry unknowns further than
-# its RTL does (test=config: the lane pick's mux of the counter flags passes
-# on the flags of entries not yet taken), so here every test runs from
-# random values. ECO 1 clears those flags at reset, and eco/eco.mk runs
-# every test from an unknown start on its netlists.
+# test, from an unknown start and from random values
 GATE_FINAL_JOBS ?= 12
 gate-same-start-final: $(SYNTH_NETLIST) $(FLOW_DIR)/8_2_final.v
 	$(PYTHON) scripts/gate_same_start.py $(GATE_ARGS) --jobs $(GATE_FINAL_JOBS) --netlist synth=$(SYNTH_NETLIST) \
-	    --netlist final=$(FLOW_DIR)/8_2_final.v --tests $(GATE_ALL_TESTS) --starts random:1 --out $(GATE_DIR)/all_random \
-	    2>&1 | tee $(GATE_DIR).all_random.txt; status=$${PIPESTATUS[0]}; \
-	$(PYTHON) scripts/gate_same_start.py $(GATE_ARGS) --jobs $(GATE_FINAL_JOBS) --netlist synth=$(SYNTH_NETLIST) \
-	    --netlist final=$(FLOW_DIR)/8_2_final.v --tests $(GATE_WINDOW_TESTS) --starts x \
-	    --out $(GATE_DIR)/windows_x 2>&1 | tee $(GATE_DIR).windows_x.txt; \
-	    test $$status -eq 0 && test $${PIPESTATUS[0]} -eq 0
+	    --netlist final=$(FLOW_DIR)/8_2_final.v --tests $(GATE_ALL_TESTS) --starts x,random:1 --out $(GATE_DIR)/all \
+	    2>&1 | tee $(GATE_DIR).all.txt; test $${PIPESTATUS[0]} -eq 0
 
 # The smallest case of a fault of Verilator 5.046 (doc/design_review.rst, case 22):
 # the bench around nine gates of the lane pick, started from random values (seed 2).
@@ -133,11 +124,15 @@ sim-stale-case:
 	        echo "sim-stale-case: stale decodes where none are expected"; exit 1; fi
 
 # The bench's drive of the engine's inputs against the drive of release 1.1
-# (BENCH_BEFORE, taken from the repository's history): every test on the RTL
-# with both benches, in Verilator from random values (seed 1) and in the
-# four-state simulator from an unknown start, port and input traces compared
-# (scripts/bench_drive_compare.py).
+# (BENCH_BEFORE, taken from the repository's history): every test of that
+# bench on the RTL with both benches, in Verilator from random values (seed 1)
+# and in the four-state simulator from an unknown start, port and input
+# traces compared (scripts/bench_drive_compare.py). The port monitors that
+# release 1.1's bench lacks print figures that are left out of the report
+# comparison.
 BENCH_BEFORE := 4f6b07d
+BENCH_BEFORE_TESTS := directed,tamper,victims,early_lines,worst,config,init,workload,mixed_lines,reset,reset_access,random
+BENCH_AFTER_ONLY := ch_in_stall_cycles,reg_ack_cycles,fe_req_ready_low_cycles
 BENCH_COMPARE_DIR := $(BUILD)/bench_drive
 BENCH_COMPARE_MONITORS := tb/ite_port_trace.sv tb/ite_input_trace.sv
 BENCH_COMPARE_VERILATOR := $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -156,7 +151,7 @@ $(BENCH_COMPARE_DIR)/before/ite_tb.sv:
 
 bench-drive-compare: $(BENCH_COMPARE_DIR)/before/ite_tb.sv
 	rm -rf $(BENCH_COMPARE_DIR)/all
-	$(PYTHON) scripts/bench_drive_compare.py $(BENCH_COMPARE_ARGS) --tests $(GATE_ALL_TESTS) \
+	$(PYTHON) scripts/bench_drive_compare.py $(BENCH_COMPARE_ARGS) --tests $(BENCH_BEFORE_TESTS) --after-only $(BENCH_AFTER_ONLY) \
 	    --verilator-build "$(BENCH_COMPARE_VERILATOR)" --verilator-start "+verilator+rand+reset+2 +verilator+seed+1" \
 	    --simulator "$(GATE_RTL_RUN)" --jobs $(GATE_JOBS) --build-budget $(BUDGET_BENCH_BUILD) --run-budget $(BUDGET_BENCH_RUN) \
 	    --out $(BENCH_COMPARE_DIR)/all \
@@ -170,7 +165,7 @@ bench-drive-compare-case: $(BENCH_COMPARE_DIR)/before/ite_tb.sv
 	sed 's/@(bench_if.name); pin_/@(bench_if.name); #0.001 pin_/' tb/ite_tb.sv > $(BENCH_COMPARE_DIR)/case/ite_tb.sv
 	! cmp -s tb/ite_tb.sv $(BENCH_COMPARE_DIR)/case/ite_tb.sv
 	@$(PYTHON) scripts/bench_drive_compare.py $(BENCH_COMPARE_ARGS) --after tb/ite_tb_pkg.sv $(BENCH_COMPARE_DIR)/case/ite_tb.sv \
-	    --tests directed --simulator "$(GATE_RTL_RUN)" --build-budget $(BUDGET_BENCH_BUILD) --run-budget $(BUDGET_BENCH_RUN) \
+	    --tests directed --after-only $(BENCH_AFTER_ONLY) --simulator "$(GATE_RTL_RUN)" --build-budget $(BUDGET_BENCH_BUILD) --run-budget $(BUDGET_BENCH_RUN) \
 	    --out $(BENCH_COMPARE_DIR)/case > $(BENCH_COMPARE_DIR).case.txt 2>&1; \
 	    status=$$?; cut -c1-300 $(BENCH_COMPARE_DIR).case.txt; \
 	    if test $$status -ne 1 || ! grep -q '^  input .* differs at change' $(BENCH_COMPARE_DIR).case.txt; then \
