@@ -37,7 +37,9 @@ SIM_CASE_RUN ?= $(SIM) --threads 1 --seed 2 -f
 # the bench with the profiling monitor bound in (scripts/profile.mk)
 PROFILE_SIM ?= $(SIM) --threads 1
 
-# the bench at one lane count (scripts/lanes.mk): $(1) the file list, $(2) LANES
+# the bench's runs outside design.json's list (scripts/bench_extra.mk): $(1)
+# the file list, $(2) LANES
+BENCH_RUN = $(SIM) --threads 1 -f $(1) --top ite_tb
 BENCH_LANES_RUN = $(SIM) --threads 1 -f $(1) --top ite_tb +define+ITE_TB_LANES=$(2)
 
 SYNTH_THREADS ?= 4
