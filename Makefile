@@ -55,7 +55,7 @@ MODEL_BUILD ?= $(BUILD)/model
 -include scripts/profile.mk
 -include scripts/gate.mk
 -include scripts/hash_lane.mk
--include scripts/lanes.mk
+-include scripts/bench_extra.mk
 
 FLOORPLAN_CHECK_TARGET ?= floorplan-check
 
@@ -120,7 +120,7 @@ signoff-bench:
 # Each step runs in its own make, and one that can't run counts as failed.
 CI_STEPS := signoff-bench model-test xprop synth output-registers equiv-rtl gate-same-start gate-same-start-case time-budget-case \
     sim-stale-case place-ci place-ci-cases $(PLACE_TARGET) ir-cases equiv-place early $(FLOORPLAN_CHECK_TARGET) \
-    clmul-proof hash-lane-test bench-lanes bench-lanes-case
+    clmul-proof hash-lane-test bench-rules bench-lanes bench-lanes-case
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -185,7 +185,7 @@ ir-corners: $(FLOW_DIR)/8_2_final.def $(SYNTH_NETLIST)
 # From a clean checkout to GDS and the hand-off views, then the project's
 # own checks on the final layout and the whole sign-off run. Outside CI.
 # Every step runs, and the target fails if any of them did.
-SIGNOFF_STEPS := bench-drive-compare bench-drive-compare-case final scan-sim scan-sim-cases layout-checks layout-checks-cases xprop-final gate-same-start-final bumps signoff-run \
+SIGNOFF_STEPS := bench-drive-compare bench-drive-compare-case bench-release-case final scan-sim scan-sim-cases layout-checks layout-checks-cases xprop-final gate-same-start-final bumps signoff-run \
     ir-corners
 signoff:
 	@passed=0; failed=0; \

@@ -68,10 +68,7 @@
       "+test=mixed_lines",
       "+test=reset",
       "+test=reset_access",
-      "+test=random",
-      "+test=idle_rules",
-      "+test=reset_commit",
-      "+test=reset_read"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

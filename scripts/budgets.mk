@@ -36,8 +36,8 @@ BUDGET_GATE_FINAL := 2700
 BUDGET_BENCH_BUILD := 300
 BUDGET_BENCH_RUN := 300
 
-# The bench's late_pads run at 3, 4 and 5 lanes on the RTL and its bad case
-# (scripts/lanes.mk): 0.8 to 1.9 s each, build included.
+# The bench's runs outside design.json's list on the RTL, and their bad
+# cases (scripts/bench_extra.mk): 0.8 to 1.9 s each, build included.
 BUDGET_BENCH_LANES := 300
 
 # Four-state reset check, one start: RTL 0.2 s, final netlist 12.2 s.

@@ -72,11 +72,14 @@ time-budget-case: $(SYNTH_NETLIST)
 	    echo "case time budget of a timed command caught"
 
 # sign-off: the synthesized and the final netlist against the RTL on every
-# test, from an unknown start and from random values
+# test, those of scripts/bench_extra.mk at four lanes too, from an unknown
+# start and from random values
 GATE_FINAL_JOBS ?= 12
+GATE_FINAL_TESTS = $(GATE_ALL_TESTS),$(subst $(eval) ,$(comma),$(BENCH_RULE_TESTS))
+comma := ,
 gate-same-start-final: $(SYNTH_NETLIST) $(FLOW_DIR)/8_2_final.v
 	$(PYTHON) scripts/gate_same_start.py $(GATE_ARGS) --jobs $(GATE_FINAL_JOBS) --netlist synth=$(SYNTH_NETLIST) \
-	    --netlist final=$(FLOW_DIR)/8_2_final.v --tests $(GATE_ALL_TESTS) --starts x,random:1 --out $(GATE_DIR)/all \
+	    --netlist final=$(FLOW_DIR)/8_2_final.v --tests $(GATE_FINAL_TESTS) --starts x,random:1 --out $(GATE_DIR)/all \
 	    2>&1 | tee $(GATE_DIR).all.txt; test $${PIPESTATUS[0]} -eq 0
 
 # The smallest case of a fault of Verilator 5.046 (doc/design_review.rst, case 22):
