@@ -3279,6 +3279,7 @@ class ite_bench;
                               inout int right, inout int aborted);
     logic [31:0] word = 'x;
     bit [31:0] status;
+    logic clk_before;
     int waited = 0;
     reg_busy = 1;
     @(posedge vif.reg_clk);
@@ -3289,7 +3290,14 @@ class ite_bench;
     vif.rp_req = 1;
     fork
       begin
-        #(delay_ns);
+        // rst_n falls 11 ps after the sweep point, or 100 ps after a rising edge of clk within
+        // 10 ps of it. On the edge itself the simulator's order of events decides which edge
+        // takes the fall, and the RTL and the netlists differ there.
+        if (delay_ns > 0.01) #(delay_ns - 0.01);
+        clk_before = vif.clk;
+        #0.02;
+        if (clk_before === 1'b0 && vif.clk === 1'b1) #0.09;
+        else #0.001;
         vif.rst_n = 0;
         repeat (RST_N_MIN_EDGES) @(posedge vif.clk);
         #0.1;
