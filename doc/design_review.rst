@@ -25,7 +25,16 @@ documents that still described release 1.3 (the interface's Resets
 section and the README), and it named two unset words in the lanes'
 queues (a free slot's ready flag, which the event match leaves unknown, and
 the candidate's ID while no candidate is valid) as risks that no run shows
-reaching a port. The table keeps each fault's
+reaching a port. Cases 26 to 29 came from simulating release 1.4 at its
+ports against the interface, with four and three lanes. Their change was
+reviewed from the interface, the specification and the change alone: an
+initialize in the cycle that ``enable`` rises or falls, initializes around
+a refused read, a stop with dirty rows and writebacks at each phase, op-3
+requests, the flushed flag against served writes, the slot counts at three,
+four and five lanes, and a reset in each state of a register access. An
+internal monitor of the idle conditions ran beside every test at three to
+five lanes and beside random traffic with ``enable`` toggled, and failed
+on release 1.4. It found no fault in the RTL. The table keeps each fault's
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Testbench runs are named by their plusargs (see
 ``tb/README.rst``). Every named run exists and passes on the current design,
@@ -339,13 +348,54 @@ except where the row says open; the figures are in the README and in
        of entries not yet taken.
      - medium: a gate-level regression from unknown values stops; from
        random values the netlists match the RTL
-     - ECO 1 (release 1.4): the reset that clears ``e_valid`` clears
-       ``e_ctr_valid`` too (``eco/ite_eco1.patch``), added on the routed
-       database of release 1.3 as 80 AND gates at the flags' data inputs
-       (``runs/eco1_reset.rst``).
-     - ``make eco-same-start`` (make signoff): every test from an unknown
-       start and from random values, the patched synthesized netlist and
-       the ECO's final netlist against the patched RTL; its failing case
-       ``eco-same-start-release``, release 1.3's final netlist, which still
-       fails at edge 21085; ``make xprop`` and ``xprop-final``; sign-off of
-       ``signoff/ite_eco1.toml``.
+     - The reset that clears ``e_valid`` clears ``e_ctr_valid`` too. It was
+       first made as ECO 1 on release 1.3's routed database
+       (``runs/eco1_reset.rst``) and is in the RTL from release 1.5.
+     - ``make gate-same-start-final`` (make signoff): every test from an
+       unknown start and from random values, the synthesized and the final
+       netlist against the RTL; ``make xprop`` and ``xprop-final``.
+   * - 26
+     - With ``enable`` cleared while a write still waits for its pads, an
+       initialize of the write's L0 node is served: it is reported done,
+       and the stop then writes the write's dirty node over it. Initializes
+       taken while the stop writes dirty rows back are served too. And
+       with 200 initializes sent while idle, ``STATUS.idle`` falls, so a
+       root commit among them is refused. The dispatch refused an
+       initialize only while ``enable`` was 1, and idle counted initialize
+       entries and initialize writes.
+     - high: a re-initialization during a drain is reported done and lost
+     - One condition, the interface's idle, gates ``STATUS.idle``, the
+       commits and the initializes. Idle counts every read, write and
+       reserved request, refused ones included, and no initialize.
+     - ``test=idle_rules`` (bench, sign-off's gate-level runs); release 1.4
+       fails it at cycle 2875.
+   * - 27
+     - After ``rst_n``, ``STATUS.idle`` rises about 130 cycles after
+       ``ready``, so a key, base, offset or root commit made as soon as
+       ``ready`` reads 1 is refused (5 of 8 resets). The lookup's flushed
+       flag reset to 0 and was cleared while any entry was valid, refused
+       ones included, so idle waited for a sweep of all 64 sets after the
+       walk and after every refused read or write.
+     - high: a lost key commit leaves H = 0 and no counter authenticated
+     - The walk sets the flushed flag, and refused requests neither hold
+       off the sweep nor clear the flag. Idle rises on the edge of ready.
+     - ``test=reset_commit``; release 1.4 fails it at cycle 201.
+   * - 28
+     - With ``LANES`` = 3, 48 node slots beside 16 line slots can be owed to
+       the 48 slots of the lanes' queues, so with pads 200 cycles late
+       ``ch_in_ready`` stays low for 149 cycles, waiting on the cipher
+       pipeline.
+     - medium: the laid-out block has four lanes, where the count was right
+     - ``NODE_SLOTS`` = 16 x ``LANES`` - 16, with its width from ``LANES``.
+     - ``make bench-lanes`` (CI): ``test=late_pads`` at 3, 4 and 5 lanes
+       within the bench's bound of 16 cycles; release 1.4 at three lanes
+       fails it with 152 cycles; the bad case ``bench-lanes-case``.
+   * - 29
+     - A register read cut by ``rst_n`` while its acknowledge crosses back
+       to ``reg_clk`` completes with ``rp_rdata`` = 0, and ``aborted``
+       stays clear. The read word's clock gate opened in reset and cleared
+       the word.
+     - medium: a wrong register word that nothing marks
+     - The read word is left alone in reset.
+     - ``test=reset_read``: ``rst_n`` swept over a ``ROOT_LO`` and an
+       ``ID`` read; release 1.4 fails it at cycle 8510.

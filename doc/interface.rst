@@ -13,7 +13,8 @@ the payload stable until the transfer, and valid never depends on ready.
 Ports
 -----
 
-``LANES`` is the number of hash lanes (4). It changes no port.
+``LANES`` is the number of hash lanes, 3 to 5 (4 in this block). It changes
+no port.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +251,8 @@ Node format
 
 A node is 64 bytes, eight 64-bit words ``w[0..7]``. Word i holds counter
 ``c[i]`` in bits 55:0 and MAC bits ``7i+6 .. 7i`` in bits 62:56. Bit 63 is
-written as 0 and ignored on reads.
+written as 0 and ignored on reads. Counters count modulo 2^56, the root
+counters too.
 
 A node at level k with index n and parent counter p is intact when
 
@@ -311,11 +313,18 @@ Request descriptor
      - line index L (read, write); for initialize: bits 17:16 the level and
        bits 15:0 the node index
 
+The node index of an initialize is not checked against the size of its
+level.
+
 The front end gives each outstanding request its own ID. A read or write is
 outstanding from its descriptor transfer until its second response has been
 taken, an initialize until its only response has been taken. A descriptor
 with the ID of an outstanding request is a protocol error whose outcome is
 not defined.
+
+``fe_req_ready`` is 1 from the end of the tag walk until the next
+``rst_n``, so a descriptor is taken on the first rising edge at which it is
+valid.
 
 Response word
 ~~~~~~~~~~~~~
@@ -356,17 +365,19 @@ different IDs come in any order.
 A read or write whose path fails verification gets status 1 in both
 responses and changes no counter. A request taken while it can't be served
 gets status 2 in all its responses: a read or write while ``CONTROL.enable``
-is 0, an initialize unless ``STATUS.idle`` is 1, and anything taken before
-the tag walk after ``rst_n`` has ended (``STATUS.ready``). A reserved
+is 0, and an initialize unless ``STATUS.idle`` is 1. A reserved
 operation is answered like a refused read: a counter and a line-check
 response, both with status 2. A refused or failed response carries value 0.
-Every read, every write and every reserved operation still consumes its data
-line from the channel (a reserved operation's line comes as a read line), so
-its second response follows the line.
+Line-check and initialize-done responses carry value 0. Every read, every
+write and every reserved operation still consumes its data line from the
+channel (a reserved operation's line comes as a read line), so its second
+response follows the line. The line of a refused or reserved request still
+passes a lane and spends one nonce, with line counter 0.
 
 A node-cache hit on L0, with no other request in the way, gives its counter
 response at most 6 cycles after the descriptor transfer (the transfer edge
-is cycle 0 and the response is valid by cycle 6).
+is cycle 0, and with ``fe_rsp_ready`` high the response is taken by edge
+6).
 
 Channel
 -------
@@ -394,9 +405,10 @@ The engine asks only for nodes. The memory controller fetches and stores
 data lines itself.
 
 Node writes carry their data on ``ch_wb``: two beats for each write
-descriptor, in descriptor order, beat 0 (words 0 to 3) first. The engine
-sends the beats of a write no earlier than the cycle of its descriptor
-transfer, and ``ch_wb`` waits on nothing but ``ch_wb_ready``.
+descriptor, in descriptor order, beat 0 (words 0 to 3) first. Beat 0 of a
+node write is valid from the cycle after its descriptor transfer, and beat
+1 from the cycle after beat 0 is taken. Neither waits on anything but
+``ch_wb_ready``.
 
 The channel serves metadata requests in their transfer order: a node read
 after a node write of the same address returns the written node. It
@@ -429,10 +441,17 @@ freely between objects.
 A read line is the stored ciphertext of a read's line with its stored MAC.
 A write line is the new ciphertext of a write's line, to be tagged. The
 channel may send a line only after its request's descriptor transfer, and
-then at any time, before or after the request's nodes. The engine keeps
-room for every accepted request's line, so ``ch_in_ready`` can fall only
-for the few cycles that its fill buffers need, never waiting on another
-port.
+then at any time, before or after the request's nodes.
+
+The engine keeps room in its lanes for every accepted request's line and
+every node it has asked for, and a lane's object buffers empty at a word a
+cycle. ``ch_in_ready`` therefore falls only while no lane has both an empty
+buffer and a free slot, or while a write's update passes its four rows
+through the fill, and it never waits on another port. With a beat waiting
+and no update passing rows, ``ch_in_ready`` is low for at most 16
+consecutive cycles, for every ``LANES`` from 3 to 5. Each row of an update
+holds back first beats for at least three cycles, and for longer while no
+lane is free to take it.
 
 Cipher pipeline
 ---------------
@@ -451,7 +470,9 @@ The port is a four-phase handshake on ``reg_clk``. The host raises
 raises ``rp_ack`` when the access is done, with ``rp_rdata`` valid for a
 read; the host drops ``rp_req``; the engine drops ``rp_ack``. The host
 raises ``rp_req`` again only after ``rp_ack`` has fallen. Each access
-crosses into the core clock and back, so it takes a few ``reg_clk`` cycles.
+crosses into the core clock and back. ``rp_ack`` rises within 16
+``reg_clk`` cycles of ``rp_req`` rising, for every register and while
+traffic runs, unless ``rst_n`` comes during the access (see Resets).
 
 Register map
 ~~~~~~~~~~~~
@@ -498,7 +519,7 @@ writes.
    * - 0x0020 + 4k
      - ``LEVEL_OFFSET[k]``
      - RW
-     - k = 0 to 3, offset of level k in 64-byte units
+     - bits 31:0, offset of level k in 64-byte units (k = 0 to 3)
    * - 0x0100
      - ``ROOT_INDEX``
      - RW
@@ -514,10 +535,14 @@ writes.
 
 ``STATUS`` bits:
 
-- ``idle`` is 1 when ``enable`` is 0, no read or write is outstanding,
-  every dirty node has been written back and left on ``ch_wb``, and every
-  tag is invalid. Initialize requests in flight leave it at 1.
-- ``ready`` is 1 once the tag walk after ``rst_n`` has ended.
+- ``idle`` is 1 when ``enable`` is 0, every read, write and reserved
+  operation has formed both its responses (at most two of them may still
+  wait for ``fe_rsp_ready``), every dirty node has been written back and
+  left on ``ch_wb``, and every tag is invalid. Initialize requests in
+  flight leave it at 1.
+- ``ready`` is 1 once the tag walk after ``rst_n`` has ended. Until the
+  walk has ended, ``ready`` and ``idle`` read 0 and commits are refused.
+  With ``enable`` at 0, ``idle`` rises together with ``ready``.
 - ``tree_lost`` is set by ``rst_n`` and cleared by a write of 1 to
   ``enable``. While set, the root counters need not match memory.
 - ``refused`` is set when a commit of the key, the base, an offset or a
@@ -531,6 +556,14 @@ At any other time they change nothing and set ``refused``. The low halves
 are shadows and may be written at any time. The engine forms ``K = H^2``
 from a committed key.
 
+Commits are taken while initialize requests are in flight, since these
+leave ``idle`` at 1. An initialize takes the base and its level's offset
+twice, for its nonce when the nonce is issued and for its node write when
+the write's descriptor is formed, each time as then committed. A commit of
+``BASE_HI`` or of its level's ``LEVEL_OFFSET`` in between makes the node go
+to the new address with a MAC made for the old one. The key and the root
+counters do not enter an initialized node.
+
 ``KEY_LO`` and ``BASE_LO`` read back their shadows, and ``KEY_HI`` and
 ``BASE_HI`` the committed values. A ``ROOT_HI`` commit writes the counter that
 ``ROOT_INDEX`` selects at the time of the commit. Writes to ``STATUS`` bits 0
@@ -538,19 +571,20 @@ to 2 are ignored.
 
 Reading ``ROOT_LO`` or ``ROOT_HI`` returns the stored counter selected by
 ``ROOT_INDEX``. The two halves are read in separate accesses, so a counter
-read while traffic runs can be torn; read roots while idle. Engine accesses to the root macro come first, so such a read
-may take longer while traffic runs.
+read while traffic runs can be torn, and roots are best read while idle.
+Engine accesses to the root macro come first and delay a root access by at
+most three ``clk`` cycles.
 
 Bringing up the engine
 ~~~~~~~~~~~~~~~~~~~~~~
 
 After ``rst_n``, software waits for ``ready``, writes the key, the base, the
 offsets and all 128 root counters as 0, initializes every node of the region
-with initialize requests, writes every data line through write requests,
-and sets ``enable``. Each initialize request writes its node to memory with
-zero counters and MACs made from the hash (0) and the pad of a nonce with
-parent counter 0, on
-``ch_mreq`` and ``ch_wb``, so the region needs no MAC computed elsewhere.
+with initialize requests, sets ``enable``, and writes every data line
+through write requests. Each initialize request writes its node to memory
+with zero counters and MACs made from the hash (0) and the pad of a nonce
+with parent counter 0, on ``ch_mreq`` and ``ch_wb``, so the region needs no
+MAC computed elsewhere.
 
 To change the key, the base, the offsets or the roots later, software
 clears ``enable``, waits for ``idle``, writes the new values and sets
@@ -574,6 +608,11 @@ another when the two lines share their L3 node (``L >> 12`` equal), so:
 A request held behind another is still taken on ``fe_req``. It waits
 inside the engine and keeps its line slot.
 
+No request is ordered after an initialize. The front end sends a request
+on a line under an initialized node only after the initialize done
+response, which comes once both ``ch_wb`` beats of the node have been
+taken.
+
 An integrity failure belongs only to the request whose own path failed.
 A request that was waiting on rows that failed looks them up again and
 fetches its own path, so it gets a verdict of its own.
@@ -596,18 +635,24 @@ inside by two flip-flops of their own clock.
      - effect
    * - ``rst_n``
      - 28 cycles of ``clk`` (31.1 ns)
-     - Clears the request table, fill buffers, lane state, credits,
-       configuration and status, then walks the 64 tag rows (64 cycles
-       after the synchronized reset ends) before ``STATUS.ready``. Sets
-       ``tree_lost``. Drops every outstanding transfer.
+     - Sets ``CONTROL``, ``KEY_LO``, ``KEY_HI``, ``BASE_LO``, ``BASE_HI``,
+       every ``LEVEL_OFFSET``, ``ROOT_INDEX`` and the ``ROOT_LO`` shadow to
+       0 and ``STATUS`` to 0x4 (``tree_lost``). The root counters keep their
+       contents. Clears the request table, fill buffers, lane state and
+       credits, then walks the 64 tag rows (64 cycles after the
+       synchronized reset ends) before ``STATUS.ready``. Drops every
+       outstanding transfer.
    * - ``reg_rst_n``
      - 3 cycles of ``reg_clk``
      - Clears the register port's side of the handshake and ``rp_ack``.
-       The core keeps its registers.
+       The core keeps its registers. The host drops ``rp_req`` with
+       ``reg_rst_n``, and a request still high after it is executed as a
+       new access.
 
 Two cycles fill the synchronizer and the third applies the reset to every
-register, with every clock gate open. The core itself needs four cycles of
-``rst_n``, the fourth being margin for the synchronizer's first stage, but
+register that has one, with its clock gate open. The core itself needs four
+cycles of ``rst_n``, the fourth being margin for the synchronizer's first
+stage, but
 ``rst_n`` must also outlast the register port's handshake. A request that
 is on ``rp_req`` when ``rst_n`` falls reaches the core only after the next
 ``reg_clk`` edge and the core's request synchronizer, up to 12.3 ns later,
@@ -635,10 +680,14 @@ A core reset alone loses the cached tree, so the root counters no longer
 match memory. ``tree_lost`` tells software to reload and initialize the
 region before it sets ``enable``.
 
-A register access in flight when ``rst_n`` arrives is dropped. After
-``rst_n`` the core acknowledges a request that it finds already high
-without executing it and sets ``aborted``. It executes a request only after
-it has seen the request low.
+A register access in flight when ``rst_n`` arrives ends in one of two
+ways. If the core's acknowledge reaches the port side before the reset
+clears it, the access completes with its own read word, which reset leaves
+alone. Otherwise the access is dropped. After ``rst_n`` the core
+acknowledges the request that it finds still high without executing it
+again, with read data 0, and sets ``aborted``. A dropped access may or may
+not have taken effect before the reset. The core executes a request only
+after it has seen the request low.
 
 Reset leaves unset the words and the per-entry state behind a flag that it
 clears: payloads and descriptors held beside a valid flag, the request
@@ -649,23 +698,12 @@ results, the buffered objects and their gathers, the entries of the finish
 unit's FIFOs, the nonce words, and the contents of the SRAMs and register
 files. Each is written before a flag that reset clears says it holds
 something, and none of them decides the cycle on which a port's valid,
-ready or credit changes. The read data of the register port on the
-acknowledge of a write is such unset data: from an unknown start the RTL
-leaves it unknown there (``test=reset_access``, the write that measures
-the access span).
+ready or credit changes. The core's register read word is not reset
+either. It is written before every acknowledge that the core sends, so an
+access that completes across a reset takes the word written for it.
 
-This holds from release 1.4 (ECO 1). Up to release 1.3 reset left the
-counter flags unset too. They are cleared when an entry takes a
-descriptor, so the RTL never reads one that reset left open, but the
-netlists' lane-pick multiplexer passes the flags of entries not yet taken,
-and from an unknown start both netlists lose ``ch_in_ready`` in
-``test=config`` (unknown from edge 21085). Three checks of the project
-support the statement for release 1.4: from an unknown start every
+Two checks of the project support this. From an unknown start every
 control output is known after reset (``make xprop``, on the RTL and the
-netlists); from an unknown start and from random values of every register
-the patched synthesized netlist and the ECO's final netlist move every
-port on the RTL's cycle in every test of the bench (``make
-eco-same-start``); and release 1.3's final netlist still fails
-``test=config`` from an unknown start at edge 21085 (``make
-eco-same-start-release``), which shows that the comparison sees the fault
-(``runs/eco1_reset.rst``).
+netlists), and from an unknown start and from random values of every
+register the synthesized and the final netlist move every port on the
+RTL's cycle in every test of the bench (``make gate-same-start-final``).

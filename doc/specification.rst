@@ -7,7 +7,7 @@ protected memory, verifies every node that it fetches against its parent's
 counter, and updates the path on every write. The chip carries 24 copies.
 The block is closed flat in ASAP7 at 900 MHz as one level, ``ite``, with
 13 SRAM macros. The plan estimated about 50,000 placed instances. The
-design has 79,836 standard cells after synthesis and 95,542 placed,
+design has 79,838 standard cells after synthesis and 96,717 placed,
 about twice that estimate, for the reasons given under Sizes.
 
 The ports, formats, register map, ordering and resets are in
@@ -222,10 +222,11 @@ them, against 98.6% to 99.3% and 96.5% to 98.5% at the RTL freeze.
 The testbench measures the figure over a steady-state window. It keeps 16
 reads in flight, each missing every level with clean victims, at a channel
 latency of 40 cycles and with lines sent early. Its front end gives the
-reads their IDs in rotation, which is the order in which the dispatch takes
-requests that wait for node slots. The window opens at the first line
-response, from the 32nd read's on, that leaves all 16 IDs held, and closes
-when the last read of the stream is presented, before the issue stops. A
+reads their IDs in rotation over the free IDs, from the last one given,
+which is the order in which the dispatch takes requests that wait for node
+slots. The window opens at the first line response, from the 32nd read's
+on, that leaves all 16 IDs held, and closes when the last read of the
+stream is presented, before the issue stops. A
 read counts when its line response, the second and last, arrives and frees
 its ID. The figure is the window's cycles divided by the reads that
 completed in it, rounded half up to one decimal (10.04 prints as 10.0, 10.05
@@ -237,6 +238,18 @@ not fetch all four nodes. The same window with lines sent late and with
 lines mixed gives ``late_miss_read_cycles`` and ``mixed_miss_read_cycles``,
 which no limit binds.
 
+With lines early, each read's line is ready within two cycles of its
+descriptor transfer, and the channel sends a ready line ahead of any
+waiting node reply. With lines late, the channel sends a read's line after
+its node replies, at least 60 cycles after the descriptor, and every
+waiting node reply goes ahead of any line. With lines mixed, each line is
+early or late at random, and when a line and a node reply are both
+waiting, either goes first at random.
+
+Node n of level k is cached in set (n mod 64) XOR 21k, in any of the
+set's four ways. For example, L3 node 0x12 goes to set 0x12 XOR 63 = 0x2D.
+The stream's clean victims and set limits below follow from this.
+
 The tree has only 128 L3 nodes, so the stream comes back to each of them
 after about 128 reads, and each must have left the cache by then. The
 testbench can't see the cache, so it picks the stream two reads at a time as
@@ -246,9 +259,10 @@ also keeps the reads in flight from asking any set for more than its four
 ways, because a read that waits for a row of a full set is held up by the
 cache rather than by the channel or the lanes, which this figure is about.
 
-A second stream with lines early lets the reads in flight crowd the sets of
-their L3 and L1 nodes, as ordinary addresses do, so that claims wait for
-rows and node replies come in bursts that the lanes must absorb. Its window
+A second stream with lines early keeps only its target sets, those in which
+it evicts L3 rows, within four rows. The sets of the reads' L3 and L1 nodes
+are not limited, as with ordinary addresses, so that claims wait for rows
+and node replies come in bursts that the lanes must absorb. Its window
 gives ``contended_miss_read_cycles``, and the run fails above 10.2 cycles a
 read. That bound is a regression guard for the lane rules above, not a
 limit: the first stream can't tell them from the lane rules at the RTL
@@ -281,15 +295,17 @@ Request table and hazards
 
 Slots
   Every accepted read or write owns a line slot from acceptance on. There
-  are 16 line slots, one for each ID, kept apart from 48 node slots, so a
-  line that arrives for a held request always finds room and can never
-  block the node beats behind it. Node slots are reserved by count before
-  a request sends its first fetch, and each object's lane is picked only
-  when it arrives (see Lane pick), so some lane always has a free slot,
-  and its buffers free within about nine cycles, since neither the write
-  port nor a start from a buffer waits on anything but a refused start. With 16 full misses in flight the
-  requests need 64 node slots, so some wait at dispatch, never at
-  ``ch_in``.
+  are 16 line slots, one for each ID, kept apart from 16 x LANES - 16 node
+  slots (48 with four lanes), so a line that arrives for a held request
+  always finds room and can never block the node beats behind it. Node slots
+  are reserved by count before a request sends its first fetch, and each
+  object's lane is picked only when it arrives (see Lane pick), so some lane
+  always has a free slot, and its buffers free within about nine cycles,
+  since neither the write port nor a start from a buffer waits on anything
+  but a refused start. With 16 full misses in flight the requests need 64
+  node slots, so some wait at dispatch, never at ``ch_in``. A write's update
+  reserves four node slots for its rows as well, and while the fill passes
+  those rows to the lanes, first beats on ``ch_in`` wait.
 
 Pending rows and validation
   A fetched node is written into a victim row marked pending as it
@@ -328,17 +344,20 @@ Failures and IDs
   different ways.
 
 Stop and reconfiguration
-  Clearing ``enable`` refuses new reads and writes, drains the table, writes
-  back every dirty row and invalidates every row before ``STATUS.idle`` rises.
-  Key, base, offset and root commits, and initialize requests, are taken
-  only while idle, so no node
-  cached under old settings survives a change, and no writeback goes out
-  under a new base.
+  Clearing ``enable`` refuses new reads and writes, drains the table of
+  them, writes back every dirty row and invalidates every row before
+  ``STATUS.idle`` rises. Key, base, offset and root commits, and initialize
+  requests, are taken only while idle, so no node cached under old
+  settings survives a change, and no dirty row is written back under a new
+  base. Initialize requests in flight leave the engine idle, so a commit
+  can come while they run. :doc:`interface` (Register map) gives what an
+  initialize then uses.
 
 Tag walk
   After ``rst_n`` the engine writes all 64 rows of the four tag macros
   invalid before ``fe_req_ready`` rises, so the first request never reads
-  an unknown tag.
+  an unknown tag. The walk leaves every row invalid and clean, as a sweep
+  does, so ``STATUS.idle`` rises with ``STATUS.ready``.
 
 Macro accesses per request
 --------------------------
@@ -416,13 +435,13 @@ Clocks, resets and modes
 
 Every register is full scan and sits behind an integrated clock gate whose
 test enable is ``scan_en``, so the tree from each clock root to the gates is
-a pure trunk. Gates are forced open while their domain is in reset, so the
-synchronous reset reaches every register. The register domain holds only
-the port registers and its side of the handshake. Its words cross as held
-values qualified by two-flop synchronizers of the request and acknowledge
-levels. ``rst_n`` and ``reg_rst_n`` each pass through a two-flop reset
-synchronizer of their own domain, and their minimum lengths are in
-:doc:`interface`.
+a pure trunk. The gate of every register that has a reset is forced open
+while its domain is in reset, so the synchronous reset reaches each of them.
+The register domain holds only the port registers and its side of the
+handshake. Its words cross as held values qualified by two-flop
+synchronizers of the request and acknowledge levels. ``rst_n`` and
+``reg_rst_n`` each pass through a two-flop reset synchronizer of their own
+domain, and their minimum lengths are in :doc:`interface`.
 
 Scan shift runs at 100 MHz on 16 chains, split by clock domain, with
 ``reg_clk`` on chain 15. No chain ends on a synchronizer's first stage.
@@ -712,11 +731,12 @@ multiplexers, and the finish unit keeps three 16-deep FIFOs. The plan
 below keeps both, for the reasons given there, so the size stays a
 deviation from the plan.
 
-Layout adds about 15,700 cells to the netlist: the clock tree (gate
+Layout adds about 16,900 cells to the netlist: the clock tree (gate
 copies, leaf buffers and the trunk), hold buffers at the macro and port
 inputs, the scan enable tree, port buffers and tie cells. The final
-netlist of commit d6bf788 has 95,542 standard cells of 16,354 um2, without
-the tap and filler cells (113,622 of 18,146 um2 at release 1.2).
+netlist of the layout of commit 1d40718 has 96,717 standard cells of
+16,428 um2, without the tap and filler cells (113,622 of 18,146 um2 at
+release 1.2).
 
 Area plan on the frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,7 +2,9 @@
 # RTL patch applied to a copy of rtl/, its synthesis, the ECO stages on
 # release 1.3's final database, and the checks and sign-off of the result.
 # Release 1.3 itself is built into ECO_START_BUILD by the rest of the
-# Makefile, unchanged.
+# Makefile, unchanged. This runs at commit 0d3fa33, whose Makefile includes
+# it. Later RTL holds the patch and is laid out afresh, so the Makefile no
+# longer includes this file.
 
 ECO_NAME := ite_eco1
 ECO_BUILD := build/$(ECO_NAME)

@@ -68,7 +68,7 @@ $(HANDOFF_DIR)/cell_counts.txt: $(LAYOUT_CHECK_DIR)/slvt.log $(FLOW_DIR)/8_2_fin
 $(HANDOFF_DIR)/scan_chains%: $(FLOW_DIR)/scan_chains%
 	$(HANDOFF_COPY)
 
-# the integration notes, with the ECO note
+# the integration notes
 $(HANDOFF_DIR)/integration.rst: doc/integration.rst
 	$(HANDOFF_COPY)
 
