@@ -7,7 +7,7 @@ protected memory, verifies every node that it fetches against its parent's
 counter, and updates the path on every write. The chip carries 24 copies.
 The block is closed flat in ASAP7 at 900 MHz as one level, ``ite``, with
 13 SRAM macros. The plan estimated about 50,000 placed instances. The
-design has 79,838 standard cells after synthesis and 96,717 placed,
+design has 79,825 standard cells after synthesis and 96,717 placed,
 about twice that estimate, for the reasons given under Sizes.
 
 The ports, formats, register map, ordering and resets are in

@@ -472,5 +472,15 @@ commit reproduces exactly.
      - 0
      - 95,622 cells, 16,361 um2
      - ``eco1_reset.rst``
+   * - interface-mend
+     - 1d40718 (working build)
+     - mended RTL laid out afresh; sign-off run: every check passed but design (15 bench runs, at most 12), record renewed; utilization 59.94% after routing
+     - +7.8
+     - 0
+     - +26.1 (SS), +7.8 (FF)
+     - 0
+     - 0
+     - 96,717 cells, 16,428 um2
+     - ``interface_mend.rst``
 
 The DRC column counts the router's markers after detailed routing.
