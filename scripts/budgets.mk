@@ -24,12 +24,14 @@
 TIMED_RUN = $(PYTHON) scripts/timed_run.py
 
 # Same-start comparison (scripts/gate.mk), one test on one design. Longest
-# runs, with 12 runs side by side: RTL 4.2 s (victims), synthesized netlist
-# 248.9 s and final netlist 642.9 s (both test=reset from random values).
-# With 6 runs side by side they took 2.0, 217.7 and 600.7 s.
+# runs of make signoff at 7c76173, 15 tests from an unknown start and from
+# random values with 12 runs side by side: RTL 3.9 s (reset), synthesized
+# netlist 418.1 s (reset, random values) and final netlist 1,938.8 s
+# (reset_access, random values). Release 1.3's runs, every test from random
+# values only, took 4.2, 248.9 and 642.9 s.
 BUDGET_GATE_RTL := 300
-BUDGET_GATE_SYNTH := 1200
-BUDGET_GATE_FINAL := 2700
+BUDGET_GATE_SYNTH := 1800
+BUDGET_GATE_FINAL := 7800
 
 # Bench drive comparison: a Verilator build of either bench took 16 s, and
 # no run of a test on the RTL more than 4 s.
