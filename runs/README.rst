@@ -482,5 +482,15 @@ commit reproduces exactly.
      - 0
      - 96,717 cells, 16,428 um2
      - ``interface_mend.rst``
+   * - release-1.5
+     - 7c76173 (fresh clone)
+     - make signoff: 13 of 13 steps, SIGNOFF PASS (29 checks, record 24 of 24); the release run SIGNOFF PASS; the same final DEF as the working build
+     - +7.8
+     - 0
+     - +26.1 (SS), +7.8 (FF)
+     - 0
+     - 0
+     - 96,717 cells, 16,428 um2
+     - ``interface_mend.rst``
 
 The DRC column counts the router's markers after detailed routing.

@@ -149,6 +149,13 @@ its 2,700 s budget (release 1.3: 634.3 s for the longest), so the budgets of
 the synthesized and the final netlist became 1,800 and 7,800 s, four times
 the longest run (396b925).
 
+The release run, ``signoff run signoff/ite.toml --release`` with its own
+output folder on that build's layout, ended in SIGNOFF PASS with the same
+29 checks in 69 minutes, beside ``make ir-corners``. ``make handoff
+HANDOFF_REQUIRE_SIGNOFF=1`` from the same clean tree passed its 60 items and
+its SDC read-back (20 of 20 figures), and the manifest names 7c76173 without
+``dirty``.
+
 Sign-off's mutant run drew 31 mutants of all logic and 22 of control and
 left four survivors, 7, 24, 30 and 90 (90% and 95%); ``tb/README.rst``
 gives each one's reason.

@@ -13,7 +13,10 @@ Release 1.5 is the design at commit 7c76173. It mends four faults that
 simulation of release 1.4 at its ports showed against `doc/interface.rst`,
 in one change of the RTL and one new layout run. `make signoff` on a fresh clone of
 7c76173 passed all 13 steps in 134 minutes and ended in SIGNOFF PASS (29
-checks passed, the record 24 of 24 within 2%). `make handoff
+checks passed, the record 24 of 24 within 2%). The release run, `signoff
+run signoff/ite.toml --release` once on that build's layout with its own
+output folder, ended in SIGNOFF PASS too (29 checks, 69 minutes, beside
+`make ir-corners`). `make handoff
 HANDOFF_REQUIRE_SIGNOFF=1` on that build, from the clean tree of 7c76173,
 built the folder and passed its check (60 items; SDC read-back 20 of 20
 figures) with its bad cases caught; the manifest names 7c76173 without
@@ -271,7 +274,8 @@ and scan check, the bad input of the time budgets, the proof of the hash
 lane's multiplier and the lane's unit bench, each with its bad case, and
 the bench's runs outside sign-off's list (`make bench-rules`, `make
 bench-lanes` and its bad case), 22 steps, and ends with a line `N passed,
-N failed`. It took 24 minutes on a fresh clone of 9555cee on 15 cores, beside a sign-off run. `tools/README.rst` says which tool runs each step.
+N failed`. It passed 22 of 22 in 24 minutes on fresh clones of 9555cee and
+9ee18fb on 15 cores, each beside a sign-off run. `tools/README.rst` says which tool runs each step.
 
 `make clmul-proof` proves that the hash lane's Karatsuba multiplier gives the
 schoolbook carry-less product for every value of `operand` and `key_operand`.
