@@ -447,11 +447,12 @@ The engine keeps room in its lanes for every accepted request's line and
 every node it has asked for, and a lane's object buffers empty at a word a
 cycle. ``ch_in_ready`` therefore falls only while no lane has both an empty
 buffer and a free slot, or while a write's update passes its four rows
-through the fill, and it never waits on another port. With a beat waiting
-and no update passing rows, ``ch_in_ready`` is low for at most 16
-consecutive cycles, for every ``LANES`` from 3 to 5. Each row of an update
-holds back first beats for at least three cycles, and for longer while no
-lane is free to take it.
+through the fill, and it never waits on another port. With a beat waiting,
+``ch_in_ready`` is low for at most 16 + 56 x W consecutive cycles, for
+every ``LANES`` from 3 to 5, where W is the number of writes that are
+outstanding in any cycle of the stall: 16 cycles while no write is
+outstanding, 72 with one. W is at most 31, so no stall lasts longer than
+1,752 cycles.
 
 Cipher pipeline
 ---------------

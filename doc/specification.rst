@@ -300,12 +300,13 @@ Slots
   always finds room and can never block the node beats behind it. Node slots
   are reserved by count before a request sends its first fetch, and each
   object's lane is picked only when it arrives (see Lane pick), so some lane
-  always has a free slot, and its buffers free within about nine cycles,
+  always has a free slot, and one of its buffers frees within nine cycles,
   since neither the write port nor a start from a buffer waits on anything
   but a refused start. With 16 full misses in flight the requests need 64
   node slots, so some wait at dispatch, never at ``ch_in``. A write's update
   reserves four node slots for its rows as well, and while the fill passes
-  those rows to the lanes, first beats on ``ch_in`` wait.
+  those rows to the lanes, first beats on ``ch_in`` wait, for at most 56
+  cycles for each write (the interface, Channel beats).
 
 Pending rows and validation
   A fetched node is written into a victim row marked pending as it

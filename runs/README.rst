@@ -492,5 +492,15 @@ commit reproduces exactly.
      - 0
      - 96,717 cells, 16,428 um2
      - ``interface_mend.rst``
+   * - ch-in-bound
+     - 7c76173 (RTL)
+     - testbench: 147 runs at 3, 4 and 5 lanes with a measurement of every ``ch_in`` stall; longest 7 cycles (2 rows), none above the derived bound
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ch_in_bound.rst``
 
 The DRC column counts the router's markers after detailed routing.

@@ -21,7 +21,9 @@ HANDOFF_REQUIRE_SIGNOFF=1` on that build, from the clean tree of 7c76173,
 built the folder and passed its check (60 items; SDC read-back 20 of 20
 figures) with its bad cases caught; the manifest names 7c76173 without
 `dirty` and the sign-off run as SIGNOFF PASS on this build's final DEF.
-Later commits change only documents, records and two time budgets. The
+Later commits change only documents, records and two time budgets; among
+them, the interface now bounds every `ch_in_ready` stall, also while a
+write's update passes its rows (`runs/ch_in_bound.rst`). The
 design meets every target of the specification that sign-off and the
 project's own checks measure, with the margins below, except the size:
 96,717 placed cells against the planned about 50,000, which stands in
@@ -178,12 +180,15 @@ README of its commit.
   3's `lane_free` (release 1.4: +31.6 ps on the same input's path to
   `rotate_mask`). Hold at FF keeps +7.8 ps. Both are met, and no ECO was
   run for them.
-- **The `ch_in` bound with a write's update.** The interface bounds a
-  `ch_in_ready` stall at 16 cycles while no write's update passes its rows
-  through the fill. With an update, reasoning alone puts the worst stall at
-  about 43 cycles, and no test drives that case (the bench's monitors, which
-  count every stall, saw at most 7). The register port's bound of 16
-  `reg_clk` cycles rests on the same kind of derivation, with 5 or 6 seen.
+- **Port bounds from derivation.** The interface's bound on a
+  `ch_in_ready` stall, 16 cycles plus 56 for each write outstanding in it
+  (`runs/ch_in_bound.rst`), and its 16 `reg_clk` cycles to `rp_ack` rest on
+  reasoning over the RTL, not on a proof. The bench's monitors count every
+  stall and access in every test, and saw at most 7 cycles on `ch_in` and
+  5 or 6 `reg_clk` cycles. No test holds `ch_in_ready` low across a whole
+  update: the record's measurement found at most two of an update's rows
+  inside one stall. The bench's monitor fails any stall above 16 cycles,
+  writes or not, which is tighter than the interface.
 - **Surviving mutants.** Sign-off's mutant run in `make signoff` at 7c76173 leaves
   four, 7, 24, 30 and 90, within the bars, each with the reason that no
   port-visible test kills it (`tb/README.rst`): a reset value of
