@@ -449,8 +449,8 @@ cycle. ``ch_in_ready`` therefore falls only while no lane has both an empty
 buffer and a free slot, or while a write's update passes its four rows
 through the fill, and it never waits on another port. With a beat waiting,
 ``ch_in_ready`` is low for at most 16 + 56 x W consecutive cycles, for
-every ``LANES`` from 3 to 5, where W is the number of writes that are
-outstanding in any cycle of the stall: 16 cycles while no write is
+every ``LANES`` from 3 to 5, where W counts every write that is
+outstanding at some time during the stall: 16 cycles while no write is
 outstanding, 72 with one. W is at most 31, so no stall lasts longer than
 1,752 cycles.
 

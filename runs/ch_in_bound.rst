@@ -13,8 +13,11 @@ bench or the layout changed.
 
 The bound now in ``doc/interface.rst`` (Channel beats): with a beat
 waiting, ``ch_in_ready`` is low for at most 16 + 56 x W consecutive
-cycles, for ``LANES`` 3 to 5, where W is the number of writes outstanding
-in any cycle of the stall; W is at most 31, so at most 1,752 cycles.
+cycles, for ``LANES`` 3 to 5, where W counts every write outstanding at
+some time during the stall (not the most in one cycle: writes taken during
+a stall whose paths hit at every level are updated without a beat on
+``ch_in``, so more than 16 can inject rows in one stall); W is at most 31,
+so at most 1,752 cycles.
 
 Derivation
 ----------
@@ -33,7 +36,11 @@ count edges; "lane free at c" means that the registered ``lane_free`` of
    fetch (16 x ``LANES`` - 16, the update's four rows included), and lines
    have one slot for each ID. The waiting beat's object holds its
    reservation but no slot, so the slots in use number at most 16 x
-   ``LANES`` - 1.
+   ``LANES`` - 1. A reservation returns when a node's read ends; the
+   start grant is one-hot across lanes and a read lasts eight cycles, so
+   two lanes never return one in the same cycle. Initialize objects take
+   no lane slot, and an ID's line, a refused request's included, is never
+   in a lane twice.
 
 3. **A lane with a free slot that takes no new object is free within ten
    cycles of any cycle s.** With both buffers in use at s:
@@ -51,15 +58,25 @@ count edges; "lane free at c" means that the registered ``lane_free`` of
      sets ``refused``, so in both cases the hold drops at s + 2 and the
      port frees the buffer at s + 9.
 
-   The freed buffer shows in ``lane_free`` a cycle later, so the lane is
-   free by s + 10, whatever the cipher pipeline does with its credits.
+   A held buffer is always startable once its second beat is in: no
+   buffer can be started from the file without being begun by the port or
+   read directly, since a start that is not direct either falls on the
+   port's ``write_start`` of that buffer or finds the slot already filled.
+   The only held buffer that waits for its second beat is an injected row,
+   whose second half lands at most two cycles after the first; from s =
+   a + 1 with the other buffer held, the port begins at a + 3 and the lane
+   is free at a + 11 = s + 10. The freed buffer shows in ``lane_free`` a
+   cycle later, so the lane is free by s + 10, whatever the cipher pipeline
+   does with its credits.
    This is the "one of its buffers frees within nine cycles" of the
    specification (Slots).
 
 4. **A stall without rows lasts at most 10 cycles.** By items 2 and 3 a
    lane is free by T0 + 10, where T0 is the stall's first cycle, and with
    the fill idle ``ch_in_ready`` is then 1. The interface keeps its figure
-   of 16, which this meets.
+   of 16, which this meets. A row granted just before T0 and allocated
+   during the stall counts among the rows of item 6; left out, it could
+   make a stall of 12 cycles with no row started in it.
 
 5. **Each injected row adds at most 14 cycles.** The fill leaves idle for
    a row on ``inject_request`` alone, waits in HALF0 for a free lane and a
@@ -83,7 +100,8 @@ count edges; "lane free at c" means that the registered ``lane_free`` of
    10 + 14 x R cycles. Each update injects four rows, and a write is
    outstanding until its second response, which waits for all four rows to
    be rehashed, so R is at most 4 x W, and 10 + 56 x W is at most
-   16 + 56 x W.
+   16 + 56 x W. The interface keeps 16 as the base, its figure for stalls
+   without writes, which leaves six cycles of slack.
 
 7. **W is at most 31.** A request taken during a stall cannot complete
    before the stall ends, since its second response waits for its line on
@@ -99,6 +117,11 @@ buffer within the idle cycles between them. Reasoning finds cases in which
 it does not: a start from a buffer held at the word-7 cycle of a read
 delays the port by one cycle, making nine cycles instead of eight. So the
 bound counts every write outstanding during the stall.
+
+A second reading of the RTL against items 1 to 7, made apart from the
+derivation, found no counterexample. It led to the notes on reservations
+in item 2, on startable buffers in item 3 and on rows granted before T0 in
+item 4, and to counting W over the whole stall.
 
 Stalls in the bench's tests
 ---------------------------
