@@ -192,3 +192,6 @@ runs above put at most two rows inside one stall. The figures of 56 cycles
 for each write and 31 writes rest on the derivation alone. The bench's
 monitor still fails any stall above 16 cycles, also while writes are
 outstanding, which is tighter than the interface. Every test passes it.
+
+``make ci`` passed 22 of 22 on fresh clones of 79201f0 (22 minutes) and of
+6524b99 (19 minutes).
